@@ -1,0 +1,427 @@
+Asterion-BPU interface
+======================
+
+This manual gives what is seen at the ports and registers of ``asterion_bpu``.
+It is complete enough to write a testbench from. The prediction algorithm and
+the table formats behind the ports are given in the specification
+(Asterion-BPU specification, sections Prediction and Training).
+
+Conventions
+-----------
+
+Every port is synchronous to ``clk`` except the ``s_axi_*`` ports, which are
+synchronous to ``cfg_clk``. A cycle is the interval between two rising edges
+of ``clk``. A transfer on a valid/ready link takes place at a rising edge at
+which both valid and ready are high. "Cycle n" counts rising edges: the
+transfer edge of a request ends cycle 0, and an output that is high "in cycle
+3" was set by the edge that ends cycle 2.
+
+Addresses are byte addresses of 48 bits. Instructions are four bytes long, so
+bits [1:0] of every address input are ignored and every address output has
+them at zero. A fetch block is the aligned 32-byte block ``addr[47:5]``, and
+its slot ``s`` (0 to 7) is the instruction at ``addr[4:2] = s``.
+
+Every input except ``cfg_clk_en`` is registered at the port, and every output
+leaves a register, so no output depends on an input in the same cycle except
+through the pop of the prediction buffer by ``pred_ready``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1,111 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - core-domain reset, active low, synchronous to ``clk``
+   * - ``cfg_clk_en``
+     - in
+     - 1
+     - enable of the clock gate that makes ``cfg_clk``; high in the ``clk``
+       cycle before each rising edge of ``cfg_clk``, low in the other
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; low in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs; low in functional operation
+   * - ``fetch_req_valid``
+     - in
+     - 1
+     - fetch request present
+   * - ``fetch_req_ready``
+     - out
+     - 1
+     - fetch request can be taken
+   * - ``fetch_req_addr``
+     - in
+     - 48
+     - start address of a new stream
+   * - ``pred_valid``
+     - out
+     - 1
+     - prediction present
+   * - ``pred_ready``
+     - in
+     - 1
+     - fetch unit takes the prediction
+   * - ``pred_addr``
+     - out
+     - 48
+     - address at which the block's lookup started (block address and start slot)
+   * - ``pred_taken``
+     - out
+     - 1
+     - the block ends in a taken branch
+   * - ``pred_offset``
+     - out
+     - 3
+     - exit slot; 7 when ``pred_taken`` is low
+   * - ``pred_kind``
+     - out
+     - 2
+     - kind of the exit branch (table below); 0 when ``pred_taken`` is low
+   * - ``pred_target``
+     - out
+     - 48
+     - address of the next block: the target when taken, the next aligned
+       block when not taken, zero when ``pred_stall`` is high
+   * - ``pred_steps``
+     - out
+     - 4
+     - walk steps looked up for an indirect exit (1 to 12); 0 for other exits
+   * - ``pred_stall``
+     - out
+     - 1
+     - the walk found no target (BTB miss or walk limit); fetch stops
+   * - ``pred_tag``
+     - out
+     - 5
+     - in-flight tag: generation bit [4] and entry index [3:0]
+   * - ``resolve_valid``
+     - in
+     - 1
+     - resolution present
+   * - ``resolve_ready``
+     - out
+     - 1
+     - resolution can be taken
+   * - ``resolve_tag``
+     - in
+     - 5
+     - tag of the resolved prediction
+   * - ``resolve_pc``
+     - in
+     - 48
+     - address of the exit instruction (slot 7 of the block for a fall-through)
+   * - ``resolve_target``
+     - in
+     - 48
+     - resolved target of the exit branch; ignored when not taken
+   * - ``resolve_taken``
+     - in
+     - 1
+     - the block ended in a taken branch
+   * - ``resolve_kind``
+     - in
+     - 2
+     - kind of the exit branch; ignored when not taken
+   * - ``resolve_slot``
+     - in
+     - 3
+     - exit slot; must equal ``resolve_pc[4:2]``
+   * - ``resolve_not_taken``
+     - in
+     - 8
+     - bit ``s`` high for each conditional branch in slot ``s``, before the
+       exit, that executed and was not taken
+   * - ``resolve_mispredict``
+     - in
+     - 1
+     - the prediction was wrong; a redirect for this tag will follow or has
+       been sent
+   * - ``redirect_valid``
+     - in
+     - 1
+     - redirect present
+   * - ``redirect_ready``
+     - out
+     - 1
+     - redirect can be taken
+   * - ``redirect_tag``
+     - in
+     - 5
+     - tag of the mispredicted prediction
+   * - ``redirect_addr``
+     - in
+     - 48
+     - correct address of the next block
+   * - ``redirect_taken``
+     - in
+     - 1
+     - resolved outcome of the mispredicted block (taken or not)
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     - 
+     - 
+     - write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - 
+     - 
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - 
+     - 
+     - write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     - 
+     - 
+     - read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - 
+     - 
+     - read data channel
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - configuration-domain reset, active low, synchronous to ``cfg_clk``
+
+Branch kinds on ``pred_kind`` and ``resolve_kind``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - kind
+   * - 0
+     - conditional direct branch
+   * - 1
+     - unconditional direct jump or call
+   * - 2
+     - indirect jump or call, return included
+   * - 3
+     - reserved; stored and predicted as kind 2
+
+Input links
+-----------
+
+``fetch_req``, ``resolve`` and ``redirect`` are input links. Each has a
+two-entry buffer at the port. Its ready output is the registered value of
+"the buffer holds fewer than two entries" for the cycle. A transfer writes
+the buffer at the edge; the unit takes the oldest entry out of it as
+described below, and the buffer is first in, first out.
+
+While ``rst_n`` is low, and during the clear sweep that follows it, every
+input link buffer is empty and ``fetch_req_ready``, ``resolve_ready`` and
+``redirect_ready`` are low. Transfers presented then are not taken.
+
+``fetch_req_ready`` is high only in a cycle that starts with the sweep done,
+no stream running and no fetch request held in its buffer. A fetch request
+therefore starts a stream only when the unit is idle: after the clear sweep,
+and after a walk stall.
+
+Prediction link
+---------------
+
+Decided predictions enter a four-entry output buffer. The oldest entry drives
+the ``pred_*`` outputs from a register. ``pred_valid`` stays high and the
+outputs stay unchanged until the edge at which ``pred_ready`` is high. A
+prediction leaves no earlier than the cycle after it is decided.
+
+Stream and latency
+------------------
+
+A stream starts when the unit takes a fetch request or a redirect from its
+buffer. With the request transferred at the edge that ends cycle 0 and no
+other traffic, the lookup of its block is presented to the tables at the
+edge that ends cycle 1, decided in cycle 2, and ``pred_valid`` is high in
+cycle 3. The unit then presents one lookup each cycle: the next block, or the
+next step of an indirect-branch walk. A walk that ends at step ``k``
+delivers its prediction ``k - 1`` cycles later than a block without one.
+
+A lookup is held, and presented again, when in its decide cycle the output
+buffer holds four predictions or every in-flight entry is in use. A BTB
+write takes the lookup slot of one cycle. It never takes the first lookup
+of a stream or a walk step. The exact slot rules are in the specification,
+section Lookup slots.
+
+A stream stops after a prediction with ``pred_stall`` high. It also stops
+when a redirect is taken, and restarts at once at ``redirect_addr``.
+
+In-flight tags
+--------------
+
+Each prediction is given the next free in-flight entry, in order, when it is
+decided. Its tag is the entry index with the entry's generation bit, which
+toggles at each allocation of that entry. The table holds
+``INFLIGHT_ENTRIES`` entries (16 in this design). Every prediction that has
+left on ``pred_*`` must receive exactly one resolution, in any order.
+
+Resolution
+----------
+
+A resolution describes the block's exit: the taken slot with its kind and
+target, or a fall-through (``resolve_taken`` low, ``resolve_slot = 7``), and
+marks the conditional slots before the exit that were not taken. It is taken
+from its buffer by the training logic when that logic is free and the BTB
+write queue can take a write. A resolution whose tag names no open entry
+(entry free, or generation bit different) is taken and ignored.
+
+Entries are released in order, one per cycle, from the oldest. An entry is
+released when it has been resolved and, if ``resolve_mispredict`` was high,
+its redirect has been taken. A resolution changes no output other than
+``resolve_ready``, and later predictions through training.
+
+Redirect
+--------
+
+The unit takes a redirect from its buffer in the first cycle in which it is
+there, and acts on it in that cycle:
+
+#. If its tag names no open entry, it is dropped with no other effect.
+#. Otherwise every entry younger than the tag is released, the output
+   buffer is emptied, the lookup decided in that cycle is dropped (no
+   prediction and no allocation), resolutions then held in the resolution
+   buffer for released entries are dropped, and the global history is set to
+   the tag's checkpoint with ``redirect_taken`` shifted in.
+#. A stream starts at ``redirect_addr``: its first lookup is presented at the
+   end of this cycle.
+
+The entry named by the redirect is kept until it is resolved.
+
+The output buffer is emptied at the end of the cycle in which the redirect is
+taken, so a prediction of the old stream can still be transferred at that
+edge. Its entry has been released, and a resolution for it is ignored. From
+the next cycle on, only predictions of the new stream are given.
+
+Configuration registers
+-----------------------
+
+The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of
+32-bit registers. ``s_axi_bresp`` and ``s_axi_rresp`` are always OKAY (0).
+A write to an address that is not in the table is ignored; a read of one
+returns zero. ``s_axi_wstrb`` selects the bytes written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x000
+     - ``ID``
+     - [31:0]
+     - RO
+     - 0x4250_0A00
+     - block identifier; [7:0] is the revision (0x00 for A0)
+   * - 0x004
+     - ``CTRL``
+     - [3:0] ``walk_limit``
+     - RW
+     - 12
+     - walk limit; 0 is used as 1 and 13 to 15 as 12
+   * - 
+     - 
+     - [8] ``alias_check``
+     - RO in A0
+     - 0
+     - reserved in A0, reads zero; revision B0 makes it writable
+   * - 0x008
+     - ``STATUS``
+     - [0] ``ready``
+     - RO
+     - 0
+     - high when the core domain is out of reset and the clear sweep is done
+
+Unused bits read zero. The walk limit and ``alias_check`` are sampled by the
+core when a walk starts (at step 1), so a write during a walk affects the next
+walk only.
+
+AXI4-Lite timing
+----------------
+
+Each of the AW, W and AR channels has a one-entry register. Its ready is
+high in a ``cfg_clk`` cycle in which the register is empty at the start of the
+cycle. A held address and data perform the write at the end of the first
+``cfg_clk`` cycle in which both are held and ``s_axi_bvalid`` is low, and
+``s_axi_bvalid`` is high from the next cycle until the edge at which
+``s_axi_bready`` is high. A held read address is read at the end of the
+first cycle in which ``s_axi_rvalid`` is low, and ``s_axi_rvalid`` with
+``s_axi_rdata`` is high from the next cycle until the edge at which
+``s_axi_rready`` is high. AW, W and AR may arrive together or in any order.
+A read and a write performed at the same edge to the same register return the
+value before the write.
+
+Resets
+------
+
+``rst_n`` resets the core domain: the history, the stream, the output and
+input link buffers, the in-flight table, the BTB write queue and the training
+logic. It does not change the configuration registers. After the edge at
+which ``rst_n`` is first sampled high, the clear sweep writes every row of
+every table in 256 cycles. The link ready outputs rise in the cycle after the
+sweep ends, which is cycle 257 when the first edge with ``rst_n`` high ends
+cycle 0. ``STATUS.ready`` reads one from the same point. A fetch request
+transferred at the first edge at which ``fetch_req_ready`` is high starts a
+stream, with the history at zero.
+
+``s_axi_aresetn`` resets the configuration domain: the AXI4-Lite channel
+registers and the configuration registers, which return to their reset
+values. It must be low for at least two ``cfg_clk`` cycles. The core domain
+keeps running and uses the reset values from the next walk. While it is low
+every AXI4-Lite ready and valid output is low, and a channel accepts a
+transfer from the first ``cfg_clk`` cycle after the first edge at which it is
+sampled high.
+
+A redirect held by the branch unit across a core reset names an entry that is
+no longer open after the reset, and is dropped when taken.
+
+Requests on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - read and write of one table row in the same cycle
+     - the read returns the row before the write
+   * - BTB write and lookup
+     - the write takes a whole lookup slot; a lookup presented after the
+       write reads the written entry
+   * - redirect and resolution of the same entry in one cycle
+     - both act; the entry is released in a later cycle
+   * - resolution of an entry before its redirect, or after it
+     - the entry is released only after both, and training happens when the
+       resolution is taken
+   * - redirect and resolution of a younger entry in one cycle
+     - the resolution trains the tables; the entry is released by the
+       redirect
+   * - redirect during a walk
+     - the walk is abandoned with no prediction
+   * - redirect during the clear sweep
+     - not taken; ``redirect_ready`` is low
+   * - redirect and fetch request held together
+     - the redirect is taken first; the fetch request waits until the stream
+       stops
+   * - AW, W and AR in one ``cfg_clk`` cycle
+     - all three are taken; the read returns the value before the write

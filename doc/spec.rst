@@ -1,0 +1,537 @@
+Asterion-BPU specification
+==========================
+
+Asterion-BPU is the branch prediction unit of one core of an eight-core client
+processor. It generates the core's stream of fetch blocks. Each cycle it looks
+up one 32-byte block, or one step of an indirect-branch walk, and the block's
+predicted successor is looked up in the next cycle. Direction comes from a
+bimodal base table and four tagged tables in the manner of TAGE. Targets come
+from a 2K-entry, four-way BTB. An indirect branch is predicted as a walk of
+virtual conditional branches in the same tables and BTB (Kim et al., "Virtual
+Program Counter (VPC) Prediction", Fig. 3 and Table 1). Predictions stay open
+in an in-flight table until the branch unit resolves them, and resolution
+trains the tables.
+
+The block is one flat level, ``asterion_bpu``, in ASAP7 at 900 MHz, with 18
+SRAM macros. Revision A0 is described here. Revision B0 is A0 with one
+functional change made on the routed database (section Revision B0).
+
+What is seen at the ports and registers, and their timing, is given in the
+Asterion-BPU interface manual. This manual gives the algorithm, the table
+formats, the pipeline and the physical plan.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - address
+     - 48 bits; instructions of 4 bytes
+   * - fetch block
+     - 32 bytes, eight slots (``addr[4:2]``)
+   * - global history
+     - 48 bits, ``GHR[0]`` newest
+   * - tagged history lengths L1 to L4
+     - 6, 12, 24 and 48 bits
+   * - BTB
+     - 2,048 entries: 512 sets of four ways, in two banks
+   * - base table
+     - 8,192 two-bit counters
+   * - tagged tables T1 to T4
+     - 1,024 entries each (128 rows of eight slots)
+   * - walk limit
+     - 1 to 12 steps, 12 after reset
+   * - in-flight table
+     - ``INFLIGHT_ENTRIES`` entries, 16 (accepted range 12 to 16)
+   * - output buffer
+     - four predictions
+   * - BTB write queue
+     - two writes
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - macro
+     - count
+     - organization
+   * - BTB
+     - ``fakeram_256x64`` (single port)
+     - 8
+     - bank ``b`` (0, 1), way ``w`` (0 to 3) in its own macro; one entry per word
+   * - base table
+     - ``fakeregfile_128x64`` (one read and one masked write port)
+     - 2
+     - ``lo`` holds slots 0 to 3, ``hi`` slots 4 to 7
+   * - T1 to T4
+     - ``fakeregfile_128x64``
+     - 8
+     - two each, ``lo`` slots 0 to 3 and ``hi`` slots 4 to 7
+
+Macro outputs are used as read, with no register between the macro and the
+decision. Macro contents are not reset. The macros' enables are held off
+while ``scan_en`` is high.
+
+BTB entry, one 64-bit word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63]
+     - valid
+   * - [62:61]
+     - kind (0 conditional, 1 direct, 2 indirect; kind 3 from the branch unit is written as 2)
+   * - [60:58]
+     - slot of the branch in its block
+   * - [57:56]
+     - use count, saturating at 3
+   * - [55:46]
+     - tag
+   * - [45:0]
+     - target ``[47:2]``
+
+Base row: in macro ``lo`` slot ``s`` (0 to 3), and in ``hi`` slot ``s + 4``, own
+bits ``[16s + 15 : 16s]``, which hold eight two-bit counters. The counter for
+sub-index ``j`` is bits ``[16s + 2j + 1 : 16s + 2j]``. A counter predicts taken
+when its upper bit is one.
+
+Tagged row: in the same places, each slot has one 16-bit entry: tag [15:4],
+three-bit counter [3:1] and useful bit [0]. The counter predicts taken when
+its upper bit is one.
+
+Hashing
+-------
+
+A lookup has a block address ``A`` (address bits [47:5]) and a history ``V`` of
+48 bits. Bit numbers below are those of the full address. ``F(V, L, w)`` folds
+history: the XOR of the ``w``-bit chunks ``V[L-1:0][w*j +: w]``, with the last
+chunk padded with zeros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - function
+   * - BTB set (9 bits)
+     - ``addr[13:5] ^ addr[22:14]``; row is set[7:0], bank is set[8]
+   * - BTB tag (10 bits)
+     - ``addr[32:23] ^ addr[42:33]``
+   * - base row (7 bits), sub-index (3 bits)
+     - ``addr[11:5]``, ``addr[14:12]``
+   * - Tn row (7 bits)
+     - ``addr[11:5] ^ addr[18:12] ^ F(V, Ln, 7)``
+   * - Tn tag (12 bits)
+     - ``addr[30:19] ^ F(V, Ln, 12) ^ (F(V, Ln, 11) << 1)``
+   * - target signature (8 bits)
+     - ``target[9:2] ^ target[17:10]``
+
+Walk steps
+----------
+
+An indirect branch at slot ``s`` of block ``B`` is predicted by a walk of up to
+12 steps. Step ``i`` looks up the virtual block ``B ^ K[i]`` at the same slot
+``s``, with the history ``GHR`` shifted left by ``i - 1`` zeros. Step 1 is
+therefore the block's own lookup, as in the reference's first iteration
+(Kim et al., Fig. 4 and Table 1). The constants have bits [4:0] at zero, so a
+virtual branch keeps its slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - K[i]
+     - i
+     - K[i]
+   * - 1
+     - 0x0000_0000_0000
+     - 7
+     - 0x9C22_A093_D840
+   * - 2
+     - 0xE377_9B97_F4A0
+     - 8
+     - 0x8DDE_6E5F_D280
+   * - 3
+     - 0xD533_6963_EEE0
+     - 9
+     - 0x7F9A_3C2B_CCE0
+   * - 4
+     - 0xC6EF_372F_E940
+     - 10
+     - 0x7156_09F7_C740
+   * - 5
+     - 0xB8AB_04FB_E3A0
+     - 11
+     - 0x6311_D7C3_C180
+   * - 6
+     - 0xAA66_D2C7_DDE0
+     - 12
+     - 0x54CD_A58F_BBE0
+
+Prediction
+----------
+
+Direction at slot ``s`` of a lookup ``(A, V)``. For each tagged table ``Tn`` the
+entry at slot ``s`` of row ``Tn row`` matches when its tag equals ``Tn tag``. The
+provider ``p`` is the highest matching table, or 0 (the base counter at
+``base row`` and ``sub-index``) when none matches. The direction is the
+provider's upper counter bit. The alternate is the next lower matching
+table's direction, or the base counter's when there is none. For training
+each lookup records, per slot, the provider number, the provider's counter
+(the base counter zero-extended to three bits), the alternate, and the four
+useful bits of T1 to T4 at that slot.
+
+BTB at a lookup ``(A)``. The rows of the four ways of the selected bank are
+read. Way ``w`` hits when its entry is valid and its tag equals the BTB tag.
+A slot hits when a hitting way holds that slot; the lowest such way is used.
+The victim way of the set is the lowest invalid way, otherwise the lowest way
+with the smallest use count.
+
+Block lookup. A block is looked up from its start slot ``s0``: the slot of the
+start address for the first block of a stream and for a taken target, and 0
+for a fall-through. The exit is the first slot ``x >= s0`` that hits in the BTB
+with a conditional branch predicted taken, a direct branch, or an indirect
+branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - exit
+     - prediction and next lookup
+   * - none
+     - fall-through: ``pred_taken`` 0, ``pred_offset`` 7, ``pred_kind`` 0,
+       ``pred_target`` the next block. History bit 0. Next lookup: the next
+       block from slot 0.
+   * - conditional or direct
+     - taken to the entry's target. History bit 1. Next lookup: the target
+       block from the target's slot.
+   * - indirect, direction taken
+     - walk ends at step 1: taken to the entry's target, ``pred_steps`` 1.
+       History bit 1. Next lookup: the target.
+   * - indirect, direction not taken
+     - with a walk limit of 1: stall at step 1. Otherwise the next lookup is
+       walk step 2.
+
+Walk step ``i >= 2``. The slot hits as above. When the lookup hits and the
+direction is taken, the walk ends at step ``i`` with that entry's target
+(``pred_kind`` 2, ``pred_offset`` ``s``, ``pred_steps`` ``i``), history bit 1, and
+the next lookup is the target. When it hits and the direction is not taken,
+the next lookup is step ``i + 1``, unless ``i`` equals the walk limit. When it
+misses, or at the limit, the walk stalls: a prediction with ``pred_stall``
+high, ``pred_taken`` 1, ``pred_kind`` 2, ``pred_target`` zero and ``pred_steps``
+``i`` is given, history bit 1, and the stream stops. In A0 an entry of any
+kind can hit at a walk step.
+
+The walk limit is ``CTRL.walk_limit`` clamped to 1 to 12, sampled in the decide
+cycle of step 1.
+
+Every prediction shifts one bit into ``GHR`` when it is decided. The walk's
+shifted histories are copies, and no walk step changes ``GHR``.
+
+Lookup slots
+------------
+
+A lookup presented to the tables at the edge that ends cycle ``c - 1`` is
+decided in cycle ``c``. In every cycle the unit does the following, in order.
+
+#. Redirect. If the redirect buffer holds a redirect, it is taken. A redirect
+   whose tag names an open entry drops the lookup decided in this cycle,
+   acts as the interface manual gives, and presents the first lookup of the
+   new stream (address ``redirect_addr``, history the restored ``GHR``) for the
+   next cycle. Nothing else below happens in this cycle. A redirect whose tag
+   names no open entry is dropped and the steps below go on.
+#. Fetch request. If no stream runs and the fetch request buffer holds a
+   request, it is taken, a stream starts, and its first lookup (history
+   ``GHR``) is presented for the next cycle. Nothing else below happens.
+#. Decide. A block lookup is held when, at the start of the cycle, the output
+   buffer holds four predictions or every in-flight entry is open. A held
+   lookup is kept to be presented again. Otherwise the lookup is decided as
+   in section Prediction. A decided prediction is written into the output
+   buffer and the next in-flight entry at the end of the cycle. A walk step
+   is never held.
+#. Next slot. The lookup for the next cycle is, in this order: the next walk
+   step; the oldest write of the BTB write queue; the kept or next lookup;
+   none.
+
+A BTB write slot writes one word into one BTB macro and reads nothing. The
+lookup it displaces is presented in the following cycle.
+
+In-flight table
+---------------
+
+Entries are allocated in order from a tail pointer when predictions are
+decided, and released in order from the head. An entry is open from its
+allocation until its release. Each holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - content
+   * - state
+     - 3
+     - resolved, mispredicted, redirected
+   * - checkpoint
+     - 48
+     - ``GHR`` before the prediction's own bit
+   * - slot records
+     - 8 x 16
+     - per slot: provider (3), counter (3), alternate (1), useful bits of T1
+       to T4 (4), BTB hit (1), way (2), use count (2)
+   * - block victim
+     - 2
+     - victim way of the block's BTB set
+   * - exit
+     - 14
+     - predicted slot (3), kind (2), taken (1), target signature (8)
+   * - walk
+     - 10
+     - steps ``k`` (4), stall (1), stall on a miss (1), walk limit used (4)
+   * - step records
+     - 11 x 24
+     - steps 2 to 12: provider, counter, alternate, useful bits (11), BTB
+       hit (1), way (2), use count (2), target signature (8)
+   * - step 1 signature
+     - 8
+     - target signature of step 1's entry
+   * - last-step victim
+     - 2
+     - victim way of the BTB set of step ``k``
+
+An entry is released, one per cycle from the head, when at the start of the
+cycle it is resolved and, if mispredicted, redirected. A redirect taken for an
+open entry marks it redirected and releases every younger entry: the tail is
+set just behind it. Each allocation of an entry toggles its generation bit.
+
+Training
+--------
+
+The training logic takes a resolution from its buffer when it is idle and the
+BTB write queue holds fewer than two writes at the start of the cycle. A
+resolution whose tag names no open entry is dropped. Otherwise the entry is
+marked resolved (and mispredicted when ``resolve_mispredict`` is high) at the
+end of the cycle, its record is copied, and the writes below begin in the
+same cycle. Resolution never reads a macro: it uses the record and
+recomputes indexes and tags from the checkpoint, from ``B = resolve_pc[47:5]``
+and from the step constants.
+
+Direction update of one slot or step with outcome ``o``, from its record
+``{p, ctr, alt, u}`` at lookup ``(A, V)``:
+
+#. The prediction was ``ctr[2]`` for a tagged provider, ``ctr[1]`` for the base.
+#. Provider: its counter steps toward ``o`` (saturating at 0 and 7, or 0 and 3
+   for the base). For a tagged provider whose alternate differed from its
+   prediction, the useful bit becomes "prediction equals ``o``"; otherwise it is
+   kept. The tagged entry is written whole, with the recomputed tag.
+#. When the prediction was wrong and ``p < 4``, the lowest table ``n > p`` whose
+   useful bit is zero gets a new entry: the recomputed tag, counter 4 when
+   ``o`` is 1 and 3 when it is 0, useful bit 0. When there is none, the useful
+   bit of every ``n > p`` is cleared by a one-bit masked write.
+
+Block cycle. In the first cycle the block's row ``(B, checkpoint)`` is updated
+for every slot with ``resolve_not_taken`` set (outcome 0), and for the exit
+slot when it is a taken conditional branch (outcome 1). All updates to one
+table go in one masked write.
+
+BTB update for a taken exit of kind 0 or 1 at slot ``x``, from the slot record
+``h``. The word written is valid, the resolved kind, slot ``x``, the tag of
+``B`` and ``resolve_target``. When ``h`` hit, it goes to ``h``'s way with use
+count ``min(use + 1, 3)``. The write is skipped when the predicted exit was
+slot ``x`` with the same kind and target signature and the use count was
+already 3. When ``h`` missed, the word goes to the block victim way with use
+count 1. A block that ended not taken writes no BTB word.
+
+Walk retraining, for a taken exit of kind 2 or 3 at slot ``x`` with target
+``T``. This follows the reference's Unique-LFU scheme (Kim et al., Fig. 9) as
+far as the looked-up steps allow.
+
+* When the prediction did not walk slot ``x`` (another exit was predicted, or
+  slot ``x`` missed in the BTB): step 1 is trained taken in the block cycle,
+  and a word (kind 2, use count 1, target ``T``) is written to ``h``'s way if
+  it hit, else to the block victim way.
+* Otherwise let ``k`` be the steps looked up, and ``j`` the first step that hit
+  with the signature of ``T``. When ``j`` exists, steps 1 to ``j - 1`` are trained
+  not taken and step ``j`` taken, and step ``j``'s word is written with use count
+  plus one unless it was 3.
+* When no step has the signature, the new target goes to step ``m``: ``k + 1``
+  when the walk ended taken below its limit, ``k`` when it stalled on a BTB
+  miss, and otherwise the looked-up step with the smallest use count (the
+  latest of equal ones). The word (kind 2, use count 1, target ``T``) goes to
+  step ``m``'s way when it hit, to the last-step victim for a miss at ``k``, and
+  to way ``m mod 4`` for step ``k + 1``, whose set was not read. Steps 1 to
+  ``k`` other than ``m`` are trained not taken and step ``m`` taken. Step ``k + 1``
+  has no record, so it is trained by writing a T1 entry alone (its tag,
+  counter 4, useful bit 0).
+
+Steps beyond ``k + 1`` are not searched, because that would need BTB reads. A
+target can therefore stand twice in one walk until its older copy is
+replaced. Step 1 is trained in the block cycle, and each later step in one
+cycle of its own, in order, so a walk resolution takes as many cycles as the
+highest step it trains. At most one BTB word is written for each resolution.
+It enters the BTB write queue at the end of the block cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - functional
+     - scan shift
+   * - ``clk``
+     - port ``clk``
+     - 1,111 ps
+     - 10 ns
+   * - ``cfg_clk``
+     - clock gate on ``clk``, enabled by ``cfg_clk_en`` in alternate cycles
+     - 2,222 ps, edges 1, 2 and 5 of ``clk``
+     - gate forced open by ``scan_en``; every register shifts on ``clk``
+
+``cfg_clk_en`` drives the gate's enable directly, because a register would
+move the divided clock's phase by one core cycle. The AXI4-Lite master outside
+takes its phase from the same enable. Crossings between ``clk`` and
+``cfg_clk`` are synchronous and timed, with no synchronizer. Both resets are
+synchronous and active low.
+
+Core reset and clear sweep. While ``rst_n`` is sampled low the core state is
+reset: ``GHR`` is zero, no stream runs, and every buffer and table pointer is
+empty. Let the first edge at which ``rst_n`` is sampled high end cycle 0. Row
+``r`` of every macro is written at the edge that ends cycle ``r + 1``, for ``r``
+from 0 to 255 (the 128-row macros take row ``r mod 128``). BTB words are
+written as zero, base rows as ``0x5555_5555_5555_5555`` (every counter weakly
+not taken) and tagged rows as zero. The ready outputs are high from cycle
+257. The configuration domain is not touched.
+
+Configuration reset. ``s_axi_aresetn`` returns the configuration registers to
+their reset values and empties the AXI4-Lite channels. The core domain keeps
+running.
+
+Scan is full, in eight chains, with scan flops swapped and stitched by the
+flow. The scan ports stand in the RTL with ``scan_out`` tied low. Clock gates
+carry ``scan_en`` on their test enable.
+
+Throughput figure
+-----------------
+
+``throughput_pct`` counts, over the sustained workload, the predictions decided
+as a percentage of the eligible cycles. A cycle is eligible when at its start
+a stream runs, the lookup being decided is a block lookup or a walk step, the
+output buffer holds fewer than four predictions and an in-flight entry is
+free, and ``pred_ready`` is high in it. Cycles in which a walk step is decided
+without ending the walk are walk holds and are not eligible. Cycles taken by
+BTB writes and restarts are not eligible, since no block or step lookup is
+being decided in them. The reference model counts the same cycles, and the
+figure must be 100.
+
+Floorplan
+---------
+
+Macro area is 8,427 um2 (eight 16.72 x 42.0 um and ten 8.36 x 33.6 um).
+Standard cells are estimated at 7,100 um2 after scan, clock tree and repair.
+At 52% utilization the core is ``(8,427 + 7,100) / 0.52 = 29,860`` um2, which is
+212 x 141 um at 1.5:1. The outline is fixed at RTL freeze from the first full
+pass.
+
+The macros stand in two rows along the north and south core edges. Each row
+holds one BTB bank and half of the direction tables, in mirrored pairs whose
+pins face a shared channel that opens onto the centre band. The middle of each
+row is left free for the pins: fetch and prediction in the north window,
+resolution and redirect in the south window. The centre band holds the
+hashing, walk, decision and in-flight logic, with the decision logic at its
+centre, so that the address fan-out reaches both rows over similar distances.
+Every macro has its signal pins on one edge, with the read data at one end
+and the address at the other, so it is oriented with the address pins nearest
+the band. Configuration logic sits at the west end of the band, and the clock
+enters at the east edge.
+
+The power grid has followpin rails on M1 and M2, straps on M5 and M6 over the
+standard cells and as macro grids over each macro's M4 pins, vertical M7
+straps that join M6 to M8, and wide M8 and M9 straps, which are the block's
+supply pins. Signals use M1 to M7. The static drop is held to 3% per rail,
+with 3 mW for each BTB macro and 4 mW for each table macro.
+
+Redirect loop
+-------------
+
+The loop runs from the macros' read data, through the BTB tag compare, way
+hit, slot direction, first taken slot, taken-and-hit, the kill of the next
+step and the candidate select, to the address pins of all 18 macros, in one
+cycle. Its successor candidates are hashed a cycle early or beside the tag
+compare, so that the late decision only selects among finished index sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - address
+     - history
+   * - BTB way 0 to 3 target
+     - that way's target
+     - shifted by one taken outcome
+   * - fall-through
+     - next block
+     - shifted by one not-taken outcome
+   * - next walk step
+     - branch block XOR ``K[i + 1]``
+     - one more not-taken outcome
+   * - held lookup
+     - current index set
+     - unchanged
+
+Setup budget of the loop at SS, 0.63 V, 100 C, from the kit's Liberty tables
+with SLVT cells on the loop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - macro clock to output, with the 10% derate of a typical-only view
+     - 240
+   * - read-data wire from the farthest macro, about 130 um on M6 and M7
+     - 35
+   * - tag compare, way hit and slot direction
+     - 165
+   * - first taken slot, taken-and-hit, kill, candidate select, index mux and fan-out
+     - 337
+   * - address wire to the farthest macro, about 150 um on M6 and M7
+     - 40
+   * - macro address setup
+     - 50
+   * - uncertainty
+     - 33
+   * - 5% late derate on about 580 ps of cells and wires
+     - 29
+   * - clock-path derate and skew between macros
+     - 30
+   * - total
+     - 959
+   * - slack at a period of 1,111
+     - 152
+
+A0 must close the loop with at least 50 ps of slack at SS on the routed
+design. The term that B0 adds joins each way's valid qualification ahead of
+the tag compare, which must keep at least 100 ps of slack in A0, because one
+gate costs 80 to 140 ps at SS and the clock tree is frozen by then.
+
+Revision B0
+-----------
+
+B0 treats a walk step (step 2 or later) that hits a conditional-branch BTB
+entry as a miss when ``CTRL.alias_check`` is set. A0 reserves that bit, which
+reads zero. Spare cells (inverters, NAND, NOR, AOI and XOR gates, and a spare
+scan flop) are placed in A0 beside the decision logic and the configuration
+registers. The change is made by a script on the routed A0 database, adds or
+moves at most 300 cells, and leaves the macros, the clock tree and the power
+grid as they are.
