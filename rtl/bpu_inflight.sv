@@ -1,0 +1,179 @@
+module bpu_inflight #(
+  parameter int ENTRIES = 16
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      alloc_valid,
+  input  bpu_pkg::inflight_record_t alloc_record,
+  output logic [4:0]                alloc_tag,
+  output logic                      entry_free,
+  input  logic [4:0]                redirect_tag,
+  output logic                      redirect_open,
+  output logic [47:0]               redirect_checkpoint,
+  input  logic                      redirect_take,
+  output logic [15:0]               release_mask,
+  input  logic [4:0]                resolve_tag,
+  output logic                      resolve_open,
+  output bpu_pkg::inflight_record_t resolve_record,
+  input  logic                      resolve_mark,
+  input  logic                      resolve_mispredict
+);
+
+  localparam int RECORD_BITS = $bits(bpu_pkg::inflight_record_t);
+
+  logic [ENTRIES-1:0]        open;
+  logic [ENTRIES-1:0]        generation;
+  logic [ENTRIES-1:0]        resolved;
+  logic [ENTRIES-1:0]        mispredicted;
+  logic [ENTRIES-1:0]        redirected;
+  bpu_pkg::inflight_record_t records [ENTRIES];
+
+  logic [3:0]                head;
+  logic [3:0]                tail;
+  logic                      alloc_generation;
+
+  logic [ENTRIES-1:0]        open_next;
+  logic [ENTRIES-1:0]        generation_next;
+  logic [3:0]                head_next;
+  logic [3:0]                tail_next;
+
+  logic [ENTRIES-1:0]        redirect_select;
+  logic [ENTRIES-1:0]        resolve_select;
+  logic [ENTRIES-1:0]        younger;
+  logic [ENTRIES-1:0]        head_select;
+  logic [ENTRIES-1:0]        tail_select;
+  logic                      release_head;
+
+  function automatic logic [3:0] advance(input logic [3:0] pointer);
+    if (pointer == 4'(ENTRIES - 1)) begin
+      return 4'd0;
+    end
+    return pointer + 4'd1;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] one_hot(input logic [3:0] pointer);
+    logic [ENTRIES-1:0] select;
+    for (int i = 0; i < ENTRIES; i++) begin
+      select[i] = pointer == 4'(i);
+    end
+    return select;
+  endfunction
+
+  // tag decode
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      redirect_select[i] = redirect_tag[3:0] == 4'(i) && open[i] && generation[i] == redirect_tag[4];
+      resolve_select[i] = resolve_tag[3:0] == 4'(i) && open[i] && generation[i] == resolve_tag[4];
+    end
+  end
+
+  assign head_select = one_hot(head);
+  assign tail_select = one_hot(tail);
+  assign redirect_open = |redirect_select;
+  assign resolve_open = |resolve_select;
+
+  // record reads
+  always_comb begin
+    logic [RECORD_BITS-1:0] record_bits;
+    logic [47:0]            checkpoint;
+    record_bits = '0;
+    checkpoint = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      record_bits = record_bits | ({RECORD_BITS{resolve_select[i]}} & records[i]);
+      checkpoint = checkpoint | ({48{redirect_select[i]}} & records[i].checkpoint);
+    end
+    resolve_record = record_bits;
+    redirect_checkpoint = checkpoint;
+  end
+
+  // entries behind the redirected one, up to the tail
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (redirect_tag[3:0] < tail) begin
+        younger[i] = 4'(i) > redirect_tag[3:0] && 4'(i) < tail;
+      end else begin
+        younger[i] = 4'(i) > redirect_tag[3:0] || 4'(i) < tail;
+      end
+    end
+  end
+
+  assign release_mask = 16'(younger & open);
+
+  // in-order release from the head
+  assign release_head = |(head_select & open & resolved & (~mispredicted | redirected));
+
+  always_comb begin
+    open_next = open;
+    generation_next = generation;
+    head_next = head;
+    tail_next = tail;
+    if (release_head) begin
+      open_next = open_next & ~head_select;
+      head_next = advance(head);
+    end
+    if (alloc_valid) begin
+      open_next = open_next | tail_select;
+      generation_next = generation ^ tail_select;
+      tail_next = advance(tail);
+    end
+    if (redirect_take) begin
+      open_next = open_next & ~younger;
+      tail_next = advance(redirect_tag[3:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open <= '0;
+      generation <= '0;
+      head <= '0;
+      tail <= '0;
+      alloc_generation <= 1'b1;
+      entry_free <= 1'b1;
+    end else begin
+      open <= open_next;
+      generation <= generation_next;
+      head <= head_next;
+      tail <= tail_next;
+      alloc_generation <= ~|(generation_next & one_hot(tail_next));
+      entry_free <= ~&open_next;
+    end
+  end
+
+  assign alloc_tag = {alloc_generation, tail};
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resolved <= '0;
+      mispredicted <= '0;
+      redirected <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (alloc_valid && tail_select[i]) begin
+          resolved[i] <= 1'b0;
+          mispredicted[i] <= 1'b0;
+          redirected[i] <= 1'b0;
+        end else begin
+          if (resolve_mark && resolve_select[i]) begin
+            resolved[i] <= 1'b1;
+            mispredicted[i] <= mispredicted[i] | resolve_mispredict;
+          end
+          if (redirect_take && redirect_select[i]) begin
+            redirected[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // records
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (alloc_valid && tail_select[i]) begin
+        records[i] <= alloc_record;
+      end
+    end
+  end
+
+endmodule
