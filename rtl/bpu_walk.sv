@@ -1,0 +1,386 @@
+module bpu_walk (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // configuration
+  input  logic [3:0]                walk_limit,
+  input  logic                      alias_check,
+
+  // requests and back-pressure, from registers
+  input  logic                      redirect_valid,
+  input  logic                      redirect_open,
+  input  logic                      fetch_valid,
+  input  logic                      buffer_full,
+  input  logic                      entry_free,
+  input  logic [4:0]                alloc_tag,
+  input  logic                      btb_write_valid,
+
+  // lookup being decided
+  input  logic [47:2]               look_addr,
+  input  logic [47:5]               next_block,
+  input  logic [47:0]               history,
+  input  logic [3:0][1:0]           way_kind,
+  input  logic [3:0][1:0]           way_use,
+  input  logic [3:0][45:0]          way_target,
+  input  logic [7:0][3:0]           slot_way,
+  input  logic [1:0]                victim,
+  input  logic [7:0]                direction,
+  input  logic [7:0][2:0]           provider,
+  input  logic [7:0][2:0]           counter,
+  input  logic [7:0]                alternate,
+  input  logic [7:0][3:0]           useful,
+
+  // clear sweep
+  output logic                      sweep,
+  output logic [7:0]                sweep_row,
+  output logic                      core_ready,
+  output logic                      core_enable,
+
+  // lookup control
+  output logic [3:0]                look_step,
+  output logic                      redirect_act,
+  output logic                      fetch_start,
+  output logic                      stream_next,
+  output logic                      predict,
+  output logic                      predict_taken,
+  output logic                      walk_continue,
+  output logic [3:0]                take_target,
+  output logic                      take_fall,
+  output logic                      early_sweep,
+  output logic                      early_redirect,
+  output logic                      early_start,
+  output logic                      early_write,
+  output logic                      early_held,
+  output logic                      early_fall,
+  output logic [3:0]                select_way,
+  output logic                      select_step,
+  output logic                      select_early,
+  output logic                      btb_write_pop,
+
+  // prediction and in-flight record
+  output logic [111:0]              pred_data,
+  output bpu_pkg::inflight_record_t alloc_record
+);
+
+  import bpu_pkg::*;
+
+  // clear sweep
+  logic sweep_started;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_started <= 1'b0;
+      sweep_row <= 8'd0;
+      core_ready <= 1'b0;
+    end else begin
+      sweep_started <= 1'b1;
+      if (sweep) begin
+        sweep_row <= sweep_row + 8'd1;
+      end
+      if (sweep && sweep_row == 8'd255) begin
+        core_ready <= 1'b1;
+      end
+    end
+  end
+
+  assign sweep = sweep_started & !core_ready;
+
+  // the links take their enable one cycle ahead
+  assign core_enable = core_ready | (sweep & sweep_row == 8'd255);
+
+  // stream state
+  logic       stream_running;
+  logic       look_presented;
+  logic [2:0] walk_slot;
+  logic [3:0] walk_limit_used;
+  // sampled for the B0 alias rule, which A0 does not apply
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic       walk_alias_check;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       block_lookup;
+  logic       walk_step;
+  logic       decide_active;
+  logic       held;
+  logic       kept;
+  logic       decided;
+  logic [3:0] limit_clamped;
+  logic [3:0] limit;
+  logic       at_limit;
+
+  assign block_lookup = look_step == 4'd1;
+  assign walk_step = !block_lookup;
+  assign redirect_act = redirect_valid & redirect_open;
+  assign fetch_start = !stream_running & fetch_valid & !redirect_act;
+  assign decide_active = stream_running & look_presented & !redirect_act;
+  assign held = decide_active & block_lookup & (buffer_full | !entry_free);
+  assign decided = decide_active & !held;
+  assign kept = stream_running & !look_presented;
+
+  always_comb begin
+    if (walk_limit == 4'd0) begin
+      limit_clamped = 4'd1;
+    end else if (walk_limit > 4'd12) begin
+      limit_clamped = 4'd12;
+    end else begin
+      limit_clamped = walk_limit;
+    end
+  end
+
+  assign limit = block_lookup ? limit_clamped : walk_limit_used;
+  assign at_limit = look_step == limit;
+
+  // slots that may end this lookup
+  logic [7:0] exit_enable;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      if (block_lookup) begin
+        exit_enable[s] = 3'(s) >= look_addr[4:2];
+      end else begin
+        exit_enable[s] = 3'(s) == walk_slot;
+      end
+    end
+  end
+
+  // BTB view of each slot
+  logic [7:0]      slot_hit;
+  logic [7:0][1:0] slot_kind;
+  logic [7:0][1:0] slot_use;
+  logic [7:0][1:0] slot_way_index;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slot_hit[s] = |slot_way[s];
+      slot_kind[s] = '0;
+      slot_use[s] = '0;
+      slot_way_index[s] = '0;
+      for (int w = 0; w < 4; w++) begin
+        slot_kind[s] = slot_kind[s] | ({2{slot_way[s][w]}} & way_kind[w]);
+        slot_use[s] = slot_use[s] | ({2{slot_way[s][w]}} & way_use[w]);
+        slot_way_index[s] = slot_way_index[s] | ({2{slot_way[s][w]}} & 2'(w));
+      end
+    end
+  end
+
+  // first exit from the start slot, taken-and-hit
+  // At a walk step only the walk slot can exit, and an entry of any kind ends
+  // the walk when its direction is taken.
+  logic [7:0] exit_here;
+  logic [7:0] target_here;
+  logic [7:0] first_exit;
+  logic       exit_found;
+  logic [3:0] exit_way;
+  logic [3:0] target_way;
+  logic       walk_candidate;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      exit_here[s] = exit_enable[s] & slot_hit[s] & (walk_step | slot_kind[s] != KIND_CONDITIONAL | direction[s]);
+      target_here[s] = direction[s] | (block_lookup & slot_kind[s] == KIND_DIRECT);
+    end
+  end
+
+  always_comb begin
+    logic earlier;
+    earlier = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      first_exit[s] = exit_here[s] & !earlier;
+      earlier = earlier | exit_here[s];
+    end
+  end
+
+  assign exit_found = |exit_here;
+  assign walk_candidate = |(first_exit & ~target_here);
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      exit_way[w] = 1'b0;
+      target_way[w] = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        exit_way[w] = exit_way[w] | (first_exit[s] & slot_way[s][w]);
+        target_way[w] = target_way[w] | (first_exit[s] & target_here[s] & slot_way[s][w]);
+      end
+    end
+  end
+
+  // outcome
+  logic fall;
+  logic stall_miss;
+  logic stall_limit;
+  logic stall;
+  logic continue_walk;
+
+  assign fall = block_lookup & !exit_found;
+  assign stall_miss = walk_step & !exit_found;
+  assign stall_limit = walk_candidate & at_limit;
+  assign stall = stall_miss | stall_limit;
+  assign continue_walk = walk_candidate & !at_limit;
+
+  assign predict = decided & !continue_walk;
+  assign predict_taken = !fall;
+  assign walk_continue = decided & continue_walk;
+  assign take_target = {4{decided}} & target_way;
+  assign take_fall = decided & fall;
+
+  // next slot
+  logic late_enable;
+  logic write_go;
+
+  assign late_enable = decided & !scan_en;
+  assign select_way = {4{late_enable & !btb_write_valid}} & target_way;
+  assign select_step = late_enable & continue_walk;
+  assign select_early = !scan_en & !(|select_way) & !select_step;
+
+  assign early_sweep = sweep;
+  assign early_redirect = redirect_act;
+  assign early_start = fetch_start;
+  assign early_write = btb_write_valid & !redirect_act & !fetch_start;
+  assign early_held = !btb_write_valid & !redirect_act & (held | kept);
+  assign early_fall = !btb_write_valid & decided & block_lookup;
+
+  assign write_go = early_write & !walk_continue;
+  assign btb_write_pop = write_go;
+  assign stream_next = redirect_act | fetch_start | (stream_running & !(decided & stall));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_running <= 1'b0;
+      look_presented <= 1'b0;
+      look_step <= 4'd1;
+    end else begin
+      stream_running <= stream_next;
+      look_presented <= stream_next & !write_go;
+      look_step <= walk_continue ? look_step + 4'd1 : 4'd1;
+    end
+  end
+
+  // prediction
+  logic [2:0]  first_slot;
+  logic [2:0]  exit_slot;
+  logic [1:0]  exit_kind;
+  logic [45:0] exit_target;
+  logic [7:0]  entry_signature;
+  logic        pred_taken;
+  logic [2:0]  pred_offset;
+  logic [1:0]  pred_kind;
+  logic [47:0] pred_target;
+  logic [3:0]  pred_steps;
+  logic [7:0]  pred_signature;
+
+  always_comb begin
+    first_slot = '0;
+    exit_kind = '0;
+    for (int s = 0; s < 8; s++) begin
+      first_slot = first_slot | ({3{first_exit[s]}} & 3'(s));
+      exit_kind = exit_kind | ({2{first_exit[s]}} & slot_kind[s]);
+    end
+    exit_target = '0;
+    for (int w = 0; w < 4; w++) begin
+      exit_target = exit_target | ({46{exit_way[w]}} & way_target[w]);
+    end
+  end
+
+  assign exit_slot = walk_step ? walk_slot : first_slot;
+  assign entry_signature = exit_target[7:0] ^ exit_target[15:8];
+
+  assign pred_taken = !fall;
+  assign pred_offset = fall ? 3'd7 : exit_slot;
+
+  always_comb begin
+    if (fall) begin
+      pred_kind = KIND_CONDITIONAL;
+    end else if (walk_step | exit_kind[1]) begin
+      pred_kind = KIND_INDIRECT;
+    end else begin
+      pred_kind = exit_kind;
+    end
+  end
+
+  always_comb begin
+    if (stall) begin
+      pred_target = '0;
+    end else if (fall) begin
+      pred_target = {next_block, 5'd0};
+    end else begin
+      pred_target = {exit_target, 2'd0};
+    end
+  end
+
+  assign pred_steps = (pred_kind == KIND_INDIRECT) ? look_step : 4'd0;
+  assign pred_signature = pred_target[9:2] ^ pred_target[17:10];
+
+  assign pred_data = {look_addr, 2'd0, pred_taken, pred_offset, pred_kind, pred_target, pred_steps, stall, alloc_tag};
+
+  // walk record
+  // Step 1 is kept when a walk starts, and each later step when the walk goes
+  // on past it. The step that ends the walk goes into the record directly.
+  slot_record_t [7:0]  slot_record;
+  step_record_t        step_record;
+  slot_record_t [7:0]  walk_slots;
+  logic [1:0]          walk_victim;
+  logic [7:0]          walk_signature;
+  step_record_t [12:2] walk_steps;
+  logic                walk_start;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slot_record[s].provider = provider[s];
+      slot_record[s].counter = counter[s];
+      slot_record[s].alternate = alternate[s];
+      slot_record[s].useful = useful[s];
+      slot_record[s].btb_hit = slot_hit[s];
+      slot_record[s].btb_way = slot_way_index[s];
+      slot_record[s].btb_use = slot_use[s];
+    end
+  end
+
+  always_comb begin
+    step_record.provider = provider[walk_slot];
+    step_record.counter = counter[walk_slot];
+    step_record.alternate = alternate[walk_slot];
+    step_record.useful = useful[walk_slot];
+    step_record.btb_hit = slot_hit[walk_slot];
+    step_record.btb_way = slot_way_index[walk_slot];
+    step_record.btb_use = slot_use[walk_slot];
+    step_record.signature = entry_signature;
+  end
+
+  assign walk_start = walk_continue & block_lookup;
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      walk_slot <= first_slot;
+      walk_limit_used <= limit_clamped;
+      walk_alias_check <= alias_check;
+      walk_slots <= slot_record;
+      walk_victim <= victim;
+      walk_signature <= entry_signature;
+    end
+    for (int i = 2; i <= 12; i++) begin
+      if (walk_continue && look_step == 4'(i)) begin
+        walk_steps[i] <= step_record;
+      end
+    end
+  end
+
+  always_comb begin
+    alloc_record.checkpoint = history;
+    alloc_record.slots = block_lookup ? slot_record : walk_slots;
+    alloc_record.block_victim = block_lookup ? victim : walk_victim;
+    alloc_record.exit_slot = pred_offset;
+    alloc_record.exit_kind = pred_kind;
+    alloc_record.exit_taken = pred_taken;
+    alloc_record.exit_signature = pred_signature;
+    alloc_record.steps = pred_steps;
+    alloc_record.stall = stall;
+    alloc_record.stall_on_miss = stall_miss;
+    alloc_record.walk_limit = limit;
+    for (int i = 2; i <= 12; i++) begin
+      alloc_record.step_records[i] = (look_step == 4'(i)) ? step_record : walk_steps[i];
+    end
+    alloc_record.step1_signature = block_lookup ? entry_signature : walk_signature;
+    alloc_record.last_step_victim = victim;
+  end
+
+endmodule
