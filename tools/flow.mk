@@ -1,0 +1,67 @@
+# tool invocations for the top Makefile: synthesis by gatesyn, layout by
+# laypnr running the ORFS make flow
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+# synthesis at the slow corner, LVT and SLVT, macros' views last
+SYNTH_ENV := \
+  SYNTH_DIR=$(SYNTH_DIR) \
+  DESIGN_NAME=$(DESIGN) \
+  SYNTH_THREADS=$(THREADS) \
+  SYNTH_DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DFF*_ASAP7_75t_SL' \
+  SYNTH_CELL_LIBS='$(foreach vt,LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))' \
+  SYNTH_MACRO_LIBS='$(ASAP7)/lib/NLDM/fakeram_256x64.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib' \
+  TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  SYNTH_LEFS='$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef' \
+  SYNTH_PARAMETERS='INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES)' \
+  SYNTH_RTL='$(RTL_FILES)' \
+  SYNTH_SDC=constraints/func.sdc
+
+define run_synthesis
+	@mkdir -p $(SYNTH_DIR)
+	@echo "$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_ENV) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/counts.txt
+endef
+
+# the ORFS flow with laypnr in place of openroad
+ORFS_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_DIR)) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(THREADS)
+
+ORFS_LOGS := $(FLOW_DIR)/logs/asap7/$(DESIGN)/base
+
+# the report session loads the slow corner alone
+define run_place_report
+	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_report
+endef
+
+# the timer warns "not found" for a port, pin, cell or net of the constraints
+# that the netlist lacks
+define check_constraint_matches
+	@! grep -HE "WARNING STA-[0-9]+\].* not found" $(ORFS_LOGS)/1_synth.log
+endef
+
+define write_def
+	DEF_STAGE=$(1) $(ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$(1)_def
+endef
+
+define run_floorplan
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_DIR)/$(DESIGN).v $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call write_def,2_floorplan)
+endef
+
+define run_place
+	$(ORFS) do-place
+	$(call write_def,3_3_place_gp)
+	$(call write_def,3_place)
+endef
