@@ -1,0 +1,66 @@
+# Asterion-BPU build: synthesis and the layout flow, stage by stage
+
+DESIGN := asterion_bpu
+INFLIGHT_ENTRIES ?= 16
+THREADS ?= 8
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+STAMP_DIR := $(FLOW_DIR)/stamps
+
+# the RTL as the sign-off design file lists it; the SRAMs are black boxes
+RTL_FILES ?= $(if $(wildcard design.json),$(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
+
+include tools/flow.mk
+
+.PHONY: all synth floorplan place report FORCE
+all: place
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+floorplan: $(STAMP_DIR)/floorplan.done
+place: $(STAMP_DIR)/place.done
+
+# A stage reruns when the content of its inputs or settings changes, not
+# their dates: the fingerprint file is rewritten only when it differs.
+define fingerprint
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# synthesis
+$(STAMP_DIR)/synth.sum: FORCE
+	$(call fingerprint,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk,$(RTL_FILES) INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth.sum
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(run_synthesis)
+
+# A layout stage follows the one before it, and its recipe run_STAGE in
+# tools/flow.mk leaves a database and a DEF for each step it saves.
+# $(1) stage, $(2) what it follows, $(3) the files whose content it reads
+define layout_stage
+$(STAMP_DIR)/$(1).sum: $(2) FORCE
+	$$(call fingerprint,$(3))
+
+$(STAMP_DIR)/$(1).done: $(STAMP_DIR)/$(1).sum
+	$$(run_$(1))
+	touch $$@
+endef
+
+# floorplan: outline, pin windows, scan flops, macros, taps and power grid
+$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/$(DESIGN).v, \
+  $(SYNTH_DIR)/$(DESIGN).v constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl tools/flow.mk))
+
+# placement: global placement, pins, spare cells, repair and detailed placement
+$(eval $(call layout_stage,place,$(STAMP_DIR)/floorplan.done, \
+  $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/spares.tcl tools/flow.mk))
+
+# placed timing at the slow corner; fails on a constraint that matches nothing
+# or an endpoint that no constraint reaches
+report: $(STAMP_DIR)/place.done
+	$(check_constraint_matches)
+	$(run_place_report)
+
+FORCE:

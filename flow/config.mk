@@ -1,0 +1,51 @@
+# design settings for the ORFS flow, by stage
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = asterion_bpu
+export DESIGN_NICKNAME = asterion_bpu
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# cells and corners
+# The first Vt gives the flops, ties and clock buffers. SLVT is left to the
+# resizer for the redirect loop.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 has no scan twin, and the platform's own list would be put back
+# over a plain assignment.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 1
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl

@@ -1,0 +1,70 @@
+# placed timing at the slow corner, with the cell counts
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(REPORTS_DIR)/3_place_summary.txt w]
+
+# cells
+set cells 0
+set buffers 0
+set slvt 0
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[string match BUF* [$master getName]]} {
+        incr buffers
+    }
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set core [$block getCoreArea]
+puts $report "cells $cells"
+puts $report "buffers $buffers"
+puts $report [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+puts $report [format "cell_area_um2 %.0f" $area]
+puts $report [format "core_um %.3f x %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+with_output_to_variable utilization { report_design_area }
+puts $report [string trim $utilization]
+
+# setup
+with_output_to_variable worst { report_worst_slack -max -digits 1 }
+with_output_to_variable total { report_tns -max -digits 1 }
+puts $report [string trim $worst]
+puts $report [string trim $total]
+puts $report ""
+puts $report "worst endpoints"
+with_output_to_variable paths { report_checks -path_delay max -group_path_count 20 -format end }
+puts $report $paths
+
+# redirect loop: macro read data to macro address pins
+set macros [get_cells -filter "ref_name =~ fake*" *]
+set address [concat [get_pins -of_objects $macros -filter "name =~ addr_in*"] \
+    [get_pins -of_objects $macros -filter "name =~ raddr_in*"]]
+puts $report "redirect loop"
+with_output_to_variable loop { report_checks -path_delay max -from $macros -to $address -group_path_count 10 -format end }
+puts $report $loop
+with_output_to_variable loop_path { report_checks -path_delay max -from $macros -to $address -fields {fanout cap slew} }
+puts $report $loop_path
+with_output_to_variable worst_path { report_checks -path_delay max -fields {fanout cap slew} }
+puts $report $worst_path
+
+# constraints
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
+puts $report "check_setup"
+puts $report $unconstrained
+close $report
+
+puts [exec cat $::env(REPORTS_DIR)/3_place_summary.txt]
+if {[string trim $unconstrained] ne ""} {
+    error "check_setup finds unconstrained or unclocked endpoints"
+}
