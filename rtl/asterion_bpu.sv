@@ -260,7 +260,7 @@ module asterion_bpu #(
   );
 
   // hashing and the late index select
-  logic [47:2]      look_addr;
+  logic [47:2]      block_addr;
   logic [47:5]      next_block;
   logic [47:0]      history;
   logic             look_bank;
@@ -304,7 +304,7 @@ module asterion_bpu #(
     .select_step         (select_step),
     .select_early        (select_early),
     .way_target          (way_target),
-    .look_addr           (look_addr),
+    .block_addr          (block_addr),
     .next_block          (next_block),
     .history             (history),
     .look_bank           (look_bank),
@@ -323,7 +323,8 @@ module asterion_bpu #(
   logic [63:0]     btb_write_word;
   logic [3:0][1:0] way_kind;
   logic [3:0][1:0] way_use;
-  logic [7:0][3:0] slot_way;
+  logic [3:0]      way_hit;
+  logic [3:0][2:0] way_slot;
   logic [1:0]      victim;
 
   assign btb_write_word = sweep ? 64'd0 : btb_write.word;
@@ -336,10 +337,11 @@ module asterion_bpu #(
     .write_word   (btb_write_word),
     .bank         (look_bank),
     .tag          (look_btb_tag),
+    .way_hit      (way_hit),
+    .way_slot     (way_slot),
     .way_kind     (way_kind),
     .way_use      (way_use),
     .way_target   (way_target),
-    .slot_way     (slot_way),
     .victim       (victim)
   );
 
@@ -388,13 +390,14 @@ module asterion_bpu #(
     .entry_free      (entry_free),
     .alloc_tag       (alloc_tag),
     .btb_write_valid (btb_write_valid),
-    .look_addr       (look_addr),
+    .block_addr      (block_addr),
     .next_block      (next_block),
     .history         (history),
+    .way_hit         (way_hit),
+    .way_slot        (way_slot),
     .way_kind        (way_kind),
     .way_use         (way_use),
     .way_target      (way_target),
-    .slot_way        (slot_way),
     .victim          (victim),
     .direction       (direction),
     .provider        (provider),

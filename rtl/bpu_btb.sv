@@ -10,10 +10,11 @@ module bpu_btb (
   // lookup being decided
   input  logic             bank,
   input  logic [9:0]       tag,
+  output logic [3:0]       way_hit,
+  output logic [3:0][2:0]  way_slot,
   output logic [3:0][1:0]  way_kind,
   output logic [3:0][1:0]  way_use,
   output logic [3:0][45:0] way_target,
-  output logic [7:0][3:0]  slot_way,
   output logic [1:0]       victim
 );
 
@@ -99,7 +100,7 @@ module bpu_btb (
   logic [1:0][3:0] way_valid;
   logic [1:0][3:0] tag_match;
   logic [3:0][63:0] entry;
-  logic [3:0]       way_hit;
+  logic [3:0]       tag_hit;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -109,22 +110,23 @@ module bpu_btb (
       end
     end
     for (int w = 0; w < 4; w++) begin
-      way_hit[w] = (way_valid[0][w] & tag_match[0][w]) | (way_valid[1][w] & tag_match[1][w]);
+      tag_hit[w] = (way_valid[0][w] & tag_match[0][w]) | (way_valid[1][w] & tag_match[1][w]);
       entry[w] = bank ? read_data[1][w] : read_data[0][w];
+      way_slot[w] = entry[w][60:58];
       way_kind[w] = entry[w][62:61];
       way_use[w] = entry[w][57:56];
       way_target[w] = entry[w][45:0];
     end
   end
 
-  // lowest hitting way of each slot
+  // a way hits when no lower hitting way holds the same slot
   always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      logic taken;
-      taken = 1'b0;
-      for (int w = 0; w < 4; w++) begin
-        slot_way[s][w] = way_hit[w] & (entry[w][60:58] == 3'(s)) & !taken;
-        taken = taken | slot_way[s][w];
+    for (int w = 0; w < 4; w++) begin
+      way_hit[w] = tag_hit[w];
+      for (int lower = 0; lower < w; lower++) begin
+        if (tag_hit[lower] && way_slot[lower] == way_slot[w]) begin
+          way_hit[w] = 1'b0;
+        end
       end
     end
   end

@@ -166,28 +166,51 @@ module bpu_direction (
     .write_mask    (write_mask[4][127:64])
   );
 
-  // provider and alternate of each slot
+  // direction of each slot, flat for the redirect loop
+  logic [7:0][1:0]  base_counter;
+  logic [7:0][3:0]  tag_match;
+  logic [7:0][3:0]  taken_counter;
+  logic [7:0][3:0]  useful_bit;
+  logic [7:0][3:0][2:0] tagged_counter;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      logic [15:0] base_lane;
+      logic [15:0] entry;
+      base_lane = read_data[0][s / 4][16 * (s % 4) +: 16];
+      base_counter[s] = base_lane[2 * sub_index +: 2];
+      for (int n = 0; n < 4; n++) begin
+        entry = read_data[n + 1][s / 4][16 * (s % 4) +: 16];
+        tag_match[s][n] = entry[15:4] == tag[n];
+        tagged_counter[s][n] = entry[3:1];
+        taken_counter[s][n] = entry[3];
+        useful_bit[s][n] = entry[0];
+      end
+      direction[s] = (tag_match[s][3] & taken_counter[s][3])
+                   | (!tag_match[s][3] & tag_match[s][2] & taken_counter[s][2])
+                   | (tag_match[s][3:2] == 2'b00 & tag_match[s][1] & taken_counter[s][1])
+                   | (tag_match[s][3:1] == 3'b000 & tag_match[s][0] & taken_counter[s][0])
+                   | (tag_match[s] == 4'b0000 & base_counter[s][1]);
+    end
+  end
+
+  // provider and alternate for training
   // Tables are visited from T1 up, so the last match is the provider and the
   // direction it replaces is the alternate.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      logic [15:0] base_lane;
-      logic [1:0]  base_counter;
-      logic [15:0] entry;
-      base_lane = read_data[0][s / 4][16 * (s % 4) +: 16];
-      base_counter = base_lane[2 * sub_index +: 2];
+      logic provider_direction;
       provider[s] = 3'd0;
-      counter[s] = {1'b0, base_counter};
-      direction[s] = base_counter[1];
-      alternate[s] = base_counter[1];
+      counter[s] = {1'b0, base_counter[s]};
+      provider_direction = base_counter[s][1];
+      alternate[s] = base_counter[s][1];
+      useful[s] = useful_bit[s];
       for (int n = 0; n < 4; n++) begin
-        entry = read_data[n + 1][s / 4][16 * (s % 4) +: 16];
-        useful[s][n] = entry[0];
-        if (entry[15:4] == tag[n]) begin
-          alternate[s] = direction[s];
+        if (tag_match[s][n]) begin
+          alternate[s] = provider_direction;
           provider[s] = 3'(n + 1);
-          counter[s] = entry[3:1];
-          direction[s] = entry[3];
+          counter[s] = tagged_counter[s][n];
+          provider_direction = taken_counter[s][n];
         end
       end
     end

@@ -36,7 +36,7 @@ module bpu_hash (
   input  logic [3:0][45:0]    way_target,
 
   // lookup being decided
-  output logic [47:2]         look_addr,
+  output logic [47:2]         block_addr,
   output logic [47:5]         next_block,
   output logic [47:0]         history,
   output logic                look_bank,
@@ -117,12 +117,14 @@ module bpu_hash (
     return index;
   endfunction
 
+  logic [47:2] look_addr;
   logic [47:0] look_history;
   logic [47:0] history_next;
   logic [47:0] look_history_next;
   logic [47:0] restored_history;
   logic [47:2] look_addr_next;
   logic [47:2] target_addr;
+  logic [47:5] step_change;
 
   // history and lookup registers
   assign restored_history = {redirect_checkpoint, redirect_taken};
@@ -147,11 +149,17 @@ module bpu_hash (
     end
   end
 
+  // During a walk look_addr holds the virtual block of the step, so that the
+  // compare tags come straight from registers.
+  assign step_change = STEP_KEY[look_step][47:5] ^ STEP_KEY[look_step + 4'd1][47:5];
+
   always_comb begin
     if (redirect_act) begin
       look_addr_next = redirect_addr;
     end else if (fetch_start) begin
       look_addr_next = fetch_addr;
+    end else if (walk_continue) begin
+      look_addr_next = {look_addr[47:5] ^ step_change, look_addr[4:2]};
     end else if (|take_target) begin
       look_addr_next = target_addr;
     end else if (take_fall) begin
@@ -174,30 +182,71 @@ module bpu_hash (
     look_addr <= look_addr_next;
   end
 
+  assign block_addr = {look_addr[47:5] ^ STEP_KEY[look_step][47:5], look_addr[4:2]};
   assign next_block = look_addr[47:5] + 43'd1;
 
   // tags of the lookup being decided
-  logic [42:19]    virtual_high;
-  logic [14:12]    virtual_low;
-  logic [22:5]     step_block;
+  assign look_bank = look_addr[13] ^ look_addr[22];
+  assign look_btb_tag = look_addr[32:23] ^ look_addr[42:33];
+  assign look_sub_index = look_addr[14:12];
+
+  // History part of the tagged tags, kept with the lookup so that the compare
+  // tags leave registers through one XOR. A history that takes a new bit b
+  // changes its part by b in bits [1:0], because the folds are linear.
+  logic [3:0][11:0] tag_folds;
+  logic [3:0][11:0] tag_folds_next;
+  logic [3:0][11:0] shifted_tag_folds;
+  logic [3:0][11:0] global_tag_folds;
+  logic [3:0][11:0] restored_tag_folds;
+  logic [11:0]      taken_bit;
+
+  function automatic logic [3:0][11:0] tag_fold_set(input logic [47:0] value);
+    logic [3:0][11:0] result;
+    for (int n = 0; n < 4; n++) begin
+      result[n] = fold(value, LENGTH[n], 12) ^ {11'(fold(value, LENGTH[n], 11)), 1'b0};
+    end
+    return result;
+  endfunction
+
+  assign shifted_tag_folds = tag_fold_set({look_history[46:0], 1'b0});
+  assign global_tag_folds = tag_fold_set({history[46:0], 1'b0});
+  assign restored_tag_folds = tag_fold_set(restored_history);
+  assign taken_bit = {10'd0, predict_taken, predict_taken};
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      if (redirect_act) begin
+        tag_folds_next[n] = restored_tag_folds[n];
+      end else if (walk_continue) begin
+        tag_folds_next[n] = shifted_tag_folds[n];
+      end else if (predict) begin
+        tag_folds_next[n] = global_tag_folds[n] ^ taken_bit;
+      end else begin
+        tag_folds_next[n] = tag_folds[n];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_folds <= '0;
+    end else begin
+      tag_folds <= tag_folds_next;
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      look_tagged_tag[n] = look_addr[30:19] ^ tag_folds[n];
+    end
+  end
+
+  // folded histories of the candidates
   logic [3:0][6:0] current_folds;
   logic [3:0][6:0] shifted_folds;
   logic [3:0][6:0] restored_folds;
   logic [3:0][6:0] taken_folds;
 
-  assign virtual_high = look_addr[42:19] ^ STEP_KEY[look_step][42:19];
-  assign virtual_low = look_addr[14:12] ^ STEP_KEY[look_step][14:12];
-  assign look_bank = virtual_low[13] ^ virtual_high[22];
-  assign look_btb_tag = virtual_high[32:23] ^ virtual_high[42:33];
-  assign look_sub_index = virtual_low;
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      look_tagged_tag[n] = virtual_high[30:19] ^ fold(look_history, LENGTH[n], 12) ^ {11'(fold(look_history, LENGTH[n], 11)), 1'b0};
-    end
-  end
-
-  // folded histories of the candidates
   assign current_folds = row_folds(look_history);
   assign shifted_folds = row_folds({look_history[46:0], 1'b0});
   assign restored_folds = row_folds(restored_history);
@@ -206,11 +255,11 @@ module bpu_hash (
   // candidate index sets
   index_set_t [3:0] target_set;
   index_set_t       step_set;
+  index_set_t       redirect_set;
   index_set_t       early_set;
+  index_set_t       merged_set;
   index_set_t       index_next;
   logic [22:5]      early_block;
-  logic [3:0][6:0]  early_folds;
-  logic             early_lookup;
   logic [7:0]       write_select;
 
   always_comb begin
@@ -219,31 +268,22 @@ module bpu_hash (
     end
   end
 
-  assign step_block = look_addr[22:5] ^ STEP_KEY[look_step + 4'd1][22:5];
-  assign step_set = lookup_index(step_block, shifted_folds);
+  assign step_set = lookup_index(look_addr[22:5] ^ step_change[22:5], shifted_folds);
+  assign redirect_set = lookup_index(redirect_addr[22:5], restored_folds);
 
-  // start and held lookups run with the global history, which equals look_history then
-  assign early_lookup = early_redirect | early_start | early_held | early_fall;
-  assign early_block = ({18{early_redirect}} & redirect_addr[22:5])
-                     | ({18{early_start}} & fetch_addr[22:5])
+  // Start and held lookups use look_history, which equals the global history
+  // whenever no walk is under way.
+  assign early_block = ({18{early_start}} & fetch_addr[22:5])
                      | ({18{early_held}} & look_addr[22:5])
                      | ({18{early_fall}} & next_block[22:5]);
   assign write_select = 8'd1 << {write_bank, write_way};
 
   always_comb begin
-    if (early_redirect) begin
-      early_folds = restored_folds;
-    end else if (early_fall) begin
-      early_folds = shifted_folds;
-    end else begin
-      early_folds = current_folds;
+    early_set = lookup_index(early_block, early_fall ? shifted_folds : current_folds);
+    if (!(early_start | early_held | early_fall)) begin
+      early_set.btb_enable = '0;
+      early_set.table_read = 1'b0;
     end
-  end
-
-  always_comb begin
-    early_set = lookup_index(early_block, early_folds);
-    early_set.btb_enable = early_set.btb_enable & {8{early_lookup}};
-    early_set.table_read = early_lookup;
     if (early_write) begin
       early_set.btb_enable = write_select;
       early_set.btb_write = write_select;
@@ -256,9 +296,12 @@ module bpu_hash (
     end
   end
 
+  // the redirect settles well ahead of the decision and joins the early set
+  assign merged_set = early_redirect ? redirect_set : early_set;
+
   // late select
   always_comb begin
-    index_next = ({INDEX_BITS{select_step}} & step_set) | ({INDEX_BITS{select_early}} & early_set);
+    index_next = ({INDEX_BITS{select_step}} & step_set) | ({INDEX_BITS{select_early}} & merged_set);
     for (int w = 0; w < 4; w++) begin
       index_next = index_next | ({INDEX_BITS{select_way[w]}} & target_set[w]);
     end

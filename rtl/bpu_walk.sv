@@ -17,13 +17,14 @@ module bpu_walk (
   input  logic                      btb_write_valid,
 
   // lookup being decided
-  input  logic [47:2]               look_addr,
+  input  logic [47:2]               block_addr,
   input  logic [47:5]               next_block,
   input  logic [47:0]               history,
+  input  logic [3:0]                way_hit,
+  input  logic [3:0][2:0]           way_slot,
   input  logic [3:0][1:0]           way_kind,
   input  logic [3:0][1:0]           way_use,
   input  logic [3:0][45:0]          way_target,
-  input  logic [7:0][3:0]           slot_way,
   input  logic [1:0]                victim,
   input  logic [7:0]                direction,
   input  logic [7:0][2:0]           provider,
@@ -100,7 +101,8 @@ module bpu_walk (
   /* verilator lint_on UNUSEDSIGNAL */
   logic       block_lookup;
   logic       walk_step;
-  logic       decide_active;
+  logic       walk_limit_one;
+  logic       lookup_active;
   logic       held;
   logic       kept;
   logic       decided;
@@ -108,14 +110,16 @@ module bpu_walk (
   logic [3:0] limit;
   logic       at_limit;
 
-  assign block_lookup = look_step == 4'd1;
   assign walk_step = !block_lookup;
+  // Terms from registers alone steer the early candidate. The redirect, whose
+  // open check is deeper, acts only at the late select and on the registers.
   assign redirect_act = redirect_valid & redirect_open;
-  assign fetch_start = !stream_running & fetch_valid & !redirect_act;
-  assign decide_active = stream_running & look_presented & !redirect_act;
-  assign held = decide_active & block_lookup & (buffer_full | !entry_free);
-  assign decided = decide_active & !held;
+  assign early_start = !stream_running & fetch_valid;
+  assign fetch_start = early_start & !redirect_act;
+  assign lookup_active = stream_running & look_presented;
+  assign held = lookup_active & block_lookup & (buffer_full | !entry_free);
   assign kept = stream_running & !look_presented;
+  assign decided = lookup_active & !held & !redirect_act;
 
   always_comb begin
     if (walk_limit == 4'd0) begin
@@ -127,8 +131,10 @@ module bpu_walk (
     end
   end
 
+  // a block lookup is step 1, which meets the limit only when the limit is 1
   assign limit = block_lookup ? limit_clamped : walk_limit_used;
-  assign at_limit = look_step == limit;
+  assign walk_limit_one = walk_limit <= 4'd1;
+  assign at_limit = block_lookup ? walk_limit_one : look_step == walk_limit_used;
 
   // slots that may end this lookup
   logic [7:0] exit_enable;
@@ -136,70 +142,75 @@ module bpu_walk (
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       if (block_lookup) begin
-        exit_enable[s] = 3'(s) >= look_addr[4:2];
+        exit_enable[s] = 3'(s) >= block_addr[4:2];
       end else begin
         exit_enable[s] = 3'(s) == walk_slot;
       end
     end
   end
 
-  // BTB view of each slot
+  // first exit, taken-and-hit
+  // Each way holds one slot, so the first exit is the exiting way that no
+  // exiting way of an earlier slot precedes. Everything but the direction comes
+  // from the BTB word, so the direction enters the decision last. At a walk
+  // step only the walk slot is enabled, and an entry of any kind ends the walk
+  // when its direction is taken.
+  logic [3:0]      way_enabled;
+  logic [3:0]      way_direction;
+  logic [3:0]      way_unconditional;
+  logic [3:0]      way_direct;
+  logic [3:0]      way_exits;
+  logic [3:0]      way_first;
+  logic [3:0][3:0] way_before;
+  logic [3:0]      exit_way;
+  logic [3:0]      target_way;
+  logic            target_found;
+  logic            exit_found;
+  logic            walk_candidate;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_enabled[w] = way_hit[w] & exit_enable[way_slot[w]];
+      way_direction[w] = direction[way_slot[w]];
+      way_unconditional[w] = walk_step | way_kind[w] != KIND_CONDITIONAL;
+      way_direct[w] = block_lookup & way_kind[w] == KIND_DIRECT;
+      way_exits[w] = way_unconditional[w] | way_direction[w];
+      for (int other = 0; other < 4; other++) begin
+        way_before[other][w] = way_enabled[other] & way_slot[other] < way_slot[w];
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      way_first[w] = way_enabled[w];
+      for (int other = 0; other < 4; other++) begin
+        if (way_before[other][w] && way_exits[other]) begin
+          way_first[w] = 1'b0;
+        end
+      end
+      exit_way[w] = way_first[w] & way_exits[w];
+      target_way[w] = way_first[w] & (way_direct[w] | way_direction[w]);
+    end
+  end
+
+  assign target_found = |target_way;
+  assign exit_found = |(way_enabled & way_exits);
+  assign walk_candidate = |(way_first & way_unconditional & ~way_direct & ~way_direction);
+
+  // BTB view of each slot, for the records
   logic [7:0]      slot_hit;
-  logic [7:0][1:0] slot_kind;
   logic [7:0][1:0] slot_use;
   logic [7:0][1:0] slot_way_index;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      slot_hit[s] = |slot_way[s];
-      slot_kind[s] = '0;
+      slot_hit[s] = 1'b0;
       slot_use[s] = '0;
       slot_way_index[s] = '0;
       for (int w = 0; w < 4; w++) begin
-        slot_kind[s] = slot_kind[s] | ({2{slot_way[s][w]}} & way_kind[w]);
-        slot_use[s] = slot_use[s] | ({2{slot_way[s][w]}} & way_use[w]);
-        slot_way_index[s] = slot_way_index[s] | ({2{slot_way[s][w]}} & 2'(w));
-      end
-    end
-  end
-
-  // first exit from the start slot, taken-and-hit
-  // At a walk step only the walk slot can exit, and an entry of any kind ends
-  // the walk when its direction is taken.
-  logic [7:0] exit_here;
-  logic [7:0] target_here;
-  logic [7:0] first_exit;
-  logic       exit_found;
-  logic [3:0] exit_way;
-  logic [3:0] target_way;
-  logic       walk_candidate;
-
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      exit_here[s] = exit_enable[s] & slot_hit[s] & (walk_step | slot_kind[s] != KIND_CONDITIONAL | direction[s]);
-      target_here[s] = direction[s] | (block_lookup & slot_kind[s] == KIND_DIRECT);
-    end
-  end
-
-  always_comb begin
-    logic earlier;
-    earlier = 1'b0;
-    for (int s = 0; s < 8; s++) begin
-      first_exit[s] = exit_here[s] & !earlier;
-      earlier = earlier | exit_here[s];
-    end
-  end
-
-  assign exit_found = |exit_here;
-  assign walk_candidate = |(first_exit & ~target_here);
-
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      exit_way[w] = 1'b0;
-      target_way[w] = 1'b0;
-      for (int s = 0; s < 8; s++) begin
-        exit_way[w] = exit_way[w] | (first_exit[s] & slot_way[s][w]);
-        target_way[w] = target_way[w] | (first_exit[s] & target_here[s] & slot_way[s][w]);
+        if (way_hit[w] && way_slot[w] == 3'(s)) begin
+          slot_hit[s] = 1'b1;
+          slot_use[s] = way_use[w];
+          slot_way_index[s] = 2'(w);
+        end
       end
     end
   end
@@ -227,19 +238,18 @@ module bpu_walk (
   logic late_enable;
   logic write_go;
 
-  assign late_enable = decided & !scan_en;
-  assign select_way = {4{late_enable & !btb_write_valid}} & target_way;
-  assign select_step = late_enable & continue_walk;
-  assign select_early = !scan_en & !(|select_way) & !select_step;
-
   assign early_sweep = sweep;
   assign early_redirect = redirect_act;
-  assign early_start = fetch_start;
-  assign early_write = btb_write_valid & !redirect_act & !fetch_start;
-  assign early_held = !btb_write_valid & !redirect_act & (held | kept);
-  assign early_fall = !btb_write_valid & decided & block_lookup;
+  assign early_write = btb_write_valid & !early_start;
+  assign early_held = !btb_write_valid & (held | kept);
+  assign early_fall = !btb_write_valid & lookup_active & !held & block_lookup;
 
-  assign write_go = early_write & !walk_continue;
+  assign late_enable = lookup_active & !held & !redirect_act & !scan_en;
+  assign select_way = {4{late_enable & !btb_write_valid}} & target_way;
+  assign select_step = late_enable & continue_walk;
+  assign select_early = !scan_en & !(late_enable & ((target_found & !btb_write_valid) | continue_walk));
+
+  assign write_go = early_write & !redirect_act & !walk_continue;
   assign btb_write_pop = write_go;
   assign stream_next = redirect_act | fetch_start | (stream_running & !(decided & stall));
 
@@ -248,10 +258,12 @@ module bpu_walk (
       stream_running <= 1'b0;
       look_presented <= 1'b0;
       look_step <= 4'd1;
+      block_lookup <= 1'b1;
     end else begin
       stream_running <= stream_next;
       look_presented <= stream_next & !write_go;
       look_step <= walk_continue ? look_step + 4'd1 : 4'd1;
+      block_lookup <= !walk_continue;
     end
   end
 
@@ -271,12 +283,10 @@ module bpu_walk (
   always_comb begin
     first_slot = '0;
     exit_kind = '0;
-    for (int s = 0; s < 8; s++) begin
-      first_slot = first_slot | ({3{first_exit[s]}} & 3'(s));
-      exit_kind = exit_kind | ({2{first_exit[s]}} & slot_kind[s]);
-    end
     exit_target = '0;
     for (int w = 0; w < 4; w++) begin
+      first_slot = first_slot | ({3{exit_way[w]}} & way_slot[w]);
+      exit_kind = exit_kind | ({2{exit_way[w]}} & way_kind[w]);
       exit_target = exit_target | ({46{exit_way[w]}} & way_target[w]);
     end
   end
@@ -310,7 +320,7 @@ module bpu_walk (
   assign pred_steps = (pred_kind == KIND_INDIRECT) ? look_step : 4'd0;
   assign pred_signature = pred_target[9:2] ^ pred_target[17:10];
 
-  assign pred_data = {look_addr, 2'd0, pred_taken, pred_offset, pred_kind, pred_target, pred_steps, stall, alloc_tag};
+  assign pred_data = {block_addr, 2'd0, pred_taken, pred_offset, pred_kind, pred_target, pred_steps, stall, alloc_tag};
 
   // walk record
   // Step 1 is kept when a walk starts, and each later step when the walk goes
