@@ -62,9 +62,55 @@ puts $report $worst_path
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
 puts $report "check_setup"
 puts $report $unconstrained
+set faults {}
+if {[string trim $unconstrained] ne ""} {
+    lappend faults "check_setup finds unconstrained or unclocked endpoints"
+}
+
+# macros inside the core, fixed and apart
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "macro [$inst getName] is not inside the core"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend faults "macro [$inst getName] is [$inst getPlacementStatus]"
+    }
+    foreach {name other} $boxes {
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            lappend faults "macro [$inst getName] overlaps $name"
+        }
+    }
+    lappend boxes [$inst getName] $box
+}
+
+# every supply pin on its net
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies > 0} {
+    lappend faults "$open_supplies supply pins are unconnected"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend faults "$net grid: $message"
+    }
+}
+
+puts $report "faults"
+puts $report [join $faults "\n"]
 close $report
 
 puts [exec cat $::env(REPORTS_DIR)/3_place_summary.txt]
-if {[string trim $unconstrained] ne ""} {
-    error "check_setup finds unconstrained or unclocked endpoints"
+if {[llength $faults] > 0} {
+    error [join $faults "; "]
 }
