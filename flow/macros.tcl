@@ -3,7 +3,9 @@
 # Each row holds one BTB bank and half of the direction tables. Macros stand
 # in pairs whose pins face a shared channel, and the address pins, which end
 # the redirect loop, are turned towards the centre band. The middle of each
-# row stays free for the link pins.
+# row stays free for the link pins. The tables stand next to that window and
+# the BTB pairs at the row ends, because the tables' tag compare starts the
+# longest chain of the loop and the BTB read data has some 30 ps more.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -71,9 +73,9 @@ foreach {side bank half} {north u_bank0 lo south u_bank1 hi} {
     set btb_channel [channel_width $block $way0]
     set table_channel [channel_width $block $base]
 
-    # west half: a table pair, then a BTB pair
+    # west half: a BTB pair at the row end, then a table pair
     set x $core_left
-    foreach {first second channel} [list $base $table1 $table_channel $way0 $way1 $btb_channel] {
+    foreach {first second channel} [list $way0 $way1 $btb_channel $base $table1 $table_channel] {
         place_one $first $x [row_y $block $side $first $core_bottom $core_top] $side east
         set x [expr {$x + [width_of $block $first] + $channel}]
         place_one $second $x [row_y $block $side $second $core_bottom $core_top] $side west
@@ -81,14 +83,15 @@ foreach {side bank half} {north u_bank0 lo south u_bank1 hi} {
     }
     set window_begin $x
 
-    # east half: a single table facing the window, a BTB pair and a table pair
-    set east_width [expr {[width_of $block $table2] + [width_of $block $way2] + $btb_channel + [width_of $block $way3] \
-        + [width_of $block $table3] + $table_channel + [width_of $block $table4]}]
+    # east half: a single table facing the window, a table pair, and a BTB
+    # pair at the row end
+    set east_width [expr {[width_of $block $table2] + [width_of $block $table3] + $table_channel \
+        + [width_of $block $table4] + [width_of $block $way2] + $btb_channel + [width_of $block $way3]}]
     set x [expr {$core_right - $east_width}]
     set window_end $x
     place_one $table2 $x [row_y $block $side $table2 $core_bottom $core_top] $side west
     set x [expr {$x + [width_of $block $table2]}]
-    foreach {first second channel} [list $way2 $way3 $btb_channel $table3 $table4 $table_channel] {
+    foreach {first second channel} [list $table3 $table4 $table_channel $way2 $way3 $btb_channel] {
         place_one $first $x [row_y $block $side $first $core_bottom $core_top] $side east
         set x [expr {$x + [width_of $block $first] + $channel}]
         place_one $second $x [row_y $block $side $second $core_bottom $core_top] $side west
