@@ -175,10 +175,18 @@ module bpu_walk (
       way_unconditional[w] = walk_step | way_kind[w] != KIND_CONDITIONAL;
       way_direct[w] = block_lookup & way_kind[w] == KIND_DIRECT;
       way_exits[w] = way_unconditional[w] | way_direction[w];
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
       for (int other = 0; other < 4; other++) begin
         way_before[other][w] = way_enabled[other] & way_slot[other] < way_slot[w];
       end
     end
+  end
+
+  always_comb begin
     for (int w = 0; w < 4; w++) begin
       way_first[w] = way_enabled[w];
       for (int other = 0; other < 4; other++) begin
