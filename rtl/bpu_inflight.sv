@@ -157,7 +157,7 @@ module bpu_inflight #(
         end else begin
           if (resolve_mark && resolve_select[i]) begin
             resolved[i] <= 1'b1;
-            mispredicted[i] <= mispredicted[i] | resolve_mispredict;
+            mispredicted[i] <= resolve_mispredict;
           end
           if (redirect_take && redirect_select[i]) begin
             redirected[i] <= 1'b1;

@@ -56,9 +56,9 @@ module bpu_pred_buffer #(
     end
   end
 
-  // output register, cleared by reset so that the pred outputs are never unknown
+  // the outputs read zero while no prediction is held
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !valid_next[0]) begin
       entry[0] <= '0;
     end else if (shift[0]) begin
       entry[0] <= entry[1];
