@@ -95,7 +95,7 @@ module bpu_btb (
   );
 
   // way hit
-  // The bank joins the valid bit ahead of the tag compare, so that no mux stands
+  // the bank joins the valid bit ahead of the tag compare, so that no mux stands
   // between a macro and its compare. Revision B0 adds its alias term to way_valid.
   logic [1:0][3:0] way_valid;
   logic [1:0][3:0] tag_match;

@@ -195,7 +195,7 @@ module bpu_direction (
   end
 
   // provider and alternate for training
-  // Tables are visited from T1 up, so the last match is the provider and the
+  // tables are visited from T1 up, so the last match is the provider and the
   // direction it replaces is the alternate.
   always_comb begin
     for (int s = 0; s < 8; s++) begin

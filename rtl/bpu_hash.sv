@@ -149,7 +149,7 @@ module bpu_hash (
     end
   end
 
-  // During a walk look_addr holds the virtual block of the step, so that the
+  // during a walk look_addr holds the virtual block of the step, so that the
   // compare tags come straight from registers.
   assign step_change = STEP_KEY[look_step][47:5] ^ STEP_KEY[look_step + 4'd1][47:5];
 
@@ -190,7 +190,7 @@ module bpu_hash (
   assign look_btb_tag = look_addr[32:23] ^ look_addr[42:33];
   assign look_sub_index = look_addr[14:12];
 
-  // History part of the tagged tags, kept with the lookup so that the compare
+  // history part of the tagged tags, kept with the lookup so that the compare
   // tags leave registers through one XOR. A history that takes a new bit b
   // changes its part by b in bits [1:0], because the folds are linear.
   logic [3:0][11:0] tag_folds;
@@ -271,7 +271,7 @@ module bpu_hash (
   assign step_set = lookup_index(look_addr[22:5] ^ step_change[22:5], shifted_folds);
   assign redirect_set = lookup_index(redirect_addr[22:5], restored_folds);
 
-  // Start and held lookups use look_history, which equals the global history
+  // start and held lookups use look_history, which equals the global history
   // whenever no walk is under way.
   assign early_block = ({18{early_start}} & fetch_addr[22:5])
                      | ({18{early_held}} & look_addr[22:5])

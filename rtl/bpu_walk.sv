@@ -111,7 +111,7 @@ module bpu_walk (
   logic       at_limit;
 
   assign walk_step = !block_lookup;
-  // Terms from registers alone steer the early candidate. The redirect, whose
+  // terms from registers alone steer the early candidate. The redirect, whose
   // open check is deeper, acts only at the late select and on the registers.
   assign redirect_act = redirect_valid & redirect_open;
   assign early_start = !stream_running & fetch_valid;
@@ -150,7 +150,7 @@ module bpu_walk (
   end
 
   // first exit, taken-and-hit
-  // Each way holds one slot, so the first exit is the exiting way that no
+  // each way holds one slot, so the first exit is the exiting way that no
   // exiting way of an earlier slot precedes. Everything but the direction comes
   // from the BTB word, so the direction enters the decision last. At a walk
   // step only the walk slot is enabled, and an entry of any kind ends the walk
@@ -331,7 +331,7 @@ module bpu_walk (
   assign pred_data = {block_addr, 2'd0, pred_taken, pred_offset, pred_kind, pred_target, pred_steps, stall, alloc_tag};
 
   // walk record
-  // Step 1 is kept when a walk starts, and each later step when the walk goes
+  // step 1 is kept when a walk starts, and each later step when the walk goes
   // on past it. The step that ends the walk goes into the record directly.
   slot_record_t [7:0]  slot_record;
   step_record_t        step_record;
