@@ -52,10 +52,24 @@ proc channel_width {block name} {
 }
 
 # Unturned, a macro has its pins on the west edge, read data at the bottom and
-# address at the top.
-proc place_one {name x y side facing} {
+# address at the top. place_macro puts the pins on track and may round a
+# macro a few nm past the core edge, so it steps back one track pitch at a
+# time until it lies inside.
+proc place_one {block name x y side facing} {
     set turn [dict get {north,east R180 north,west MX south,east MY south,west R0} $side,$facing]
-    place_macro -macro_name $name -location [list $x $y] -orientation $turn
+    set core [$block getCoreArea]
+    set step [expr {$side eq "north" ? -0.048 : 0.048}]
+    set inst [$block findInst $name]
+    for {set try 0} {$try < 4} {incr try} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list $x $y] -orientation $turn
+        set box [$inst getBBox]
+        if {[$box yMax] <= [$core yMax] && [$box yMin] >= [$core yMin]} {
+            return
+        }
+        set y [expr {$y + $step}]
+    }
+    error "$name does not fit inside the core"
 }
 
 proc row_y {block side name core_bottom core_top} {
@@ -76,9 +90,9 @@ foreach {side bank half} {north u_bank0 lo south u_bank1 hi} {
     # west half: a BTB pair at the row end, then a table pair
     set x $core_left
     foreach {first second channel} [list $way0 $way1 $btb_channel $base $table1 $table_channel] {
-        place_one $first $x [row_y $block $side $first $core_bottom $core_top] $side east
+        place_one $block $first $x [row_y $block $side $first $core_bottom $core_top] $side east
         set x [expr {$x + [width_of $block $first] + $channel}]
-        place_one $second $x [row_y $block $side $second $core_bottom $core_top] $side west
+        place_one $block $second $x [row_y $block $side $second $core_bottom $core_top] $side west
         set x [expr {$x + [width_of $block $second]}]
     }
     set window_begin $x
@@ -89,12 +103,12 @@ foreach {side bank half} {north u_bank0 lo south u_bank1 hi} {
         + [width_of $block $table4] + [width_of $block $way2] + $btb_channel + [width_of $block $way3]}]
     set x [expr {$core_right - $east_width}]
     set window_end $x
-    place_one $table2 $x [row_y $block $side $table2 $core_bottom $core_top] $side west
+    place_one $block $table2 $x [row_y $block $side $table2 $core_bottom $core_top] $side west
     set x [expr {$x + [width_of $block $table2]}]
     foreach {first second channel} [list $table3 $table4 $table_channel $way2 $way3 $btb_channel] {
-        place_one $first $x [row_y $block $side $first $core_bottom $core_top] $side east
+        place_one $block $first $x [row_y $block $side $first $core_bottom $core_top] $side east
         set x [expr {$x + [width_of $block $first] + $channel}]
-        place_one $second $x [row_y $block $side $second $core_bottom $core_top] $side west
+        place_one $block $second $x [row_y $block $side $second $core_bottom $core_top] $side west
         set x [expr {$x + [width_of $block $second]}]
     }
 
