@@ -41,27 +41,34 @@ with_output_to_variable worst { report_worst_slack -max -digits 1 }
 with_output_to_variable total { report_tns -max -digits 1 }
 puts $report [string trim $worst]
 puts $report [string trim $total]
-puts $report ""
-puts $report "worst endpoints"
-with_output_to_variable paths { report_checks -path_delay max -group_path_count 20 -format end }
-puts $report $paths
 
-# redirect loop: macro read data to macro address pins
+# worst endpoints and paths
+set timing $::env(REPORTS_DIR)/3_place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $timing
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} >> $timing
+
+# redirect loop: macro read data to macro address pins, by macro
 set macros [get_cells -filter "ref_name =~ fake*" *]
 set address [concat [get_pins -of_objects $macros -filter "name =~ addr_in*"] \
     [get_pins -of_objects $macros -filter "name =~ raddr_in*"]]
-puts $report "redirect loop"
-with_output_to_variable loop { report_checks -path_delay max -from $macros -to $address -group_path_count 10 -format end }
-puts $report $loop
-with_output_to_variable loop_path { report_checks -path_delay max -from $macros -to $address -fields {fanout cap slew} }
-puts $report $loop_path
-with_output_to_variable worst_path { report_checks -path_delay max -fields {fanout cap slew} }
-puts $report $worst_path
+set loop $::env(REPORTS_DIR)/3_place_loop.rpt
+report_checks -path_delay max -from $macros -to $address -group_path_count 20 -format end > $loop
+report_checks -path_delay max -from $macros -to $address -fields {fanout cap slew} >> $loop
+puts $report ""
+puts $report "redirect loop slack, ps: worst path from and to each macro"
+foreach macro $macros {
+    set own [concat [get_pins -of_objects $macro -filter "name =~ addr_in*"] \
+        [get_pins -of_objects $macro -filter "name =~ raddr_in*"]]
+    set from [lindex [find_timing_paths -path_delay max -from $macro -to $address] 0]
+    set to [lindex [find_timing_paths -path_delay max -from $macros -to $own] 0]
+    puts $report [format "%-32s %7.1f %7.1f" [get_full_name $macro] [get_property $from slack] [get_property $to slack]]
+}
 
 # constraints
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
+puts $report ""
 puts $report "check_setup"
-puts $report $unconstrained
+puts $report [string trim $unconstrained]
 set faults {}
 if {[string trim $unconstrained] ne ""} {
     lappend faults "check_setup finds unconstrained or unclocked endpoints"
@@ -106,6 +113,7 @@ foreach net {VDD VSS} {
     }
 }
 
+puts $report ""
 puts $report "faults"
 puts $report [join $faults "\n"]
 close $report
