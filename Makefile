@@ -53,11 +53,11 @@ $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/$(DESIGN).v, \
   $(SYNTH_DIR)/$(DESIGN).v constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl tools/flow.mk))
 
-# placement: global placement, pins, spare cells, scan chains, repair and
-# detailed placement
+# placement: global placement, pins, spare cells, scan chains, repair,
+# detailed placement and setup repair
 $(eval $(call layout_stage,place,$(STAMP_DIR)/floorplan.done, \
   $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/global_place_hook.tcl \
-  flow/spares.tcl flow/scan_stitch.tcl tools/flow.mk))
+  flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl tools/flow.mk))
 
 # placed timing at the slow corner; fails on a constraint that matches nothing
 # or an endpoint that no constraint reaches

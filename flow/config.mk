@@ -49,3 +49,5 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_hook.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+export TNS_END_PERCENT = 100
