@@ -1,0 +1,141 @@
+Asterion-BPU design review
+==========================
+
+The plan was reviewed before design work by three passes that had only the
+requirements and the plan: ordinary operation, limits, errors and mode
+changes, and the budgets. Each finding below came with a failing case. The
+plan was corrected for every finding except D9. The last column names the
+testbench run (``+test=NAME``) or the layout run that covers the finding. A
+run named here that does not exist yet is listed as open in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - A block with no branch was never resolved and held the table head; a
+       block with two branches got two resolutions.
+     - serious
+     - Exactly one resolution per prediction, describing the block's exit
+       and marking earlier conditional slots not taken.
+     - testbench run ``inflight``: branchless and multi-branch blocks fill
+       the table four times over; every entry is released
+   * - D2
+     - With the table full, the head's mispredict resolution released it
+       before its redirect, and the redirect restored a wrong-path history.
+     - serious
+     - A mispredicted entry stays until its redirect is taken.
+     - testbench run ``redirect``: resolution 1, 2 and 5 cycles before the
+       redirect, and after it
+   * - D3
+     - A late wrong-path resolution trained a reused entry; a redirect held
+       across ``rst_n`` restored a cleared checkpoint.
+     - serious
+     - Generation bit in every tag; tags that name no open entry are taken
+       and ignored; held resolutions for released entries are dropped.
+     - testbench runs ``redirect`` (late wrong-path resolution) and
+       ``resets`` (redirect held across ``rst_n``)
+   * - D4
+     - A restart after a mispredicted conditional or indirect used the
+       history without the resolved outcome.
+     - serious
+     - ``redirect_taken`` on the redirect link; one history bit per
+       prediction, an indirect branch counting as taken; walk steps shift a
+       copy.
+     - every testbench run, through the cycle-by-cycle comparison with the
+       reference model after mispredicts
+   * - D5
+     - Two alternating targets overwrote each other at step 1 and the walk
+       never grew.
+     - serious
+     - A target absent from the looked-up steps is written at step ``k + 1``
+       when the walk ended taken below its limit.
+     - testbench run ``walk``: two and four alternating targets; mispredicts
+       stop and the walk reaches steps 2 and 4
+   * - D6
+     - BTB writes lengthened the first prediction after a redirect and held
+       a walk one cycle per write.
+     - serious
+     - Writes queue and take only slots that are neither a stream's first
+       lookup nor a walk step; ``resolve_ready`` falls while the queue is
+       full.
+     - testbench run ``btbwrite``: latency of three cycles and a hold of
+       ``k - 1`` cycles asserted with writes queued
+   * - D7
+     - The loop from direction-ready to the macro address pins took 413 ps
+       in LVT against 220 planned.
+     - serious
+     - Budget rebuilt from Liberty, SLVT on the loop, early candidates
+       merged a cycle ahead, five-input late mux, bank folded into way-hit,
+       loop nets on M6 and M7.
+     - placement run: worst loop paths at SS with slack and SLVT share, in
+       runs/
+   * - D8
+     - A spare gate on the way-hit nets costs 80 to 140 ps at SS, more than
+       the 50 ps planned for B0.
+     - serious
+     - The B0 term joins each way's valid qualification ahead of the tag
+       compare, which keeps at least 100 ps of slack in A0.
+     - A0 timing report at that join; the B0 ECO run and its sign-off
+   * - D9
+     - The locked ceiling of 96,000 cells lets synthesis reach 144,000.
+     - serious
+     - No change: the locked value is a ceiling at twice the plan. The
+       planned size is held by the project's own count against 48,000 with
+       ``INFLIGHT_ENTRIES`` set.
+     - cell count at each synthesis, in runs/
+   * - D10
+     - A wrong-path prediction left in the cycle of a redirect.
+     - minor
+     - The prediction decided in the cycle a redirect is taken is dropped,
+       and the output buffer is emptied.
+     - testbench assertion in every run: no old-stream prediction after a
+       taken redirect
+   * - D11
+     - The throughput figure could not reach its target as first defined.
+     - minor
+     - ``throughput_pct`` counts cycles with a running, unblocked stream and
+       a free entry, less BTB write slots and walk holds; the model counts
+       the same.
+     - testbench run ``workload`` prints 100
+   * - D12
+     - The walk limit changed in mid-walk, or was set to 0 or 13 to 15.
+     - minor
+     - Limit and B0 bit sampled at step 1; limit clamped to 1 to 12.
+     - testbench run ``config``: limit writes during walks and each illegal
+       value
+   * - D13
+     - ``cfg_clk_en`` registered, not alternating, or held low.
+     - minor
+     - It drives the clock gate unregistered and must alternate;
+       ``s_axi_aresetn`` spans at least two ``cfg_clk`` cycles.
+     - testbench drives the phase as specified; run ``resets``: a reset of
+       the configuration domain alone in mid-traffic
+   * - D14
+     - B0's new flop against the frozen clock tree.
+     - minor
+     - It joins an existing ``cfg_clk`` leaf and chain and is listed as the
+       one added sink, or a spare scan flop placed in A0 serves.
+     - B0 sign-off, check ``frozen``
+   * - D15
+     - Macro pins on one edge, read data and address 20 to 40 um apart.
+     - minor
+     - Address pins face the centre band and the read-data run is budgeted.
+     - floorplan check of macro orientation
+   * - D16
+     - No layer joined M6 to M8 in the grid.
+     - minor
+     - Vertical M7 straps.
+     - grid and static IR-drop checks
+   * - D17
+     - Hold buffers on every ``clk`` to ``cfg_clk`` bit with ``cfg_clk``
+       registers at 420 ps.
+     - minor
+     - ``cfg_clk`` registers balanced to the ``clk`` insertion; 420 ps is a
+       cap.
+     - insertion and skew script after the clock tree
