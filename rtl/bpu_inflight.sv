@@ -72,15 +72,15 @@ module bpu_inflight #(
   assign redirect_open = |redirect_select;
   assign resolve_open = |resolve_select;
 
-  // record reads
+  // record reads, selected by index alone to keep the open test off the mux
   always_comb begin
     logic [RECORD_BITS-1:0] record_bits;
     logic [47:0]            checkpoint;
     record_bits = '0;
     checkpoint = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      record_bits = record_bits | ({RECORD_BITS{resolve_select[i]}} & records[i]);
-      checkpoint = checkpoint | ({48{redirect_select[i]}} & records[i].checkpoint);
+      record_bits = record_bits | ({RECORD_BITS{resolve_tag[3:0] == 4'(i)}} & records[i]);
+      checkpoint = checkpoint | ({48{redirect_tag[3:0] == 4'(i)}} & records[i].checkpoint);
     end
     resolve_record = record_bits;
     redirect_checkpoint = checkpoint;

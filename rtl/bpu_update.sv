@@ -494,6 +494,8 @@ module bpu_update (
   logic [7:0]           slot_outcome;
   logic [7:0]           slot_first_table;
   direction_record_t    slot_entry [8];
+  slot_write_t          slot_taken_write [8];
+  slot_write_t          slot_not_taken_write [8];
   slot_write_t          slot_write [8];
 
   assign step_address_constant = step_constant(step);
@@ -537,7 +539,10 @@ module bpu_update (
           slot_outcome[s] = head.kind[1] ? target_step == 4'd1 : 1'b1;
         end
       end
-      slot_write[s] = train_slot(slot_train[s], slot_outcome[s], slot_entry[s], slot_first_table[s], index.sub_index, index.tags);
+      // both outcomes are built ahead of the walk analysis, which settles last
+      slot_taken_write[s] = train_slot(slot_train[s], 1'b1, slot_entry[s], slot_first_table[s], index.sub_index, index.tags);
+      slot_not_taken_write[s] = train_slot(slot_train[s], 1'b0, slot_entry[s], slot_first_table[s], index.sub_index, index.tags);
+      slot_write[s] = slot_outcome[s] ? slot_taken_write[s] : slot_not_taken_write[s];
     end
   end
 
