@@ -5,6 +5,10 @@ GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
+# versions, part of each stage's fingerprint
+SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+LAYOUT_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
+
 # synthesis at the slow corner, LVT and SLVT, macros' views last
 SYNTH_ENV := \
   SYNTH_DIR=$(SYNTH_DIR) \
