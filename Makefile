@@ -30,18 +30,20 @@ endef
 
 # synthesis
 $(STAMP_DIR)/synth.sum: FORCE
-	$(call fingerprint,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk,$(RTL_FILES) INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES))
+	$(call fingerprint,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk,$(RTL_FILES) INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES) $(SYNTH_VERSION))
 
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth.sum
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	$(run_synthesis)
 
 # A layout stage follows the one before it, and its recipe run_STAGE in
-# tools/flow.mk leaves a database and a DEF for each step it saves.
+# tools/flow.mk leaves a database and a DEF for each step it saves. The
+# router's version and thread count are settings too, since either can move
+# the result.
 # $(1) stage, $(2) what it follows, $(3) the files whose content it reads
 define layout_stage
 $(STAMP_DIR)/$(1).sum: $(2) FORCE
-	$$(call fingerprint,$(3))
+	$$(call fingerprint,$(3),$(LAYOUT_VERSION) THREADS=$(THREADS))
 
 $(STAMP_DIR)/$(1).done: $(STAMP_DIR)/$(1).sum
 	$$(run_$(1))
