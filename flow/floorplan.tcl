@@ -30,23 +30,23 @@ foreach inst [$block getInsts] {
 set placed_area [expr {1.20 * ($cell_area + $scan_area)}]
 set core_area [expr {($placed_area + $macro_area) / 0.52}]
 
-# 1.5:1 die; the margins keep the core on the row and M1 grids
+# 1.5:1 die around that core
+# The margin keeps the core on the row and M1 grids, and the die height H
+# solves (1.5 H - 2 margin)(H - 2 margin) = core area.
 set site_width 0.054
 set row_height 0.270
-set margin_x 2.160
-set margin_y 2.160
-set linear [expr {3.0 * $margin_y + 2.0 * $margin_x}]
-set die_height [expr {($linear + sqrt($linear * $linear - 6.0 * (4.0 * $margin_x * $margin_y - $core_area))) / 3.0}]
-set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
-set sites [expr {round((1.5 * $die_height - 2 * $margin_x) / $site_width)}]
+set margin 2.160
+set die_height [expr {(5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_area)) / 3.0}]
+set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
+set sites [expr {round((1.5 * $die_height - 2 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 
 puts [format "floorplan: cells %.0f um2, scan swap %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%% after growth" \
     $die_width $die_height $core_width $core_height [expr {100.0 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
