@@ -52,7 +52,7 @@ endef
 
 # floorplan: outline, pin windows, scan flops, macros, taps and power grid
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/$(DESIGN).v, \
-  $(SYNTH_DIR)/$(DESIGN).v constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+  $(SYNTH_DIR)/$(DESIGN).v constraints/func.sdc flow/config.mk flow/scan_enable_free.tcl flow/floorplan.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl tools/flow.mk))
 
 # placement: global placement, pins, spare cells, scan chains, repair,

@@ -6,6 +6,7 @@ export PLATFORM = asap7
 export DESIGN_NAME = asterion_bpu
 export DESIGN_NICKNAME = asterion_bpu
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/scan_enable_free.tcl
 
 # cells and corners
 # The first Vt gives the flops, ties and clock buffers. SLVT is left to the
