@@ -187,8 +187,10 @@ module bpu_update (
 
   assign push = resolve_valid && resolve_ready;
 
-  // resolutions still held for entries that a redirect releases are dropped
-  assign keep_head = head_valid && !take && !(redirect_take && release_mask[head.tag[3:0]]);
+  // Resolutions still held for entries that a redirect releases are dropped.
+  // The head's generation is known from record_open; the second entry is
+  // matched by index alone, because only one tag is looked up per cycle.
+  assign keep_head = head_valid && !take && !(redirect_take && record_open && release_mask[head.tag[3:0]]);
   assign keep_second = second_valid && !(redirect_take && release_mask[second.tag[3:0]]);
 
   assign head_valid_next = enable && (keep_head || keep_second || push);
