@@ -21,9 +21,13 @@ bits [1:0] of every address input are ignored and every address output has
 them at zero. A fetch block is the aligned 32-byte block ``addr[47:5]``, and
 its slot ``s`` (0 to 7) is the instruction at ``addr[4:2] = s``.
 
-Every input except ``cfg_clk_en`` is registered at the port, and every output
-leaves a register, so no output depends on an input in the same cycle except
-through the pop of the prediction buffer by ``pred_ready``.
+Every input except ``cfg_clk_en``, the two resets and ``pred_ready`` is
+registered at the port, and every output leaves a register. ``pred_ready``
+pops the prediction buffer at the edge, and the resets are sampled at the
+edge like any synchronous reset.
+
+While ``pred_valid`` is low every other ``pred_*`` output is zero, and while
+``s_axi_rvalid`` is low ``s_axi_rdata`` is zero.
 
 Ports
 -----
@@ -226,11 +230,13 @@ two-entry buffer at the port. Its ready output is the registered value of
 the buffer at the edge; the unit takes the oldest entry out of it as
 described below, and the buffer is first in, first out.
 
-While ``rst_n`` is low, and during the clear sweep that follows it, every
-input link buffer is empty and ``fetch_req_ready``, ``resolve_ready`` and
-``redirect_ready`` are low. Transfers presented then are not taken.
+From the cycle after the first edge that samples ``rst_n`` low, and during the
+clear sweep that follows the reset, every input link buffer is empty and
+``fetch_req_ready``, ``resolve_ready`` and ``redirect_ready`` are low. A
+transfer at the edge that first samples ``rst_n`` low is lost with the rest
+of the core state.
 
-``fetch_req_ready`` is high only in a cycle that starts with the sweep done,
+``fetch_req_ready`` is high exactly in a cycle that starts with the sweep done,
 no stream running and no fetch request held in its buffer. A fetch request
 therefore starts a stream only when the unit is idle: after the clear sweep,
 and after a walk stall.
@@ -268,7 +274,9 @@ In-flight tags
 
 Each prediction is given the next free in-flight entry, in order, when it is
 decided. Its tag is the entry index with the entry's generation bit, which
-toggles at each allocation of that entry. The table holds
+toggles at each allocation of that entry, and the tag carries the toggled
+bit. The generation bits are zero after ``rst_n``, so the first tags after a
+reset are 0x10, 0x11 and so on. The table holds
 ``INFLIGHT_ENTRIES`` entries (16 in this design). Every prediction that has
 left on ``pred_*`` must receive exactly one resolution, in any order.
 
@@ -281,6 +289,10 @@ marks the conditional slots before the exit that were not taken. It is taken
 from its buffer by the training logic when that logic is free and the BTB
 write queue can take a write. A resolution whose tag names no open entry
 (entry free, or generation bit different) is taken and ignored.
+
+``resolve_ready`` follows the resolution buffer alone. When the training
+logic cannot take resolutions, because it is busy or its BTB write queue is
+full, the buffer fills and ``resolve_ready`` falls.
 
 Entries are released in order, one per cycle, from the oldest. An entry is
 released when it has been resolved and, if ``resolve_mispredict`` was high,
@@ -297,8 +309,10 @@ there, and acts on it in that cycle:
 #. Otherwise every entry younger than the tag is released, the output
    buffer is emptied, the lookup decided in that cycle is dropped (no
    prediction and no allocation), resolutions then held in the resolution
-   buffer for released entries are dropped, and the global history is set to
-   the tag's checkpoint with ``redirect_taken`` shifted in.
+   buffer whose whole tag (index and generation bit) names an entry that
+   this redirect releases are dropped, and the global history is set to the
+   tag's checkpoint with ``redirect_taken`` shifted in. This holds also for an
+   entry that was resolved without a mispredict.
 #. A stream starts at ``redirect_addr``: its first lookup is presented at the
    end of this cycle.
 
@@ -351,7 +365,14 @@ returns zero. ``s_axi_wstrb`` selects the bytes written.
      - 0
      - high when the core domain is out of reset and the clear sweep is done
 
-Unused bits read zero. The walk limit and ``alias_check`` are sampled by the
+Unused bits read zero. ``CTRL.walk_limit`` stores the four bits as written and
+reads them back; the clamp applies where the core uses the limit. Address bits
+[1:0] are ignored. In A0 only ``s_axi_wstrb[0]`` has a writable byte behind it.
+``STATUS.ready`` reads the core's sweep-done register directly: a read
+performed at the edge that ends cycle 256 of the sweep returns zero, and one
+performed from cycle 257 on returns one.
+
+The walk limit and ``alias_check`` are sampled by the
 core when a walk starts (at step 1), so a write during a walk affects the next
 walk only.
 

@@ -75,7 +75,9 @@ Memories
      - two each, ``lo`` slots 0 to 3 and ``hi`` slots 4 to 7
 
 Macro outputs are used as read, with no register between the macro and the
-decision. Macro contents are not reset. The macros' enables are held off
+decision. A lookup enables only the four BTB macros of its bank, and the
+other bank's outputs are masked by the bank term of the way-hit
+qualification. Macro contents are not reset. The macros' enables are held off
 while ``scan_en`` is high.
 
 BTB entry, one 64-bit word:
@@ -186,7 +188,7 @@ provider's upper counter bit. The alternate is the next lower matching
 table's direction, or the base counter's when there is none. For training
 each lookup records, per slot, the provider number, the provider's counter
 (the base counter zero-extended to three bits), the alternate, and the four
-useful bits of T1 to T4 at that slot.
+useful bits of T1 to T4 at that slot (T1 in the lowest bit).
 
 BTB at a lookup ``(A)``. The rows of the four ways of the selected bank are
 read. Way ``w`` hits when its entry is valid and its tag equals the BTB tag.
@@ -226,8 +228,8 @@ direction is taken, the walk ends at step ``i`` with that entry's target
 the next lookup is the target. When it hits and the direction is not taken,
 the next lookup is step ``i + 1``, unless ``i`` equals the walk limit. When it
 misses, or at the limit, the walk stalls: a prediction with ``pred_stall``
-high, ``pred_taken`` 1, ``pred_kind`` 2, ``pred_target`` zero and ``pred_steps``
-``i`` is given, history bit 1, and the stream stops. In A0 an entry of any
+high, ``pred_taken`` 1, ``pred_kind`` 2, ``pred_offset`` ``s``, ``pred_target``
+zero and ``pred_steps`` ``i`` is given, history bit 1, and the stream stops. In A0 an entry of any
 kind can hit at a walk step.
 
 The walk limit is ``CTRL.walk_limit`` clamped to 1 to 12, sampled in the decide
@@ -258,8 +260,11 @@ decided in cycle ``c``. In every cycle the unit does the following, in order.
    buffer and the next in-flight entry at the end of the cycle. A walk step
    is never held.
 #. Next slot. The lookup for the next cycle is, in this order: the next walk
-   step; the oldest write of the BTB write queue; the kept or next lookup;
-   none.
+   step; the oldest write of the BTB write queue as it stands at the start of
+   the cycle; the kept or next lookup; none. A write that enters the queue at
+   the end of cycle ``t`` can therefore be presented at the end of ``t + 1`` at
+   the earliest. A held lookup that is presented again reads the tables
+   again, and sees the training writes made since.
 
 A BTB write slot writes one word into one BTB macro and reads nothing. The
 lookup it displaces is presented in the following cycle.
@@ -292,17 +297,22 @@ allocation until its release. Each holds:
      - victim way of the block's BTB set
    * - exit
      - 14
-     - predicted slot (3), kind (2), taken (1), target signature (8)
+     - predicted slot (3), kind (2), taken (1), signature of ``pred_target``
+       (8; the next block for a fall-through, zero for a stall)
    * - walk
      - 10
-     - steps ``k`` (4), stall (1), stall on a miss (1), walk limit used (4)
+     - steps ``k`` (4), stall (1), stall on a miss (1), clamped walk limit at
+       the decide cycle of step 1 (4)
    * - step records
      - 11 x 24
      - steps 2 to 12: provider, counter, alternate, useful bits (11), BTB
        hit (1), way (2), use count (2), target signature (8)
    * - step 1 signature
      - 8
-     - target signature of step 1's entry
+     - target signature of step 1's entry (zero without one)
+
+Step records beyond step ``k`` are not cleared, and training reads only steps
+1 to ``k``.
    * - last-step victim
      - 2
      - victim way of the BTB set of step ``k``
@@ -339,31 +349,35 @@ Direction update of one slot or step with outcome ``o``, from its record
 
 Block cycle. In the first cycle the block's row ``(B, checkpoint)`` is updated
 for every slot with ``resolve_not_taken`` set (outcome 0), and for the exit
-slot when it is a taken conditional branch (outcome 1). All updates to one
-table go in one masked write.
+slot when it is a taken conditional branch (outcome 1, which wins over a
+``resolve_not_taken`` bit at that slot). ``B`` is ``resolve_pc[47:5]`` and the
+exit slot is ``resolve_slot``. All updates to one table go in one masked
+write.
 
 BTB update for a taken exit of kind 0 or 1 at slot ``x``, from the slot record
 ``h``. The word written is valid, the resolved kind, slot ``x``, the tag of
 ``B`` and ``resolve_target``. When ``h`` hit, it goes to ``h``'s way with use
 count ``min(use + 1, 3)``. The write is skipped when the predicted exit was
 slot ``x`` with the same kind and target signature and the use count was
-already 3. When ``h`` missed, the word goes to the block victim way with use
+already 3, and the prediction was taken. When ``h`` missed, the word goes to the block victim way with use
 count 1. A block that ended not taken writes no BTB word.
 
 Walk retraining, for a taken exit of kind 2 or 3 at slot ``x`` with target
 ``T``. This follows the reference's Unique-LFU scheme (Kim et al., Fig. 9) as
 far as the looked-up steps allow.
 
-* When the prediction did not walk slot ``x`` (another exit was predicted, or
-  slot ``x`` missed in the BTB): step 1 is trained taken in the block cycle,
+* The prediction walked slot ``x`` when its recorded exit was taken, of kind
+  2, at slot ``x``, stalls included. When it did not (another exit was
+  predicted, or slot ``x`` missed in the BTB): step 1 is trained taken in the block cycle,
   and a word (kind 2, use count 1, target ``T``) is written to ``h``'s way if
   it hit, else to the block victim way.
 * Otherwise let ``k`` be the steps looked up, and ``j`` the first step that hit
   with the signature of ``T``. When ``j`` exists, steps 1 to ``j - 1`` are trained
-  not taken and step ``j`` taken, and step ``j``'s word is written with use count
-  plus one unless it was 3.
+  not taken and step ``j`` taken, and step ``j``'s word (kind 2, slot ``x``, the
+  tag of ``B ^ K[j]``, target ``T``) is written to step ``j``'s way with use
+  count plus one, unless it was 3.
 * When no step has the signature, the new target goes to step ``m``: ``k + 1``
-  when the walk ended taken below its limit, ``k`` when it stalled on a BTB
+  when the walk ended taken with ``k`` below the recorded walk limit, ``k`` when it stalled on a BTB
   miss, and otherwise the looked-up step with the smallest use count (the
   latest of equal ones). The word (kind 2, use count 1, target ``T``) goes to
   step ``m``'s way when it hit, to the last-step victim for a miss at ``k``, and
@@ -425,13 +439,14 @@ Throughput figure
 -----------------
 
 ``throughput_pct`` counts, over the sustained workload, the predictions decided
-as a percentage of the eligible cycles. A cycle is eligible when at its start
+in eligible cycles as a percentage of the eligible cycles. A cycle is eligible when at its start
 a stream runs, the lookup being decided is a block lookup or a walk step, the
 output buffer holds fewer than four predictions and an in-flight entry is
 free, and ``pred_ready`` is high in it. Cycles in which a walk step is decided
 without ending the walk are walk holds and are not eligible. Cycles taken by
 BTB writes and restarts are not eligible, since no block or step lookup is
-being decided in them. The reference model counts the same cycles, and the
+being decided in them, and neither is the cycle in which a redirect for an
+open entry is taken. The reference model counts the same cycles, and the
 figure must be 100.
 
 Floorplan
@@ -469,6 +484,14 @@ hit, slot direction, first taken slot, taken-and-hit, the kill of the next
 step and the candidate select, to the address pins of all 18 macros, in one
 cycle. Its successor candidates are hashed a cycle early or beside the tag
 compare, so that the late decision only selects among finished index sets.
+The way targets are hashed straight from each way's read data, with the
+taken-shifted history folds taken from registers. The late select has six
+inputs: the four way targets, the next walk step and one early set, which
+merges the start or redirect, the BTB write, the held lookup and the
+fall-through with selects that come from registers alone. The next walk step
+and the fall-through stay apart, because one block lookup can end in
+either. The exit is decided per BTB way, so the slot direction enters the
+decision last, through one mux and one gate.
 
 .. list-table::
    :header-rows: 1
