@@ -142,7 +142,9 @@ module bpu_inflight #(
 
   assign alloc_tag = {alloc_generation, tail};
 
-  // entry state
+  // Entry state and records are written while the entry is free, whether or
+  // not an allocation comes, so that the late alloc_valid reaches only the
+  // open and generation bits and not the thousands of record enables.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resolved <= '0;
@@ -150,7 +152,7 @@ module bpu_inflight #(
       redirected <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (alloc_valid && tail_select[i]) begin
+        if (!open[i]) begin
           resolved[i] <= 1'b0;
           mispredicted[i] <= 1'b0;
           redirected[i] <= 1'b0;
@@ -167,10 +169,9 @@ module bpu_inflight #(
     end
   end
 
-  // records
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (alloc_valid && tail_select[i]) begin
+      if (tail_select[i] && !open[i]) begin
         records[i] <= alloc_record;
       end
     end

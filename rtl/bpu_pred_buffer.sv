@@ -12,67 +12,93 @@ module bpu_pred_buffer #(
   output logic [WIDTH-1:0] pred_data
 );
 
-  localparam int DEPTH = 4;
+  // The oldest prediction sits in the output register and up to three more
+  // in a circular store behind it, so that pred_ready reaches the output
+  // register's select alone.
+  localparam int STORE = 3;
 
-  // entry 0 is the output register
-  logic [DEPTH-1:0]            valid;
-  logic [WIDTH-1:0]            entry [DEPTH];
-  logic [DEPTH-1:0]            valid_next;
-  logic [DEPTH-1:0]            shift;
-  logic [DEPTH-1:0]            load;
-  logic                        pop;
+  logic [WIDTH-1:0] store [STORE];
+  logic [1:0]       write_pointer;
+  logic [1:0]       read_pointer;
+  logic [1:0]       stored;
 
-  assign pop = valid[0] && pred_ready;
-  assign pred_valid = valid[0];
-  assign pred_data = entry[0];
-  assign full = valid[DEPTH-1];
+  logic             pop;
+  logic             output_free;
+  logic             direct;
+  logic             enter;
+  logic             leave;
+  logic [1:0]       stored_next;
+  logic             valid_next;
 
-  // valid is a thermometer code from entry 0
+  function automatic logic [1:0] advance(input logic [1:0] pointer);
+    return pointer == 2'(STORE - 1) ? 2'd0 : pointer + 2'd1;
+  endfunction
+
+  assign pop = pred_valid && pred_ready;
+  assign output_free = !pred_valid || pop;
+  assign direct = output_free && stored == 2'd0;
+  assign enter = push_valid && !direct;
+  assign leave = output_free && stored != 2'd0;
+
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      logic above;
-      logic below;
-      above = (i < DEPTH - 1) ? valid[i+1] : 1'b0;
-      below = (i > 0) ? valid[i-1] : 1'b1;
-      shift[i] = pop && above;
-      load[i] = push_valid && (pop ? (valid[i] && !above) : (below && !valid[i]));
-      if (flush) begin
-        valid_next[i] = 1'b0;
-      end else if (pop && !push_valid) begin
-        valid_next[i] = above;
-      end else if (push_valid && !pop) begin
-        valid_next[i] = below;
-      end else begin
-        valid_next[i] = valid[i];
-      end
+    stored_next = stored;
+    if (enter && !leave) begin
+      stored_next = stored + 2'd1;
+    end else if (leave && !enter) begin
+      stored_next = stored - 2'd1;
     end
   end
 
+  assign valid_next = !flush && (leave || (output_free ? push_valid : 1'b1));
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
+    if (!rst_n || flush) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+      pred_valid <= 1'b0;
+      full <= 1'b0;
     end else begin
-      valid <= valid_next;
+      if (enter) begin
+        write_pointer <= advance(write_pointer);
+      end
+      if (leave) begin
+        read_pointer <= advance(read_pointer);
+      end
+      stored <= stored_next;
+      pred_valid <= valid_next;
+      full <= stored_next == 2'(STORE);
+    end
+  end
+
+  logic [WIDTH-1:0] store_head;
+
+  always_comb begin
+    store_head = store[0];
+    for (int i = 1; i < STORE; i++) begin
+      if (read_pointer == 2'(i)) begin
+        store_head = store[i];
+      end
     end
   end
 
   // the outputs read zero while no prediction is held
   always_ff @(posedge clk) begin
-    if (!rst_n || !valid_next[0]) begin
-      entry[0] <= '0;
-    end else if (shift[0]) begin
-      entry[0] <= entry[1];
-    end else if (load[0]) begin
-      entry[0] <= push_data;
+    if (!rst_n || !valid_next) begin
+      pred_data <= '0;
+    end else if (leave) begin
+      pred_data <= store_head;
+    end else if (output_free) begin
+      pred_data <= push_data;
     end
   end
 
+  // A free store entry loads push_data whether or not it is valid, to keep
+  // the late push_valid and pred_ready off its load enables.
   always_ff @(posedge clk) begin
-    for (int i = 1; i < DEPTH; i++) begin
-      if (shift[i]) begin
-        entry[i] <= entry[(i + 1) % DEPTH];
-      end else if (load[i]) begin
-        entry[i] <= push_data;
+    for (int i = 0; i < STORE; i++) begin
+      if (write_pointer == 2'(i) && stored != 2'(STORE)) begin
+        store[i] <= push_data;
       end
     end
   end

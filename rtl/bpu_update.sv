@@ -464,11 +464,12 @@ module bpu_update (
     end
   end
 
+  // loaded in every idle cycle, so that the walk analysis reaches only busy
   always_ff @(posedge clk) begin
     if (busy) begin
       step <= step + 4'd1;
       step_history <= {step_history[46:0], 1'b0};
-    end else if (step_busy_next) begin
+    end else begin
       step <= 4'd2;
       step_target <= target_step;
       step_last <= last_step;
