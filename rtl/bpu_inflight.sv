@@ -142,9 +142,9 @@ module bpu_inflight #(
 
   assign alloc_tag = {alloc_generation, tail};
 
-  // Entry state and records are written while the entry is free, whether or
+  // entry state and records are written while the entry is free, whether or
   // not an allocation comes, so that the late alloc_valid reaches only the
-  // open and generation bits and not the thousands of record enables.
+  // open and generation bits and not the thousands of record enables
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resolved <= '0;

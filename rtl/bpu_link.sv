@@ -30,8 +30,8 @@ module bpu_link #(
   assign push = in_valid && in_ready;
   assign pop = out_take && head_valid;
 
-  // Free entries load the input whether or not it is valid, so that the late
-  // in_valid reaches only the two valid flags.
+  // free entries load the input whether or not it is valid, so that the late
+  // in_valid reaches only the two valid flags
   assign head_load_second = pop && second_valid;
   assign head_load_input = !head_valid || (pop && !second_valid);
   assign second_load = head_valid && (second_valid == pop);
@@ -39,7 +39,7 @@ module bpu_link #(
   assign head_valid_next = enable && (push && head_load_input || head_load_second || (head_valid && !pop));
   assign second_valid_next = enable && (push && second_load || (second_valid && !pop));
 
-  // ready for the next cycle; enable and ready_block are both taken one cycle ahead
+  // enable and ready_block act on the next cycle's ready
   if (READY_WHEN_EMPTY) begin : g_ready_empty
     assign ready_next = enable && !ready_block && !head_valid_next;
   end else begin : g_ready_space

@@ -12,9 +12,9 @@ module bpu_pred_buffer #(
   output logic [WIDTH-1:0] pred_data
 );
 
-  // The oldest prediction sits in the output register and up to three more
+  // the oldest prediction sits in the output register and up to three more
   // in a circular store behind it, so that pred_ready reaches the output
-  // register's select alone.
+  // register's select alone
   localparam int STORE = 3;
 
   logic [WIDTH-1:0] store [STORE];
@@ -93,8 +93,8 @@ module bpu_pred_buffer #(
     end
   end
 
-  // A free store entry loads push_data whether or not it is valid, to keep
-  // the late push_valid and pred_ready off its load enables.
+  // a free store entry loads push_data whether or not it is valid, to keep
+  // the late push_valid and pred_ready off its load enables
   always_ff @(posedge clk) begin
     for (int i = 0; i < STORE; i++) begin
       if (write_pointer == 2'(i) && stored != 2'(STORE)) begin

@@ -149,7 +149,7 @@ module bpu_update (
           write.data[n] = {tags[n], outcome, ~outcome, ~outcome, 1'b0};
         end
       end
-      // no free entry above the provider: age them all
+      // no free entry above the provider, so age them all
       if (searching && !allocated) begin
         for (int n = 0; n < 4; n++) begin
           if (entry.provider < 3'(n + 1)) begin
@@ -187,9 +187,9 @@ module bpu_update (
 
   assign push = resolve_valid && resolve_ready;
 
-  // Resolutions still held for entries that a redirect releases are dropped.
-  // The head's generation is known from record_open; the second entry is
-  // matched by index alone, because only one tag is looked up per cycle.
+  // a redirect drops held resolutions of the entries it releases, checking
+  // the head's generation through record_open and the second entry's index
+  // alone, because only one tag is looked up in a cycle
   assign keep_head = head_valid && !take && !(redirect_take && record_open && release_mask[head.tag[3:0]]);
   assign keep_second = second_valid && !(redirect_take && release_mask[second.tag[3:0]]);
 
