@@ -162,7 +162,7 @@ module asterion_bpu #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0]               redirect_checkpoint;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0]               release_mask;
+  logic [31:0]               release_mask;
   logic [4:0]                record_tag;
   logic                      record_open;
   bpu_pkg::inflight_record_t record;

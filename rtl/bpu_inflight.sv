@@ -11,7 +11,7 @@ module bpu_inflight #(
   output logic                      redirect_open,
   output logic [47:0]               redirect_checkpoint,
   input  logic                      redirect_take,
-  output logic [15:0]               release_mask,
+  output logic [31:0]               release_mask,
   input  logic [4:0]                resolve_tag,
   output logic                      resolve_open,
   output bpu_pkg::inflight_record_t resolve_record,
@@ -97,7 +97,13 @@ module bpu_inflight #(
     end
   end
 
-  assign release_mask = 16'(younger & open);
+  // released tags, indexed by generation and entry
+  always_comb begin
+    release_mask = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      release_mask[{generation[i], 4'(i)}] = younger[i] && open[i];
+    end
+  end
 
   // in-order release from the head
   assign release_head = |(head_select & open & resolved & (~mispredicted | redirected));

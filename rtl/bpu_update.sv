@@ -18,7 +18,7 @@ module bpu_update (
   output logic                      record_mark,
   output logic                      record_mispredict,
   input  logic                      redirect_take,
-  input  logic [15:0]               release_mask,
+  input  logic [31:0]               release_mask,
   output bpu_pkg::table_write_t     base_write,
   output bpu_pkg::table_write_t     t1_write,
   output bpu_pkg::table_write_t     t2_write,
@@ -187,11 +187,9 @@ module bpu_update (
 
   assign push = resolve_valid && resolve_ready;
 
-  // a redirect drops held resolutions of the entries it releases, checking
-  // the head's generation through record_open and the second entry's index
-  // alone, because only one tag is looked up in a cycle
-  assign keep_head = head_valid && !take && !(redirect_take && record_open && release_mask[head.tag[3:0]]);
-  assign keep_second = second_valid && !(redirect_take && release_mask[second.tag[3:0]]);
+  // held resolutions for tags that a redirect releases are dropped
+  assign keep_head = head_valid && !take && !(redirect_take && release_mask[head.tag]);
+  assign keep_second = second_valid && !(redirect_take && release_mask[second.tag]);
 
   assign head_valid_next = enable && (keep_head || keep_second || push);
   assign second_valid_next = enable && (keep_head && keep_second || (keep_head || keep_second) && push);
