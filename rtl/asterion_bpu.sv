@@ -174,6 +174,7 @@ module asterion_bpu #(
   ) u_inflight (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .alloc_valid         (predict),
     .alloc_record        (alloc_record),
     .alloc_tag           (alloc_tag),

@@ -3,6 +3,7 @@ module bpu_inflight #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      alloc_valid,
   input  bpu_pkg::inflight_record_t alloc_record,
   output logic [4:0]                alloc_tag,
@@ -175,11 +176,19 @@ module bpu_inflight #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (tail_select[i] && !open[i]) begin
-        records[i] <= alloc_record;
-      end
+  // one clock gate per record, open while the entry waits at the tail
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_record
+    logic record_clk;
+
+    bpu_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (tail_select[i] && !open[i]),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      records[i] <= alloc_record;
     end
   end
 
