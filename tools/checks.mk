@@ -1,0 +1,27 @@
+# tool invocations for the checks on the placed design: the legality and
+# shift-constraint session in laypnr, and the equivalence of the placed
+# netlist with the RTL by eqcheck, against a reference that gatesyn writes
+
+# legality and shift-mode constraints on the placed database; the timer warns
+# "not found" for an object of the constraints that the netlist lacks
+define run_place_check
+	SHIFT_SDC=$(abspath constraints/shift.sdc) $(ORFS) CORNERS=slow run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=3_check
+	@! grep -HE "WARNING STA-[0-9]+\].* not found" $(ORFS_LOGS)/3_check.log
+endef
+
+EQUIVALENCE_DIR := build/equivalence
+EQUIVALENCE_LIBS := \
+  $(foreach vt,LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(ASAP7)/lib/NLDM/fakeram_256x64.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+
+# the placed netlist, written by laypnr, then the proof
+define run_equivalence
+	@rm -rf $(EQUIVALENCE_DIR)
+	@mkdir -p $(EQUIVALENCE_DIR)/inputs
+	@echo "laypnr flow/equivalence_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log"
+	@NETLIST_FILE=$(abspath $(EQUIVALENCE_DIR))/inputs/placed.v $(ORFS) run RUN_SCRIPT=$(abspath flow/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=3_netlist > $(EQUIVALENCE_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/netlist.log; exit 1; }
+	@echo "tools/equivalence.sh $(DESIGN) $(EQUIVALENCE_DIR) $(EQUIVALENCE_DIR)/inputs/placed.v $(SYNTH_DIR)/stages"
+	@EQUIVALENCE_LIBS='$(EQUIVALENCE_LIBS)' EQUIVALENCE_RTL='$(RTL_FILES)' EQUIVALENCE_THREADS=$(THREADS) \
+	  EQUIVALENCE_PARAMETERS='INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES)' \
+	  tools/equivalence.sh $(DESIGN) $(EQUIVALENCE_DIR) $(EQUIVALENCE_DIR)/inputs/placed.v $(SYNTH_DIR)/stages
+endef
