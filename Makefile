@@ -12,6 +12,7 @@ STAMP_DIR := $(FLOW_DIR)/stamps
 RTL_FILES ?= $(if $(wildcard design.json),$(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
 
 include tools/flow.mk
+include tools/checks.mk
 
 .PHONY: all synth floorplan place report FORCE
 all: place
@@ -62,9 +63,31 @@ $(eval $(call layout_stage,place,$(STAMP_DIR)/floorplan.done, \
   flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl tools/flow.mk))
 
 # placed timing at the slow corner; fails on a constraint that matches nothing
-# or an endpoint that no constraint reaches
+# or an endpoint that no constraint reaches, in either mode, on an illegal
+# placement or macro, or on an unconnected supply
 report: $(STAMP_DIR)/place.done
 	$(check_constraint_matches)
 	$(run_place_report)
+	$(run_place_check)
+
+# checks on the placed design
+PLACED_DEF := $(ORFS_RESULTS)/3_place.def
+CHECK_LEFS := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+
+.PHONY: equivalence floorplan_check cell_count slvt_share
+
+# the placed netlist against the RTL, with scan_en held low
+equivalence: $(STAMP_DIR)/place.done
+	$(run_equivalence)
+
+floorplan_check: $(STAMP_DIR)/place.done
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk --lef $(CHECK_LEFS)
+
+cell_count: $(STAMP_DIR)/place.done
+	python3 scripts/cell_count.py --def $(PLACED_DEF) --lef $(CHECK_LEFS) --inflight $(INFLIGHT_ENTRIES)
+
+slvt_share: $(STAMP_DIR)/place.done
+	python3 scripts/slvt_share.py --def $(PLACED_DEF) --lef $(CHECK_LEFS)
 
 FORCE:

@@ -1,0 +1,514 @@
+#!/usr/bin/env python3
+# the placed design and the flow settings against the floorplan and scan targets
+
+import argparse
+import fnmatch
+import math
+import re
+import sys
+from collections import deque
+
+from placed_design import PlacedDesign, layer_number, placed_box, read_lef, transform_point
+
+# the specification's targets
+UTILIZATION = 0.52
+ASPECT = 1.5
+SIGNAL_LAYERS = (1, 7)
+SUPPLY_LAYERS = {"M8", "M9"}
+CHAINS = 8
+
+# Utilization at placement may lie up to 5 points under the target, because
+# the clock tree and hold buffers are still to come (the floorplan allows a
+# fifth of the scan netlist's cell area for them and for repair), and 1 point
+# over it, which is the rounding of the core to whole rows and sites.
+UTILIZATION_BELOW = 0.05
+UTILIZATION_ABOVE = 0.01
+
+# The die is rounded to whole rows and sites, well under 0.5%.
+ASPECT_TOLERANCE = 0.005
+
+# Macros are snapped to the 48 nm track grid, one step at a time, until they
+# lie inside the core.
+FLUSH_TOLERANCE = 0.1
+
+# The longest chain sets the shift time. Chain 0 carries the cfg_clk
+# registers besides its share of the core registers.
+CHAIN_SPREAD = 0.05
+
+PIN_SIDES = [
+    ("north", ["fetch_req_*", "pred_*"]),
+    ("south", ["resolve_*", "redirect_*"]),
+    ("west", ["s_axi_*"]),
+    ("east", ["clk", "rst_n", "cfg_clk_en", "scan_*"]),
+]
+
+# ports with a budget of their own, whose registers a chain must not end on
+BUDGET_PORTS = ["fetch_req_*", "pred_*", "resolve_*", "redirect_*", "s_axi_*"]
+
+ADDRESS_PINS = ("addr_in", "raddr_in", "waddr_in")
+READ_DATA_PINS = ("rd_out", "rdata_out")
+
+results = []
+
+
+def report(name, passed, detail):
+    results.append(passed)
+    print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def is_sequential(master):
+    return master.is_block() or re.match(r"(SDF|DFF|DHL|DLL|ICG)", master.name) is not None
+
+
+def is_transparent(master):
+    return re.match(r"(BUF|INV|HB)", master.name) is not None
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def pin_centre(component, master, prefixes):
+    points = []
+    for pin in master.pins.values():
+        if pin.name.split("[")[0] in prefixes:
+            for _, x1, y1, x2, y2 in pin.rects:
+                points.append(transform_point(component, master, (x1 + x2) / 2, (y1 + y2) / 2))
+    if not points:
+        return None
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+class Netlist:
+    # connectivity of the placed design for tracing through cells
+
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.drivers = {}
+        for net, terminals in design.nets.items():
+            for component, pin in terminals:
+                if component == "PIN":
+                    port = design.pins.get(pin)
+                    if port is not None and port.direction == "INPUT":
+                        self.drivers[net] = ("PIN", pin)
+                elif self.direction(component, pin) == "OUTPUT":
+                    self.drivers[net] = (component, pin)
+
+    def master(self, component):
+        return self.masters[self.design.components[component].master]
+
+    def direction(self, component, pin):
+        master_pin = self.master(component).pins.get(pin)
+        return master_pin.direction if master_pin else "INPUT"
+
+    def output_pins(self, component):
+        return [pin.name for pin in self.master(component).pins.values()
+                if pin.direction == "OUTPUT" and pin.use == "SIGNAL"]
+
+    def input_pins(self, component):
+        return [pin.name for pin in self.master(component).pins.values()
+                if pin.direction == "INPUT" and pin.use == "SIGNAL"]
+
+    def loads(self, net):
+        for component, pin in self.design.nets.get(net, []):
+            if component != "PIN" and self.direction(component, pin) != "OUTPUT":
+                yield component, pin
+
+    def through_buffers(self, net):
+        # loads of a net behind buffers and inverters, with their inversion
+        found = []
+        queue = deque([(net, 0)])
+        seen = {net}
+        while queue:
+            current, inversion = queue.popleft()
+            for component, pin in self.loads(current):
+                if is_transparent(self.master(component)):
+                    for output in self.output_pins(component):
+                        following = self.design.connections.get((component, output))
+                        if following and following not in seen:
+                            seen.add(following)
+                            step = 1 if self.master(component).name.startswith("INV") else 0
+                            queue.append((following, inversion ^ step))
+                else:
+                    found.append((component, pin, inversion))
+        return found
+
+    def source_through_buffers(self, net):
+        # driver of a net ahead of buffers and inverters, with the inversion
+        inversion = 0
+        for _ in range(1000):
+            driver = self.drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                return driver, inversion
+            component = driver[0]
+            if not is_transparent(self.master(component)):
+                return driver, inversion
+            if self.master(component).name.startswith("INV"):
+                inversion ^= 1
+            net = self.design.connections.get((component, self.input_pins(component)[0]))
+        return None, inversion
+
+    def budget_registers(self, patterns):
+        # registers on paths from or to the ports that match the patterns
+        registers = set()
+        ports = [pin for pin in self.design.pins.values() if pin.use == "SIGNAL" and matches(pin.name, patterns)]
+
+        # forward from inputs to the first registers
+        queue = deque(port.net for port in ports if port.direction == "INPUT")
+        seen = set(queue)
+        while queue:
+            net = queue.popleft()
+            for component, pin in self.loads(net):
+                if is_sequential(self.master(component)):
+                    registers.add(component)
+                    continue
+                for output in self.output_pins(component):
+                    following = self.design.connections.get((component, output))
+                    if following and following not in seen:
+                        seen.add(following)
+                        queue.append(following)
+
+        # backward from outputs to the last registers
+        queue = deque(port.net for port in ports if port.direction == "OUTPUT")
+        seen = set(queue)
+        while queue:
+            net = queue.popleft()
+            driver = self.drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                continue
+            component = driver[0]
+            if is_sequential(self.master(component)):
+                registers.add(component)
+                continue
+            for pin in self.input_pins(component):
+                previous = self.design.connections.get((component, pin))
+                if previous and previous not in seen:
+                    seen.add(previous)
+                    queue.append(previous)
+        return registers
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def check_utilization(design, masters, core):
+    cells = 0.0
+    macros = 0.0
+    for component in design.components.values():
+        master = masters[component.master]
+        if master.is_block():
+            macros += master.width * master.height
+        else:
+            cells += master.width * master.height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = (cells + macros) / core_area
+    low = UTILIZATION - UTILIZATION_BELOW
+    high = UTILIZATION + UTILIZATION_ABOVE
+    report("utilization", low <= utilization <= high,
+           "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2); target %.0f%%, accepted %.0f%% to %.0f%% at placement"
+           % (100 * utilization, cells, macros, core_area, 100 * UTILIZATION, 100 * low, 100 * high))
+
+
+def check_outline(design):
+    width = design.die[2] - design.die[0]
+    height = design.die[3] - design.die[1]
+    aspect = width / height
+    report("outline", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
+           "die %.3f x %.3f um, %.4f:1; target %.1f:1 within %.1f%%" % (width, height, aspect, ASPECT, 100 * ASPECT_TOLERANCE))
+
+
+def macro_list(design, masters):
+    macros = []
+    for component in design.components.values():
+        master = masters[component.master]
+        if master.is_block():
+            macros.append((component, master, placed_box(component, master)))
+    return macros
+
+
+def row_of(box, core):
+    return "north" if (box[1] + box[3]) / 2 > (core[1] + core[3]) / 2 else "south"
+
+
+def pin_side(component, master):
+    # edge of the placed macro that carries its signal pins
+    centre = pin_centre(component, master, ADDRESS_PINS + READ_DATA_PINS)
+    box = placed_box(component, master)
+    return "west" if centre[0] < (box[0] + box[2]) / 2 else "east"
+
+
+def channel_need(master):
+    # the macro script's rule: 40 tracks a um for the pins of both macros, never under 8 um
+    pins = sum(1 for pin in master.pins.values() if pin.use == "SIGNAL")
+    return max(8.0, math.ceil(2.0 * pins / 40.0))
+
+
+def check_macro_rows(design, masters, macros, core):
+    faults = []
+    rows = {"north": [], "south": []}
+    for component, master, box in macros:
+        side = row_of(box, core)
+        rows[side].append((component, master, box))
+        if component.status not in ("FIXED", "COVER"):
+            faults.append("%s is %s" % (component.name, component.status))
+        if side == "north" and abs(box[3] - core[3]) > FLUSH_TOLERANCE:
+            faults.append("%s top %.3f um is not at the core top %.3f um" % (component.name, box[3], core[3]))
+        if side == "south" and abs(box[1] - core[1]) > FLUSH_TOLERANCE:
+            faults.append("%s bottom %.3f um is not at the core bottom %.3f um" % (component.name, box[1], core[1]))
+    for side, members in rows.items():
+        kinds = sorted(master.name for _, master, _ in members)
+        banks = {re.search(r"u_bank(\d)", component.name).group(1) for component, master, _ in members
+                 if re.search(r"u_bank(\d)", component.name)}
+        if len(members) != len(macros) // 2 or len(banks) != 1:
+            faults.append("%s row holds %s" % (side, ", ".join(kinds)))
+    report("macro_rows", not faults,
+           "; ".join(faults) if faults else "%d macros, %d north and %d south, flush with the core edges within %.1f um, one BTB bank a row"
+           % (len(macros), len(rows["north"]), len(rows["south"]), FLUSH_TOLERANCE))
+    return rows
+
+
+def check_macro_orientation(macros, core):
+    faults = []
+    for component, master, box in macros:
+        address = pin_centre(component, master, ADDRESS_PINS)
+        data = pin_centre(component, master, READ_DATA_PINS)
+        if address is None or data is None:
+            faults.append("%s has no address or read-data pins in its LEF" % component.name)
+            continue
+        side = row_of(box, core)
+        toward_band = address[1] < data[1] if side == "north" else address[1] > data[1]
+        if not toward_band:
+            faults.append("%s (%s, %s row) has its address pins away from the centre band" % (component.name, component.orient, side))
+    report("macro_orientation", not faults,
+           "; ".join(faults) if faults else "every macro's address pins face the centre band")
+
+
+def check_keepouts(design, masters, sites, macros, rows, settings):
+    faults = []
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+    keepouts = [(component, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
+                for component, master, box in macros]
+
+    # rows and cells stay out of each macro's halo
+    rows_in = []
+    for site, x, y, width in design.rows:
+        row_box = (x, y, x + width, y + sites[site][1])
+        rows_in += ["(%.3f, %.3f) in that of %s" % (x, y, component.name)
+                    for component, keepout in keepouts if overlaps(row_box, keepout)]
+    cells_in = []
+    for component in design.components.values():
+        master = masters[component.master]
+        if master.is_block():
+            continue
+        box = placed_box(component, master)
+        cells_in += ["%s in that of %s" % (component.name, macro.name)
+                     for macro, keepout in keepouts if overlaps(box, keepout)]
+    if rows_in:
+        faults.append("%d rows enter macro halos, such as %s" % (len(rows_in), rows_in[0]))
+    if cells_in:
+        faults.append("%d cells lie in macro halos, such as %s" % (len(cells_in), cells_in[0]))
+
+    # pins face a channel wide enough for their wires and hold buffers
+    for side, members in rows.items():
+        for component, master, box in members:
+            facing = pin_side(component, master)
+            if facing == "east":
+                neighbours = [other[2][0] for other in members if other[2][0] >= box[2]]
+                gap = (min(neighbours) if neighbours else None)
+                gap = None if gap is None else gap - box[2]
+            else:
+                neighbours = [other[2][2] for other in members if other[2][2] <= box[0]]
+                gap = None if not neighbours else box[0] - max(neighbours)
+            need = channel_need(master)
+            if gap is None:
+                faults.append("%s faces the core edge with its pins" % component.name)
+            elif gap < need - 1e-6:
+                faults.append("%s faces a %.2f um channel, under %.0f um" % (component.name, gap, need))
+    report("keepouts", not faults,
+           "; ".join(faults[:10]) + (" and %d more" % (len(faults) - 10) if len(faults) > 10 else "") if faults else
+           "rows and cells clear of the %.1f x %.1f um macro halos; every pin edge faces a channel of at least 8 um" % (halo_x, halo_y))
+
+
+def edge_of(pin, die):
+    box = (min(s[1] for s in pin.shapes), min(s[2] for s in pin.shapes),
+           max(s[3] for s in pin.shapes), max(s[4] for s in pin.shapes))
+    distances = {"west": box[0] - die[0], "south": box[1] - die[1], "east": die[2] - box[2], "north": die[3] - box[3]}
+    side = min(distances, key=distances.get)
+    return (side if distances[side] < 1.0 else "inside"), box
+
+
+def check_pin_sides(design, rows):
+    faults = []
+    counts = {}
+    signal_pins = [pin for pin in design.pins.values() if pin.use not in ("POWER", "GROUND")]
+    for pin in signal_pins:
+        wanted = [side for side, patterns in PIN_SIDES if matches(pin.name, patterns)]
+        if len(wanted) != 1:
+            faults.append("%s belongs to %d pin groups" % (pin.name, len(wanted)))
+            continue
+        if not pin.shapes:
+            faults.append("%s is not placed" % pin.name)
+            continue
+        side, box = edge_of(pin, design.die)
+        counts[wanted[0]] = counts.get(wanted[0], 0) + 1
+        if side != wanted[0]:
+            faults.append("%s is on the %s edge, not %s" % (pin.name, side, wanted[0]))
+            continue
+        # the link pins stand in the free middle of their macro row
+        if side in rows and rows[side]:
+            blocked = [macro_box for _, _, macro_box in rows[side] if macro_box[0] < box[2] and box[0] < macro_box[2]]
+            if blocked:
+                faults.append("%s stands over a macro of the %s row" % (pin.name, side))
+    report("pin_sides", not faults,
+           "; ".join(faults[:10]) + (" and %d more" % (len(faults) - 10) if len(faults) > 10 else "") if faults else
+           ", ".join("%s %d" % (side, counts.get(side, 0)) for side, _ in PIN_SIDES) + "; north and south pins in the row windows")
+
+
+def check_scan(design, masters, netlist):
+    faults = []
+    scan_flops = {name for name, component in design.components.items() if masters[component.master].name.startswith("SDF")}
+    budget = netlist.budget_registers(BUDGET_PORTS)
+    visited = set()
+    lengths = []
+    for chain in range(CHAINS):
+        port = design.pins.get("scan_in[%d]" % chain)
+        exit_port = design.pins.get("scan_out[%d]" % chain)
+        if port is None or exit_port is None:
+            faults.append("chain %d has no scan_in or scan_out port" % chain)
+            continue
+        exit_driver, _ = netlist.source_through_buffers(exit_port.net)
+        net = port.net
+        members = []
+        end = None
+        while True:
+            following = netlist.through_buffers(net)
+            flops = [(component, pin) for component, pin, _ in following if component in scan_flops and pin == "SI"]
+            gates = [(component, pin) for component, pin, _ in following if exit_driver and component == exit_driver[0]]
+            if len(flops) == 1 and not gates:
+                flop = flops[0][0]
+                if flop in visited:
+                    faults.append("chain %d runs into %s a second time" % (chain, flop))
+                    break
+                visited.add(flop)
+                members.append(flop)
+                net = design.connections.get((flop, "QN")) or design.connections.get((flop, "Q"))
+                continue
+            if not flops and len(gates) == 1:
+                end = gates[0][0]
+            else:
+                faults.append("chain %d forks or stops after %d flops (%s)" % (chain, len(members), net))
+            break
+        if end is None:
+            continue
+        lengths.append(len(members))
+
+        # the chain leaves through a gate that scan_en opens, onto its own scan_out
+        outputs = [design.connections.get((end, pin)) for pin in netlist.output_pins(end)]
+        if exit_port.net not in outputs:
+            faults.append("chain %d ends at %s, which does not drive scan_out[%d]" % (chain, end, chain))
+        enables = [netlist.source_through_buffers(design.connections.get((end, pin))) for pin in netlist.input_pins(end)]
+        if not any(driver == ("PIN", "scan_en") and inversion == 0 for driver, inversion in enables):
+            faults.append("chain %d output gate %s is not opened by scan_en" % (chain, end))
+        if members and members[-1] in budget:
+            faults.append("chain %d ends on %s, a register of a port with a budget" % (chain, members[-1]))
+
+    missing = scan_flops - visited
+    if missing:
+        faults.append("%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[0]))
+    for flop in sorted(scan_flops):
+        driver, inversion = netlist.source_through_buffers(design.connections.get((flop, "SE")))
+        if driver != ("PIN", "scan_en") or inversion:
+            faults.append("%s has its scan enable from %s" % (flop, driver))
+            break
+    if len(lengths) == CHAINS:
+        mean = sum(lengths) / len(lengths)
+        if max(lengths) > (1 + CHAIN_SPREAD) * mean or min(lengths) < (1 - CHAIN_SPREAD) * mean:
+            faults.append("chain lengths %s spread more than %.0f%% about their mean %.0f"
+                          % (lengths, 100 * CHAIN_SPREAD, mean))
+    summary = "%d chains of %s flops, %d scan flops, %d registers on budgeted port paths" % (
+        len(lengths), "/".join(str(length) for length in lengths), len(scan_flops), len(budget))
+    report("scan_chains", not faults,
+           "; ".join(faults[:10] + [summary]) if faults else
+           summary + "; all stitched, within %.0f%% of the mean, none ending on a port register" % (100 * CHAIN_SPREAD))
+
+
+def check_layers(design, settings):
+    faults = []
+    low, high = SIGNAL_LAYERS
+    for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V"):
+        number = layer_number(settings.get(key, ""))
+        if number is None or not low <= number <= high:
+            faults.append("%s = %s is outside M%d to M%d" % (key, settings.get(key), low, high))
+    for pin in design.pins.values():
+        layers = {shape[0] for shape in pin.shapes}
+        if pin.use in ("POWER", "GROUND"):
+            if layers != SUPPLY_LAYERS:
+                faults.append("supply pin %s is on %s" % (pin.name, ", ".join(sorted(layers))))
+        elif any(not low <= (layer_number(layer) or 0) <= high for layer in layers):
+            faults.append("signal pin %s is on %s" % (pin.name, ", ".join(sorted(layers))))
+    supplies = [pin.name for pin in design.pins.values() if pin.use in ("POWER", "GROUND")]
+    if not supplies:
+        faults.append("the DEF has no supply pins")
+    for net in supplies:
+        layers = design.special_layers.get(net, set())
+        if not SUPPLY_LAYERS <= layers:
+            faults.append("supply net %s has no strap on %s" % (net, ", ".join(sorted(SUPPLY_LAYERS - layers))))
+    report("routing_layers", not faults,
+           "; ".join(faults[:10]) if faults else
+           "signals M%s to M%s (settings %s to %s, pins on %s and %s); supplies %s with straps and pins on M8 and M9"
+           % (low, high, settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"],
+              settings["IO_PLACER_H"], settings["IO_PLACER_V"], " and ".join(sorted(supplies))))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings", required=True)
+    arguments = parser.parse_args()
+
+    masters, sites = read_lef(arguments.lef)
+    design = PlacedDesign(arguments.def_file)
+    settings = read_settings(arguments.settings)
+
+    missing = {"COMPONENTS", "PINS", "SPECIALNETS", "NETS"} - design.sections
+    unknown = sorted({component.master for component in design.components.values()} - set(masters))
+    unplaced = [name for name, component in design.components.items() if component.status == "UNPLACED"]
+    if missing or unknown or unplaced or design.die is None or not design.rows:
+        report("read", False, "sections missing %s, masters without LEF %s, unplaced %d, die %s, rows %d"
+               % (sorted(missing), unknown[:5], len(unplaced), design.die, len(design.rows)))
+        print("floorplan check: 0 passed, 1 failed")
+        return 1
+
+    core = design.core(sites)
+    macros = macro_list(design, masters)
+    netlist = Netlist(design, masters)
+
+    check_utilization(design, masters, core)
+    check_outline(design)
+    rows = check_macro_rows(design, masters, macros, core)
+    check_macro_orientation(macros, core)
+    check_keepouts(design, masters, sites, macros, rows, settings)
+    check_pin_sides(design, rows)
+    check_scan(design, masters, netlist)
+    check_layers(design, settings)
+
+    print("floorplan check: %d passed, %d failed" % (results.count(True), results.count(False)))
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

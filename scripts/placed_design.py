@@ -1,0 +1,227 @@
+import gzip
+import re
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match.group(1)) if match else None
+
+
+def open_text(path):
+    if path.endswith(".gz"):
+        return gzip.open(path, "rt")
+    return open(path)
+
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.width = 0.0
+        self.height = 0.0
+        self.kind = ""
+        self.pins = {}
+
+    def is_block(self):
+        return self.kind.startswith("BLOCK")
+
+
+class MasterPin:
+    def __init__(self, name):
+        self.name = name
+        self.direction = "INPUT"
+        self.use = "SIGNAL"
+        self.rects = []
+
+
+def read_lef(paths):
+    masters = {}
+    sites = {}
+    for path in paths:
+        master = None
+        pin = None
+        layer = None
+        site = None
+        with open_text(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                key = words[0]
+                if key == "SITE" and master is None:
+                    site = words[1]
+                elif site is not None and key == "SIZE":
+                    sites[site] = (float(words[1]), float(words[3]))
+                    site = None
+                elif key == "MACRO":
+                    master = Master(words[1])
+                    masters[master.name] = master
+                elif master is None:
+                    continue
+                elif key == "END" and len(words) > 1 and words[1] == master.name:
+                    master = None
+                    pin = None
+                elif key == "SIZE" and pin is None:
+                    master.width = float(words[1])
+                    master.height = float(words[3])
+                elif key == "CLASS" and pin is None:
+                    master.kind = " ".join(words[1:]).rstrip(" ;")
+                elif key == "PIN":
+                    pin = MasterPin(words[1])
+                    master.pins[pin.name] = pin
+                elif key == "END" and pin is not None and len(words) > 1 and words[1] == pin.name:
+                    pin = None
+                elif pin is not None and key == "DIRECTION":
+                    pin.direction = words[1]
+                elif pin is not None and key == "USE":
+                    pin.use = words[1]
+                elif pin is not None and key == "LAYER":
+                    layer = words[1]
+                elif pin is not None and key == "RECT":
+                    pin.rects.append((layer, *(float(value) for value in words[1:5])))
+    return masters, sites
+
+
+class Component:
+    def __init__(self, name, master, status, x, y, orient):
+        self.name = name
+        self.master = master
+        self.status = status
+        self.x = x
+        self.y = y
+        self.orient = orient
+
+
+class Pin:
+    def __init__(self, name, net):
+        self.name = name
+        self.net = net
+        self.direction = ""
+        self.use = "SIGNAL"
+        self.shapes = []
+
+
+class PlacedDesign:
+    def __init__(self, path):
+        self.units = 1000
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.special_layers = {}
+        self.nets = {}
+        self.connections = {}
+        self.sections = set()
+        self._read(path)
+
+    def _read(self, path):
+        with open_text(path) as def_file:
+            text = def_file.read()
+
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+        if units:
+            self.units = int(units.group(1))
+        die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+        if die:
+            self.die = tuple(int(value) / self.units for value in die.groups())
+
+        for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M):
+            site, x, y, count_x, step_x = row.groups()
+            self.rows.append((site, int(x) / self.units, int(y) / self.units,
+                              int(count_x) * max(int(step_x), 1) / self.units))
+
+        for name in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
+            section = re.search(r"^%s \d+ ;\n(.*?)^END %s" % (name, name), text, re.M | re.S)
+            if section is None:
+                continue
+            self.sections.add(name)
+            statements = section.group(1).split(";")
+            getattr(self, "_read_" + name.lower())(statements)
+
+    def _read_components(self, statements):
+        pattern = re.compile(r"-\s+(\S+)\s+(\S+)(?:.*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?", re.S)
+        for statement in statements:
+            match = pattern.search(statement)
+            if not match:
+                continue
+            name, master, status, x, y, orient = match.groups()
+            if status is None:
+                self.components[name] = Component(name, master, "UNPLACED", 0.0, 0.0, "N")
+            else:
+                self.components[name] = Component(name, master, status, int(x) / self.units, int(y) / self.units, orient)
+
+    def _read_pins(self, statements):
+        for statement in statements:
+            match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", statement)
+            if not match:
+                continue
+            pin = Pin(match.group(1), match.group(2))
+            direction = re.search(r"\+\s+DIRECTION\s+(\S+)", statement)
+            use = re.search(r"\+\s+USE\s+(\S+)", statement)
+            pin.direction = direction.group(1) if direction else ""
+            pin.use = use.group(1) if use else "SIGNAL"
+            # each PORT has its layer rectangles and one placement
+            for port in re.split(r"\+\s+PORT", statement):
+                place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)
+                if not place:
+                    continue
+                origin_x, origin_y = int(place.group(1)), int(place.group(2))
+                for layer, x1, y1, x2, y2 in re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+                    # rectangles are given for orientation N, the only one the pin placer uses here
+                    pin.shapes.append((layer,
+                                       (origin_x + int(x1)) / self.units, (origin_y + int(y1)) / self.units,
+                                       (origin_x + int(x2)) / self.units, (origin_y + int(y2)) / self.units))
+            self.pins[pin.name] = pin
+
+    def _read_specialnets(self, statements):
+        for statement in statements:
+            match = re.search(r"-\s+(\S+)", statement)
+            if not match:
+                continue
+            # wires only: a via starts with a width of 0
+            layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)\s+[1-9]\d*", statement))
+            layers |= set(re.findall(r"\+\s+RECT\s+(M\d+)", statement))
+            self.special_layers[match.group(1)] = layers
+
+    def _read_nets(self, statements):
+        for statement in statements:
+            match = re.search(r"-\s+(\S+)", statement)
+            if not match:
+                continue
+            net = match.group(1)
+            terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+            self.nets[net] = terminals
+            for component, pin in terminals:
+                if component != "PIN":
+                    self.connections[(component, pin)] = net
+
+    def core(self, sites):
+        # core box as the union of the placement rows, in um
+        if not self.rows:
+            return None
+        return (min(row[1] for row in self.rows), min(row[2] for row in self.rows),
+                max(row[1] + row[3] for row in self.rows),
+                max(row[2] + sites[row[0]][1] for row in self.rows))
+
+
+def placed_box(component, master):
+    if component.orient in ("N", "S", "FN", "FS"):
+        width, height = master.width, master.height
+    else:
+        width, height = master.height, master.width
+    return (component.x, component.y, component.x + width, component.y + height)
+
+
+def transform_point(component, master, x, y):
+    # position of a point given in master coordinates, after placement
+    width, height = master.width, master.height
+    mapped = {
+        "N": (x, y),
+        "S": (width - x, height - y),
+        "FN": (width - x, y),
+        "FS": (x, height - y),
+        "W": (height - y, x),
+        "E": (y, width - x),
+        "FW": (y, x),
+        "FE": (height - y, width - x),
+    }[component.orient]
+    return component.x + mapped[0], component.y + mapped[1]
