@@ -69,3 +69,36 @@ define run_place
 	$(call write_def,3_3_place_gp)
 	$(call write_def,3_place)
 endef
+
+# The tree builder trades skew for setup slack unless -max_skew bounds it.
+# The bound keeps 30 ps of the 80 ps skew limit for the macro clock pins,
+# which are hung on the tree after it is built, and for routing.
+CTS_SKEW_BOUND := -max_skew 50
+
+define run_cts
+	$(ORFS) CTS_ARGS='$(CTS_SKEW_BOUND)' do-cts
+	$(call write_def,4_cts)
+endef
+
+define run_grt
+	$(ORFS) do-grt
+endef
+
+define run_route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,5_route)
+endef
+
+# final report session, then the GDS merge by KLayout
+define run_final
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+endef
+
+define run_final_report
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_final
+endef
+
+define run_clock_report
+	CLOCK_STAGE=6_final $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=6_clocks
+endef
