@@ -29,7 +29,7 @@
     "files": ["tb/bpu_tb_pkg.sv", "model/bpu_model.sv", "tb/asterion_bpu_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
