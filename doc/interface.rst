@@ -290,6 +290,11 @@ from its buffer by the training logic when that logic is free and the BTB
 write queue can take a write. A resolution whose tag names no open entry
 (entry free, or generation bit different) is taken and ignored.
 
+One generation bit tells an entry from its next use only. The branch unit
+must therefore deliver a resolution for a wrong-path prediction, if it sends
+one at all, before the entry that the prediction held has been allocated
+twice more.
+
 ``resolve_ready`` follows the resolution buffer alone. When the training
 logic cannot take resolutions, because it is busy or its BTB write queue is
 full, the buffer fills and ``resolve_ready`` falls.
