@@ -30,16 +30,16 @@ run named here that does not exist yet is listed as open in the README.
        before its redirect, and the redirect restored a wrong-path history.
      - serious
      - A mispredicted entry stays until its redirect is taken.
-     - testbench run ``redirect``: resolution 1, 2 and 5 cycles before the
-       redirect, and after it
+     - testbench run ``redirects``: resolution 1, 2 and 5 cycles before the
+       redirect, at the same edge, and after it, with a full table
    * - D3
      - A late wrong-path resolution trained a reused entry; a redirect held
        across ``rst_n`` restored a cleared checkpoint.
      - serious
      - Generation bit in every tag; tags that name no open entry are taken
        and ignored; held resolutions for released entries are dropped.
-     - testbench runs ``redirect`` (late wrong-path resolution) and
-       ``resets`` (redirect held across ``rst_n``)
+     - testbench runs ``stale`` (late wrong-path resolution, redirect held
+       across ``rst_n``) and ``resets``
    * - D4
      - A restart after a mispredicted conditional or indirect used the
        history without the resolved outcome.
@@ -47,16 +47,16 @@ run named here that does not exist yet is listed as open in the README.
      - ``redirect_taken`` on the redirect link; one history bit per
        prediction, an indirect branch counting as taken; walk steps shift a
        copy.
-     - every testbench run, through the cycle-by-cycle comparison with the
-       reference model after mispredicts
+     - testbench run ``history``, and every other run, through the
+       cycle-by-cycle comparison with the reference model after mispredicts
    * - D5
      - Two alternating targets overwrote each other at step 1 and the walk
        never grew.
      - serious
      - A target absent from the looked-up steps is written at step ``k + 1``
        when the walk ended taken below its limit.
-     - testbench run ``walk``: two and four alternating targets; mispredicts
-       stop and the walk reaches steps 2 and 4
+     - testbench run ``training``: two and four alternating targets;
+       mispredicts stop and the walk reaches steps 2 and 4
    * - D6
      - BTB writes lengthened the first prediction after a redirect and held
        a walk one cycle per write.
@@ -64,7 +64,7 @@ run named here that does not exist yet is listed as open in the README.
      - Writes queue and take only slots that are neither a stream's first
        lookup nor a walk step; ``resolve_ready`` falls while the queue is
        full.
-     - testbench run ``btbwrite``: latency of three cycles and a hold of
+     - testbench run ``latency``: latency of three cycles and a hold of
        ``k - 1`` cycles asserted with writes queued
    * - D7
      - The loop from direction-ready to the macro address pins took 413 ps
@@ -107,8 +107,8 @@ run named here that does not exist yet is listed as open in the README.
      - The walk limit changed in mid-walk, or was set to 0 or 13 to 15.
      - minor
      - Limit and B0 bit sampled at step 1; limit clamped to 1 to 12.
-     - testbench run ``config``: limit writes during walks and each illegal
-       value
+     - testbench run ``walk_limit``: limit writes during walks and each
+       illegal value
    * - D13
      - ``cfg_clk_en`` registered, not alternating, or held low.
      - minor
