@@ -14,12 +14,16 @@ RTL_FILES ?= $(if $(wildcard design.json),$(filter-out rtl/macros/%,$(shell pyth
 include tools/flow.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place report FORCE
+.PHONY: all synth floorplan place report cts grt route final final_report clock_report layout_image FORCE
 all: place
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 floorplan: $(STAMP_DIR)/floorplan.done
 place: $(STAMP_DIR)/place.done
+cts: $(STAMP_DIR)/cts.done
+grt: $(STAMP_DIR)/grt.done
+route: $(STAMP_DIR)/route.done
+final: $(STAMP_DIR)/final.done
 
 # A stage reruns when the content of its inputs or settings changes, not
 # their dates: the fingerprint file is rewritten only when it differs.
@@ -61,6 +65,38 @@ $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/$(DESIGN).v, \
 $(eval $(call layout_stage,place,$(STAMP_DIR)/floorplan.done, \
   $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/global_place_hook.tcl \
   flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl tools/flow.mk))
+
+# clock tree: macro clock pins on the register tree, constraints read again
+# with the built tree, setup and hold repair at both corners
+$(eval $(call layout_stage,cts,$(STAMP_DIR)/place.done, \
+  $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc constraints/func.sdc flow/config.mk \
+  flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl flow/scan_enable_free.tcl tools/flow.mk))
+
+# global route with repair on its parasitics
+$(eval $(call layout_stage,grt,$(STAMP_DIR)/cts.done, \
+  $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk flow/route_setup.tcl tools/flow.mk))
+
+# detailed route and fill cells
+$(eval $(call layout_stage,route,$(STAMP_DIR)/grt.done, \
+  $(ORFS_RESULTS)/5_1_grt.odb $(ORFS_RESULTS)/5_1_grt.sdc flow/config.mk tools/flow.mk))
+
+# extraction, final database and DEF, merged GDS
+$(eval $(call layout_stage,final,$(STAMP_DIR)/route.done, \
+  $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk flow/final_setup.tcl tools/flow.mk))
+
+# routed timing at both corners, the redirect loop and the B0 join; fails on
+# a miss, a router violation or global route overflow
+final_report: $(STAMP_DIR)/final.done
+	$(run_final_report)
+
+# clock insertion and skew of registers and macro pins by corner
+clock_report: $(STAMP_DIR)/final.done
+	$(run_clock_report)
+
+# layout picture of the final DEF for the records, drawn by OpenROAD
+layout_image: $(STAMP_DIR)/final.done
+	LAYOUT_DEF=$(ORFS_RESULTS)/6_final.def LAYOUT_IMAGE=runs/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/layout_image.tcl
 
 # placed timing at the slow corner; fails on a constraint that matches nothing
 # or an endpoint that no constraint reaches, in either mode, on an illegal

@@ -52,3 +52,18 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export TNS_END_PERCENT = 100
+
+# clock tree
+# Timing is repaired in the hook, after the constraints are read again with
+# the port budgets taken from the built tree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_setup.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_setup.tcl
+
+# fill and final report
+# Fill cells take every free site of every row, and the taps stay.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_setup.tcl

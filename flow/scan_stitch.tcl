@@ -62,6 +62,7 @@ proc serpentine {flops band_height} {
 set core_flops [lsort -integer -index 1 $core_flops]
 set strip_size [expr {int(ceil([llength $core_flops] / double($chain_count)))}]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set strip [lrange $core_flops [expr {$chain * $strip_size}] [expr {($chain + 1) * $strip_size - 1}]]
@@ -103,15 +104,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             odb::dbNet_destroy $tied
         }
     }
+    # every output port leaves a buffer, as the other ports do
     set output [odb::dbNet_create $block "scan_out_$chain"]
     $output_port connect $output
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $output
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $output
     set pin [$output_port getBBox]
-    $gate setLocation [$pin xMin] [$pin yMin]
-    $gate setPlacementStatus PLACED
+    foreach cell [list $gate $buffer] {
+        $cell setLocation [$pin xMin] [$pin yMin]
+        $cell setPlacementStatus PLACED
+    }
     puts "scan stitch: chain $chain has [llength $members] flops"
 }
 

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/asterion_bpu.v"
-def = "build/flow/final/asterion_bpu.def"
-gds = "build/flow/final/asterion_bpu.gds"
+def = "build/flow/results/asap7/asterion_bpu/base/6_final.def"
+gds = "build/flow/results/asap7/asterion_bpu/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,134 @@
+# after the clock tree: macro clock pins, constraints again, timing repair
+
+set block [ord::get_db_block]
+set flow_dir [file dirname [info script]]
+
+# leaf cells of the clk tree, ahead of the configuration clock gate
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc is_tree_cell {inst} {
+    expr {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]}
+}
+
+# {cell depth} of each leaf, counted in tree cells from the port
+proc clock_leaves {net depth} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![is_tree_cell $inst] || [output_net $inst] eq "NULL"} {
+            continue
+        }
+        set output [output_net $inst]
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal] && ![is_tree_cell [$load getInst]]} {
+                lappend leaves [list $inst $depth]
+                break
+            }
+        }
+        lappend leaves {*}[clock_leaves $output [expr {$depth + 1}]]
+    }
+    return $leaves
+}
+
+proc centre_of {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# macro clock pins on the register tree
+# Each macro gets a buffer of its own, placed at its clock pins and driven by
+# the net that feeds the nearest leaf at the usual depth of the tree, so the
+# macro sits as deep as the registers around it. A macro clock pin loads
+# 25 fF, several times a leaf's registers, hence the larger buffer.
+set leaves [clock_leaves [[$block findBTerm clk] getNet] 1]
+if {[llength $leaves] == 0} {
+    error "the clk net has no clock tree"
+}
+set depths [dict create]
+foreach leaf $leaves {
+    dict incr depths [lindex $leaf 1]
+}
+set usual_depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set pins_by_macro [dict create]
+foreach entry $::macro_clock_pins {
+    lassign $entry name pin
+    dict lappend pins_by_macro $name [[$block findInst $name] findITerm $pin]
+}
+
+set index 0
+dict for {name iterms} $pins_by_macro {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [centre_of [$iterm getBBox]] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+
+    set nearest ""
+    set best_distance inf
+    foreach entry $leaves {
+        lassign $entry leaf depth
+        if {$depth != $usual_depth} {
+            continue
+        }
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set nearest $leaf
+        }
+    }
+    set parent ""
+    foreach iterm [$nearest getITerms] {
+        if {[$iterm isInputSignal]} {
+            set parent [$iterm getNet]
+        }
+    }
+
+    set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $parent
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 21 [format "%s hung on %s beside leaf %s, %.1f um away" $name [$parent getName] \
+        [$nearest getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    incr index
+}
+global_connect
+detailed_placement
+
+# Port budgets count from the mean clock arrival at the registers, which
+# the constraints can measure only now.
+set ::clock_tree_built 1
+source [file join $flow_dir .. constraints func.sdc]
+set_propagated_clock [all_clocks]
+source [file join $flow_dir scan_enable_free.tcl]
+
+# setup and hold at both corners
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+optimize_mirroring
+utl::info FLW 22 "Placement violations [check_placement -verbose]."
+estimate_parasitics -placement
