@@ -94,6 +94,9 @@ foreach scene $scenes {
         set high [tcl::mathfunc::max {*}$arrivals]
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         puts $report [format "%-18s %-5s %6d %8.1f %8.1f %8.1f %8.1f" $group $scene [llength $arrivals] $low $high $mean [expr {$high - $low}]]
+        if {$low <= 0} {
+            lappend faults [format "%s at %s: arrival %.1f ps, so no clock tree reaches it" $group $scene $low]
+        }
         if {$high > $insertion_limit} {
             lappend faults [format "%s at %s: insertion %.1f ps over %d" $group $scene $high $insertion_limit]
         }
