@@ -11,11 +11,11 @@ PLANNED = 48000
 DEPTHS = range(12, 17)
 
 # The count is an estimate in the requirements and is held within a tenth of
-# the plan. One in-flight entry moves it by about 1,650 cells (3.4%), measured
-# at synthesis with 12 and 16 entries, so the depth must also be the accepted
-# one that brings the count nearest the plan.
+# the plan. That leaves room for the clock tree and hold buffers, which the
+# placed design does not have yet. A larger gap means that the in-flight depth
+# must be set again, or, with the depth at an end of its range, that the plan
+# no longer fits the design.
 TOLERANCE = 0.10
-ENTRY_CELLS = 1650
 
 
 def standard_cells(design, masters):
@@ -55,11 +55,10 @@ def main():
     if abs(cells - PLANNED) > TOLERANCE * PLANNED:
         faults.append("%d cells are more than %.0f%% from the planned %d" % (cells, 100 * TOLERANCE, PLANNED))
 
-    # the depth is the accepted one that brings the count nearest the plan
-    if cells < PLANNED - ENTRY_CELLS / 2 and entries < DEPTHS[-1]:
-        faults.append("below the plan with room for more entries")
-    if cells > PLANNED + ENTRY_CELLS / 2 and entries > DEPTHS[0]:
-        faults.append("above the plan with entries that could go")
+    if cells < PLANNED * (1 - TOLERANCE) and entries == DEPTHS[-1]:
+        faults.append("the depth is at its maximum, so it cannot close the gap")
+    if cells > PLANNED * (1 + TOLERANCE) and entries == DEPTHS[0]:
+        faults.append("the depth is at its minimum, so it cannot close the gap")
 
     detail = "%d standard cells with INFLIGHT_ENTRIES = %d (%+.1f%% against the planned %d; accepted within %.0f%%)" % (
         cells, entries, 100.0 * (cells - PLANNED) / PLANNED, PLANNED, 100 * TOLERANCE)

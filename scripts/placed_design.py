@@ -100,6 +100,19 @@ class Pin:
         self.shapes = []
 
 
+# a pin's shapes turn about its placement point
+PIN_TURNS = {
+    "N": lambda x, y: (x, y),
+    "W": lambda x, y: (-y, x),
+    "S": lambda x, y: (-x, -y),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FW": lambda x, y: (y, x),
+    "FS": lambda x, y: (x, -y),
+    "FE": lambda x, y: (-y, -x),
+}
+
+
 class PlacedDesign:
     def __init__(self, path):
         self.units = 1000
@@ -165,11 +178,15 @@ class PlacedDesign:
                 if not place:
                     continue
                 origin_x, origin_y = int(place.group(1)), int(place.group(2))
-                for layer, x1, y1, x2, y2 in re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
-                    # rectangles are given for orientation N, the only one the pin placer uses here
+                turn = PIN_TURNS[place.group(3)]
+                for layer, *corners in re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+                    x1, y1, x2, y2 = (int(value) for value in corners)
+                    points = [turn(x1, y1), turn(x2, y2)]
                     pin.shapes.append((layer,
-                                       (origin_x + int(x1)) / self.units, (origin_y + int(y1)) / self.units,
-                                       (origin_x + int(x2)) / self.units, (origin_y + int(y2)) / self.units))
+                                       (origin_x + min(p[0] for p in points)) / self.units,
+                                       (origin_y + min(p[1] for p in points)) / self.units,
+                                       (origin_x + max(p[0] for p in points)) / self.units,
+                                       (origin_y + max(p[1] for p in points)) / self.units))
             self.pins[pin.name] = pin
 
     def _read_specialnets(self, statements):
