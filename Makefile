@@ -93,10 +93,12 @@ final_report: $(STAMP_DIR)/final.done
 clock_report: $(STAMP_DIR)/final.done
 	$(run_clock_report)
 
-# layout picture of the final DEF for the records, drawn by OpenROAD
+# layout picture of the final DEF for the records, drawn by OpenROAD and
+# cut to 16 colours
 layout_image: $(STAMP_DIR)/final.done
-	LAYOUT_DEF=$(ORFS_RESULTS)/6_final.def LAYOUT_IMAGE=runs/layout.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(ORFS_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/layout_image.tcl
+	convert $(FLOW_DIR)/layout.png -colors 16 PNG8:runs/layout.png
 
 # placed timing at the slow corner; fails on a constraint that matches nothing
 # or an endpoint that no constraint reaches, in either mode, on an illegal

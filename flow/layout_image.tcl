@@ -9,7 +9,8 @@ read_lef $lef/fakeram_256x64.lef
 read_lef $lef/fakeregfile_128x64.lef
 read_def $::env(LAYOUT_DEF)
 
-save_image -width 640 \
+# Standard cells are drawn only at 0.27 um a pixel or finer.
+save_image -resolution 0.27 \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} \
