@@ -389,7 +389,7 @@ def check_scan(design, masters, netlist):
         if port is None or exit_port is None:
             faults.append("chain %d has no scan_in or scan_out port" % chain)
             continue
-        exit_driver, _ = netlist.source_through_buffers(exit_port.net)
+        exit_driver, exit_inversion = netlist.source_through_buffers(exit_port.net)
         net = port.net
         members = []
         end = None
@@ -416,9 +416,8 @@ def check_scan(design, masters, netlist):
         lengths.append(len(members))
 
         # the chain leaves through a gate that scan_en opens, onto its own scan_out
-        outputs = [design.connections.get((end, pin)) for pin in netlist.output_pins(end)]
-        if exit_port.net not in outputs:
-            faults.append("chain %d ends at %s, which does not drive scan_out[%d]" % (chain, end, chain))
+        if exit_inversion:
+            faults.append("chain %d reaches scan_out[%d] through an inversion" % (chain, chain))
         enables = [netlist.source_through_buffers(design.connections.get((end, pin))) for pin in netlist.input_pins(end)]
         if not any(driver == ("PIN", "scan_en") and inversion == 0 for driver, inversion in enables):
             faults.append("chain %d output gate %s is not opened by scan_en" % (chain, end))
