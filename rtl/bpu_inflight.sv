@@ -27,7 +27,7 @@ module bpu_inflight #(
   logic [ENTRIES-1:0]        resolved;
   logic [ENTRIES-1:0]        mispredicted;
   logic [ENTRIES-1:0]        redirected;
-  bpu_pkg::inflight_record_t records [ENTRIES];
+  wire bpu_pkg::inflight_record_t [ENTRIES-1:0] records;
 
   logic [3:0]                head;
   logic [3:0]                tail;
@@ -179,6 +179,7 @@ module bpu_inflight #(
   // one clock gate per record, open while the entry waits at the tail
   for (genvar i = 0; i < ENTRIES; i++) begin : g_record
     logic record_clk;
+    bpu_pkg::inflight_record_t record;
 
     bpu_clock_gate u_record_gate (
       .clk         (clk),
@@ -188,8 +189,10 @@ module bpu_inflight #(
     );
 
     always_ff @(posedge record_clk) begin
-      records[i] <= alloc_record;
+      record <= alloc_record;
     end
+
+    assign records[i] = record;
   end
 
 endmodule

@@ -17,7 +17,7 @@ module bpu_pred_buffer #(
   // register's select alone
   localparam int STORE = 3;
 
-  logic [WIDTH-1:0] store [STORE];
+  logic [STORE-1:0][WIDTH-1:0] store;
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
   logic [1:0]       stored;

@@ -82,21 +82,28 @@ module bpu_update (
     return index;
   endfunction
 
+  // walk step constants, entry i is K[i]
+  localparam logic [15:0][47:0] STEP_KEY = {
+    48'h0,
+    48'h0,
+    48'h0,
+    48'h54CD_A58F_BBE0,
+    48'h6311_D7C3_C180,
+    48'h7156_09F7_C740,
+    48'h7F9A_3C2B_CCE0,
+    48'h8DDE_6E5F_D280,
+    48'h9C22_A093_D840,
+    48'hAA66_D2C7_DDE0,
+    48'hB8AB_04FB_E3A0,
+    48'hC6EF_372F_E940,
+    48'hD533_6963_EEE0,
+    48'hE377_9B97_F4A0,
+    48'h0,
+    48'h0
+  };
+
   function automatic logic [47:0] step_constant(input logic [3:0] step);
-    case (step)
-      4'd2:    return 48'hE377_9B97_F4A0;
-      4'd3:    return 48'hD533_6963_EEE0;
-      4'd4:    return 48'hC6EF_372F_E940;
-      4'd5:    return 48'hB8AB_04FB_E3A0;
-      4'd6:    return 48'hAA66_D2C7_DDE0;
-      4'd7:    return 48'h9C22_A093_D840;
-      4'd8:    return 48'h8DDE_6E5F_D280;
-      4'd9:    return 48'h7F9A_3C2B_CCE0;
-      4'd10:   return 48'h7156_09F7_C740;
-      4'd11:   return 48'h6311_D7C3_C180;
-      4'd12:   return 48'h54CD_A58F_BBE0;
-      default: return 48'h0;
-    endcase
+    return STEP_KEY[step];
   endfunction
 
   // direction update of one slot
