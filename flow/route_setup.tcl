@@ -6,6 +6,7 @@
 # so every pin is left on M4, as it is where no track crosses.
 set block [ord::get_db_block]
 set cut_layer [[ord::get_db_tech] findLayer V4]
+set margin [$block micronsToDbu 0.060]
 set columns 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
@@ -25,7 +26,6 @@ foreach inst [$block getInsts] {
         set bottom [expr {min($bottom, [$box yMin])}]
         set top [expr {max($top, [$box yMax])}]
     }
-    set margin [$block micronsToDbu 0.060]
     odb::dbObstruction_create $block $cut_layer [expr {$left - $margin}] $bottom [expr {$right + $margin}] $top
     incr columns
 }
