@@ -22,6 +22,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the run that raises scan_en stays out of the design's bench, because
+# gate-level simulation repeats that bench on the final netlist, whose flops
+# shift their scan chains under scan_en
+[[extra_bench]]
+top = "asterion_bpu_tb"
+files = ["tb/bpu_tb_pkg.sv", "model/bpu_model.sv", "tb/asterion_bpu_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=scan_hold"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
