@@ -1,0 +1,72 @@
+# poppy runs of the testbench; sign-off runs the same bench in Verilator
+
+# the including Makefile keeps its own default goal
+sim_default_goal := $(.DEFAULT_GOAL)
+
+SIM_DIR := build/sim
+SIM_THREADS := 1
+SIM_BUILD_THREADS := 4
+SIM_SEED := 1
+SIM_TIMEOUT_S := 300
+SIM_OPTIONS = --cache $(SIM_DIR)/cache --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) --seed $(SIM_SEED)
+
+# the bench as design.json gives it; a run's plusargs are joined by commas here
+SIM_BENCH := $(shell python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
+  print(b["top"], b.get("timescale") or "1ns/1ps", "%g" % d["clocks"][0]["period_ns"], *b["files"])')
+SIM_BENCH_TOP := $(word 1,$(SIM_BENCH))
+SIM_TIMESCALE := $(word 2,$(SIM_BENCH))
+SIM_PERIOD_NS := $(word 3,$(SIM_BENCH))
+SIM_BENCH_FILES := $(wordlist 4,$(words $(SIM_BENCH)),$(SIM_BENCH))
+SIM_RUNS ?= $(shell python3 -c 'import json; print(*(",".join(p.split()) for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# the kit's clock gate and the two macros have models of the project's own;
+# a netlist run sets SIM_DESIGN to the netlist and the kit's cell models
+SIM_MODELS := tb/cells/ICGx2_ASAP7_75t_L.sv rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
+SIM_DESIGN ?= $(SIM_MODELS) $(RTL_FILES)
+SIM_DESIGN_OPTIONS ?=
+
+.PHONY: sim sim-x
+
+# one line a run; a run passes when poppy ends without error and the bench's
+# last line is BENCH PASS
+sim:
+	@mkdir -p $(SIM_DIR)
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  name=$$(echo $$run | tr -d '+'); \
+	  log=$(SIM_DIR)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  timeout $(SIM_TIMEOUT_S) poppy sim $(SIM_OPTIONS) $(SIM_DESIGN_OPTIONS) --timescale $(SIM_TIMESCALE) \
+	    --top $(SIM_BENCH_TOP) $(SIM_DESIGN) $(SIM_BENCH_FILES) $$(echo $$run | tr ',' ' ') +period_ns=$(SIM_PERIOD_NS) \
+	    > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    verdict=PASS; \
+	  elif [ $$status -eq 124 ]; then \
+	    verdict="FAIL (timeout)"; failed=1; \
+	  else \
+	    verdict="FAIL (exit $$status)"; failed=1; \
+	  fi; \
+	  printf '%-24s %6.1f s  %s\n' "$$name" "$$seconds" "$$verdict"; \
+	  case "$$verdict" in FAIL*) grep -m 3 -E "BENCH FAIL|[Ee]rror|differ" $$log | sed 's/^/    /';; esac; \
+	done; \
+	test $$failed -eq 0
+
+SIM_X_BENCH := tb/asterion_bpu_x_tb.sv
+SIM_X_DESIGN ?= $(SIM_DESIGN)
+
+sim-x:
+	@mkdir -p $(SIM_DIR)
+	@timeout $(SIM_TIMEOUT_S) poppy sim $(SIM_OPTIONS) $(SIM_DESIGN_OPTIONS) --timescale $(SIM_TIMESCALE) \
+	  --top asterion_bpu_x_tb $(SIM_X_DESIGN) $(SIM_X_BENCH) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/x.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/x.log)" = "X CHECK PASS" ]; then \
+	  echo "x                        PASS  $$(grep -m 1 '^predictions' $(SIM_DIR)/x.log)"; \
+	else \
+	  echo "x                        FAIL (exit $$status), log in $(SIM_DIR)/x.log"; \
+	  grep -m 5 -E "unknown|CHECK FAIL|[Ee]rror" $(SIM_DIR)/x.log | sed 's/^/    /'; \
+	  exit 1; \
+	fi
+
+.DEFAULT_GOAL := $(sim_default_goal)
