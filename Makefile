@@ -13,6 +13,7 @@ RTL_FILES ?= $(if $(wildcard design.json),$(filter-out rtl/macros/%,$(shell pyth
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/sim.mk
 
 .PHONY: all synth floorplan place report cts grt route final final_report clock_report layout_image FORCE
 all: place
