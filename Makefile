@@ -71,7 +71,7 @@ $(eval $(call layout_stage,place,$(STAMP_DIR)/floorplan.done, \
 # with the built tree, setup and hold repair at both corners
 $(eval $(call layout_stage,cts,$(STAMP_DIR)/place.done, \
   $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc constraints/func.sdc flow/config.mk \
-  flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl flow/scan_enable_free.tcl tools/flow.mk))
+  flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl flow/scan_reorder.tcl flow/scan_enable_free.tcl tools/flow.mk))
 
 # global route with repair on its parasitics
 $(eval $(call layout_stage,grt,$(STAMP_DIR)/cts.done, \

@@ -41,11 +41,48 @@ proc centre_of {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc add_clock_buffer {block master name input location} {
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
 # macro clock pins on the register tree
-# Each macro gets a buffer of its own, placed at its clock pins and driven by
-# the net that feeds the nearest leaf at the usual depth of the tree, so the
-# macro sits as deep as the registers around it. A macro clock pin loads
-# 25 fF, several times a leaf's registers, hence the larger buffer.
+# Each macro hangs on the tree at the same depth as the registers around it,
+# through two buffers: a feed beside the driver of the nearest leaf's input
+# net, taken from the net above that driver, and a larger buffer at the
+# macro's clock pins. The long run to the macro then carries one buffer input
+# and leaves the tree's own nets as the tree builder balanced them, and the
+# 25 fF of each macro clock pin, several times a leaf's registers, hangs on a
+# short wire.
 set leaves [clock_leaves [[$block findBTerm clk] getNet] 1]
 if {[llength $leaves] == 0} {
     error "the clk net has no clock tree"
@@ -55,7 +92,8 @@ foreach leaf $leaves {
     dict incr depths [lindex $leaf 1]
 }
 set usual_depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
-set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set feed_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set pins_by_macro [dict create]
 foreach entry $::macro_clock_pins {
     lassign $entry name pin
@@ -88,32 +126,24 @@ dict for {name iterms} $pins_by_macro {
             set nearest $leaf
         }
     }
-    set parent ""
-    foreach iterm [$nearest getITerms] {
-        if {[$iterm isInputSignal]} {
-            set parent [$iterm getNet]
-        }
+    set above [driver_of [input_net $nearest]]
+    if {$above eq "NULL"} {
+        error "leaf [$nearest getName] hangs on the clock port itself"
     }
+    set source [input_net $above]
 
-    set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
-    set net [odb::dbNet_create $block macro_clock_$index]
-    $net setSigType CLOCK
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $parent
-        } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $net
-        }
-    }
+    set feed [add_clock_buffer $block $feed_master macro_clock_feed_$index $source [$above getLocation]]
+    set net [add_clock_buffer $block $macro_master macro_clock_$index $feed [list $x $y]]
     foreach iterm $iterms {
         $iterm connect $net
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 21 [format "%s hung on %s beside leaf %s, %.1f um away" $name [$parent getName] \
+    utl::info FLW 21 [format "%s hung on %s above leaf %s, %.1f um away" $name [$source getName] \
         [$nearest getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     incr index
 }
+
+# scan chains by clock leaf
+source [file join $flow_dir scan_reorder.tcl]
 global_connect
 detailed_placement
 

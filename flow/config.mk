@@ -45,7 +45,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.70
+# At 0.70 the centre band packed to 74% around the decision logic, under the
+# BTB write buses that cross the die, and global routing overflowed there.
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
@@ -59,7 +61,12 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_setup.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# repair margins, at the tree and at global routing
+# Hold buffers on the macro address nets also sit on the redirect loop, so
+# hold repair must leave setup some slack for the loop's 50 ps at sign-off.
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 30
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_setup.tcl
