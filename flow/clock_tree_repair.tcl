@@ -60,7 +60,7 @@ proc driver_of {net} {
 }
 
 proc add_clock_buffer {block master name input location} {
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
     foreach iterm [$buffer getITerms] {
