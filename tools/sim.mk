@@ -40,7 +40,7 @@ sim:
 	    --top $(SIM_BENCH_TOP) $(SIM_DESIGN) $(SIM_BENCH_FILES) $$(echo $$run | tr ',' ' ') +period_ns=$(SIM_PERIOD_NS) \
 	    > $$log 2>&1; \
 	  status=$$?; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    verdict=PASS; \
 	  elif [ $$status -eq 124 ]; then \
@@ -53,18 +53,22 @@ sim:
 	done; \
 	test $$failed -eq 0
 
+# four-state run of the control outputs after each reset; it passes when
+# poppy ends without error and the bench's last line is X CHECK PASS
 SIM_X_BENCH := tb/asterion_bpu_x_tb.sv
 SIM_X_DESIGN ?= $(SIM_DESIGN)
 
 sim-x:
 	@mkdir -p $(SIM_DIR)
-	@timeout $(SIM_TIMEOUT_S) poppy sim $(SIM_OPTIONS) $(SIM_DESIGN_OPTIONS) --timescale $(SIM_TIMESCALE) \
+	@start=$$(date +%s.%N); \
+	timeout $(SIM_TIMEOUT_S) poppy sim $(SIM_OPTIONS) $(SIM_DESIGN_OPTIONS) --timescale $(SIM_TIMESCALE) \
 	  --top asterion_bpu_x_tb $(SIM_X_DESIGN) $(SIM_X_BENCH) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/x.log 2>&1; \
 	status=$$?; \
+	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/x.log)" = "X CHECK PASS" ]; then \
-	  echo "x                        PASS  $$(grep -m 1 '^predictions' $(SIM_DIR)/x.log)"; \
+	  printf '%-24s %6.1f s  PASS  %s\n' x "$$seconds" "$$(grep -m 1 '^predictions' $(SIM_DIR)/x.log)"; \
 	else \
-	  echo "x                        FAIL (exit $$status), log in $(SIM_DIR)/x.log"; \
+	  printf '%-24s %6.1f s  FAIL (exit %d), log in %s\n' x "$$seconds" $$status $(SIM_DIR)/x.log; \
 	  grep -m 5 -E "unknown|CHECK FAIL|[Ee]rror" $(SIM_DIR)/x.log | sed 's/^/    /'; \
 	  exit 1; \
 	fi
