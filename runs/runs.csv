@@ -1,0 +1,7 @@
+run,synthesized_cells,stage_reached,timing_from,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ps,overflow,router_violations,design_area_um2,utilization_pct,record
+1,40094,clock tree,placement estimate,47.8,0.0,10.0,,,15608,50,cts_macro_clock_pins.rst
+2,40094,detailed route,global route estimate,50.1,0.0,10.0,0,1016,15762,50,route_table_macro_pins.rst
+3,40094,final and GDS,sign-off timing,70.6,0.0,8.7,0,0,15762,50,signoff_timing_first.rst
+4,25476,final and GDS,sign-off timing,63.9,0.0,6.4,0,0,15077,53,signoff_full_a0.rst
+5,25397,final and GDS,flow routed report,45.8,0.0,6.9,1,0,15144,53,loop_hold_congestion.rst
+6,25397,final and GDS; SIGNOFF PASS,sign-off timing,78.3,0.0,8.1,0,0,14487,51,signoff_pass_a0.rst
