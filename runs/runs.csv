@@ -1,4 +1,8 @@
 run,synthesized_cells,stage_reached,timing_from,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ps,overflow,router_violations,design_area_um2,utilization_pct,record
+p1,,placement (scratch build),placement estimate,,-39400.0,,,,,,placement_rounds.rst
+p2,,placement (scratch build),placement estimate,,-5300.0,,,,,,placement_rounds.rst
+p3,,detailed placement,placement estimate,-55.5,-2000.0,,,,,,placement_rounds.rst
+p4,40692,detailed placement,placement estimate,66.6,0.0,,,,,50,placement_rounds.rst
 1,40094,clock tree,placement estimate,47.8,0.0,10.0,,,15608,50,cts_macro_clock_pins.rst
 2,40094,detailed route,global route estimate,50.1,0.0,10.0,0,1016,15762,50,route_table_macro_pins.rst
 3,40094,final and GDS,sign-off timing,70.6,0.0,8.7,0,0,15762,50,signoff_timing_first.rst

@@ -1,0 +1,40 @@
+Cell count against the plan
+===========================
+
+The plan puts the block at about 48,000 cells with ``INFLIGHT_ENTRIES`` at
+16, the upper end of its accepted range of 12 to 16. Synthesis counts all
+cells of the flat netlist, SRAM macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``INFLIGHT_ENTRIES``
+     - synthesized cells
+     - registers
+   * - commit 99eba62, hold multiplexer on every in-flight record bit
+     - 16
+     - 40,692
+     - 9,603
+   * - commit d267ac3, clock gate on each in-flight record
+     - 16
+     - 25,476
+     - 9,607
+   * - commit d267ac3
+     - 12
+     - 21,814
+     - 7,683
+   * - commit 985ac5c (run 6, signed off)
+     - 16
+     - 25,397
+     - 9,607
+
+Each in-flight entry costs about 900 cells with the clock gates. The count
+grows with the depth, so 16 entries come nearest the plan, and the design
+stays about 47% under it. The plan's estimate counted a hold multiplexer and
+an output inverter on each of the roughly 7,600 record flops. The clock
+gating that the specification asks for replaces them with one gate per
+entry, which removed about 15,200 cells with no change of function. No
+logic was added to reach the planned size, and none was removed to move
+away from it. The project's own cell-count check fails on this figure, and
+the miss stands open with its cause.
