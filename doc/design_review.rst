@@ -73,22 +73,23 @@ run named here that does not exist yet is listed as open in the README.
      - Budget rebuilt from Liberty, SLVT on the loop, early candidates
        merged a cycle ahead, five-input late mux, bank folded into way-hit,
        loop nets on M6 and M7.
-     - placement run: worst loop paths at SS with slack and SLVT share, in
-       runs/
+     - runs record loop_and_b0_join.rst: worst loop paths at SS, placed
+       and routed, with slack and SLVT share
    * - D8
      - A spare gate on the way-hit nets costs 80 to 140 ps at SS, more than
        the 50 ps planned for B0.
      - serious
      - The B0 term joins each way's valid qualification ahead of the tag
        compare, which keeps at least 100 ps of slack in A0.
-     - A0 timing report at that join; the B0 ECO run and its sign-off
+     - runs record loop_and_b0_join.rst (190.5 ps at SS on the routed A0);
+       the B0 change and its sign-off are still to come
    * - D9
      - The locked ceiling of 96,000 cells lets synthesis reach 144,000.
      - serious
      - No change: the locked value is a ceiling at twice the plan. The
        planned size is held by the project's own count against 48,000 with
        ``INFLIGHT_ENTRIES`` set.
-     - cell count at each synthesis, in runs/
+     - runs record cell_count.rst and the project's cell-count check
    * - D10
      - A wrong-path prediction left in the cycle of a redirect.
      - minor
@@ -121,21 +122,22 @@ run named here that does not exist yet is listed as open in the README.
      - minor
      - It joins an existing ``cfg_clk`` leaf and chain and is listed as the
        one added sink, or a spare scan flop placed in A0 serves.
-     - B0 sign-off, check ``frozen``
+     - B0 sign-off, check ``frozen``, still to come
    * - D15
      - Macro pins on one edge, read data and address 20 to 40 um apart.
      - minor
      - Address pins face the centre band and the read-data run is budgeted.
-     - floorplan check of macro orientation
+     - floorplan check of macro orientation (``make floorplan_check``)
    * - D16
      - No layer joined M6 to M8 in the grid.
      - minor
      - Vertical M7 straps.
-     - grid and static IR-drop checks
+     - sign-off checks ``grid`` and ``ir`` (2.34% worst rail, run 6)
    * - D17
      - Hold buffers on every ``clk`` to ``cfg_clk`` bit with ``cfg_clk``
        registers at 420 ps.
      - minor
      - ``cfg_clk`` registers balanced to the ``clk`` insertion; 420 ps is a
        cap.
-     - insertion and skew script after the clock tree
+     - clock report after the tree (``make clock_report``): cfg_clk
+       registers within 2 ps of the clk registers' mean, run 6
