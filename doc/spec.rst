@@ -453,10 +453,18 @@ Floorplan
 ---------
 
 Macro area is 8,427 um2 (eight 16.72 x 42.0 um and ten 8.36 x 33.6 um).
-Standard cells are estimated at 7,100 um2 after scan, clock tree and repair.
-At 52% utilization the core is ``(8,427 + 7,100) / 0.52 = 29,860`` um2, which is
-212 x 141 um at 1.5:1. The outline is fixed at RTL freeze from the first full
-pass.
+The plan estimated the standard cells at 7,100 um2 after scan, clock tree and
+repair, which at 52% utilization gives a core of ``(8,427 + 7,100) / 0.52 =
+29,860`` um2, 212 x 141 um at 1.5:1.
+
+Until RTL freeze the flow sized the core from the synthesized netlist: the
+cell area plus the area that the scan swap adds, grown by a fifth for the
+clock tree, hold buffers and repair, with the macros, at 52%. The RTL is
+frozen at commit 804bc96. The routed design of run 6 has 14,487 um2 of
+cells, taps and macros in a core of 28,415 um2, which is 51.0%. At 52% the
+core is ``14,487 / 0.52 = 27,860`` um2. With a core margin of 2.16 um on each
+side, the die height ``H`` solves ``(1.5 H - 4.32)(H - 4.32) = 27,860``, so the
+die is 209.8 x 139.9 um (29,353 um2), and the outline is fixed there.
 
 The macros stand in two rows along the north and south core edges. Each row
 holds one BTB bank and half of the direction tables, in mirrored pairs whose
