@@ -14,14 +14,23 @@ EQUIVALENCE_LIBS := \
   $(foreach vt,LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
   $(ASAP7)/lib/NLDM/fakeram_256x64.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
 
-# the placed netlist, written by laypnr, then the proof
-define run_equivalence
-	@rm -rf $(EQUIVALENCE_DIR)
-	@mkdir -p $(EQUIVALENCE_DIR)/inputs
-	@echo "laypnr flow/equivalence_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log"
-	@NETLIST_FILE=$(abspath $(EQUIVALENCE_DIR))/inputs/placed.v $(ORFS) run RUN_SCRIPT=$(abspath flow/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=3_netlist > $(EQUIVALENCE_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/netlist.log; exit 1; }
-	@echo "tools/equivalence.sh $(DESIGN) $(EQUIVALENCE_DIR) $(EQUIVALENCE_DIR)/inputs/placed.v $(SYNTH_DIR)/stages"
+# a stage's netlist, written by laypnr, then the proof
+# $(1) stage, $(2) working folder
+define equivalence_of
+	@rm -rf $(2)
+	@mkdir -p $(2)/inputs
+	@echo "laypnr flow/equivalence_netlist.tcl > $(2)/netlist.log"
+	@NETLIST_STAGE=$(1) NETLIST_FILE=$(abspath $(2))/inputs/$(1).v $(ORFS) LOG_DIR=$(abspath $(2)) \
+	  run RUN_SCRIPT=$(abspath flow/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=netlist > /dev/null 2>&1 \
+	  || { tail -20 $(2)/netlist.log; exit 1; }
+	@echo "tools/equivalence.sh $(DESIGN) $(2) $(2)/inputs/$(1).v $(SYNTH_DIR)/stages"
 	@EQUIVALENCE_LIBS='$(EQUIVALENCE_LIBS)' EQUIVALENCE_RTL='$(RTL_FILES)' EQUIVALENCE_THREADS=$(THREADS) \
 	  EQUIVALENCE_PARAMETERS='INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES)' \
-	  tools/equivalence.sh $(DESIGN) $(EQUIVALENCE_DIR) $(EQUIVALENCE_DIR)/inputs/placed.v $(SYNTH_DIR)/stages
+	  tools/equivalence.sh $(DESIGN) $(2) $(2)/inputs/$(1).v $(SYNTH_DIR)/stages
 endef
+
+run_equivalence = $(call equivalence_of,3_place,$(EQUIVALENCE_DIR))
+
+# the routed netlist, scan chains stitched and reordered, clock tree and
+# repair buffers in
+run_equivalence_routed = $(call equivalence_of,6_final,build/equivalence_routed)
