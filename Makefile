@@ -14,6 +14,7 @@ RTL_FILES ?= $(if $(wildcard design.json),$(filter-out rtl/macros/%,$(shell pyth
 include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
+include tools/handoff.mk
 
 .PHONY: all synth floorplan place report cts grt route final final_report clock_report layout_image FORCE
 all: place
@@ -128,5 +129,43 @@ cell_count: $(STAMP_DIR)/place.done
 
 slvt_share: $(STAMP_DIR)/place.done
 	python3 scripts/slvt_share.py --def $(PLACED_DEF) --lef $(CHECK_LEFS)
+
+# the routed netlist against the RTL, with scan_en held low
+.PHONY: equivalence_routed
+equivalence_routed: $(STAMP_DIR)/final.done
+	$(run_equivalence_routed)
+
+# hand-off views of the final database: GDS, abstract LEF, the netlist
+# without and with physical cells, constraints by mode after the tree, and
+# Liberty and SPEF by corner
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .physical.v .func.sdc .shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@cd $(HANDOFF_DIR) && for view in $(notdir $(HANDOFF_VIEWS)); do \
+	  test -s $$view || { echo "$$view is empty"; exit 1; }; \
+	  printf '%-28s %12d bytes\n' $$view $$(stat -c %s $$view); \
+	done
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(STAMP_DIR)/final.done
+	@mkdir -p $(@D)
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+$(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .v .physical.v) &: $(STAMP_DIR)/final.done flow/handoff_netlist.tcl
+	$(run_handoff_netlist)
+
+$(HANDOFF_DIR)/$(DESIGN).%.sdc: $(STAMP_DIR)/final.done constraints/%.sdc flow/handoff_sdc.tcl
+	$(call run_handoff_sdc,$*)
+
+# The timing views are written without the input drivers, which the model
+# would count into every arc of the clock port.
+$(HANDOFF_DIR)/model/func.sdc: $(HANDOFF_DIR)/$(DESIGN).func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(STAMP_DIR)/final.done $(HANDOFF_DIR)/model/func.sdc flow/handoff_corner.tcl
+	$(call run_handoff_corner,$*)
 
 FORCE:

@@ -1,10 +1,10 @@
-# the placed netlist for the equivalence check
+# a stage's netlist for the equivalence check
 #
 # Physical-only cells have no function and are left out. The scan outputs are
 # taken off, because the RTL holds them low and the check runs with scan_en
 # held low.
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(NETLIST_STAGE).odb
 set block [ord::get_db_block]
 
 foreach bterm [$block getBTerms] {
