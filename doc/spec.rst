@@ -435,6 +435,15 @@ Scan is full, in eight chains, with scan flops swapped and stitched by the
 flow. The scan ports stand in the RTL with ``scan_out`` tied low. Clock gates
 carry ``scan_en`` on their test enable.
 
+Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, and the chains hold
+the same number of flops to within one. Each scan flop inverts, because the
+kit's scan flop has only an inverted output. A chain ends on a register that
+no port budget names, and leaves through a gate that ``scan_en`` opens. The
+``cfg_clk`` registers form the tail of chain 0, behind a lockup latch that is
+open while ``clk`` is low. The flow chooses the order of the flops, and the
+scan shift test (``make scan_sim``) reads each chain's order and inversions
+from the final layout.
+
 Throughput figure
 -----------------
 
@@ -562,7 +571,9 @@ Revision B0
 B0 treats a walk step (step 2 or later) that hits a conditional-branch BTB
 entry as a miss when ``CTRL.alias_check`` is set. A0 reserves that bit, which
 reads zero. Spare cells (inverters, NAND, NOR, AOI and XOR gates, and a spare
-scan flop) are placed in A0 beside the decision logic and the configuration
-registers. The change is made by a script on the routed A0 database, adds or
+scan flop) are placed in A0 beside the decision logic and beside the
+configuration registers. The spare flop beside the decision logic is clocked
+by ``clk`` and the one beside the configuration registers by ``cfg_clk``. Both
+stand in scan chains with their data input tied low. The change is made by a script on the routed A0 database, adds or
 moves at most 300 cells, and leaves the macros, the clock tree and the power
 grid as they are.

@@ -5,13 +5,28 @@
 # left most scan inputs short of hold. Each chain keeps its flops but runs
 # through them leaf by leaf, the leaves in the order in which the placed
 # chain first reaches them, and the flops of a leaf in their placed order.
-# The first and the last flop keep their places, so the cfg_clk flops stay
-# at the tail of their chain and each chain ends where it did.
+# A lockup latch splits its chain into two segments, which are reordered
+# apart. The first and the last flop of each segment keep their places, so
+# the cfg_clk flops stay behind the latch and each chain ends on the flop
+# that stitching chose, which no port budget names.
 
 set block [ord::get_db_block]
 
-proc is_scan_flop {inst} {
-    string match SDFH* [[$inst getMaster] getName]
+# scan flops and lockup latches, with their chain input and output pins
+proc is_chain_cell {inst} {
+    regexp {^(SDFH|DLL)} [[$inst getMaster] getName]
+}
+
+proc is_latch {inst} {
+    string match DLL* [[$inst getMaster] getName]
+}
+
+proc chain_input {inst} {
+    $inst findITerm [expr {[is_latch $inst] ? "D" : "SI"}]
+}
+
+proc chain_output {inst} {
+    $inst findITerm [expr {[is_latch $inst] ? "Q" : "QN"}]
 }
 
 proc is_repeater {inst} {
@@ -19,7 +34,7 @@ proc is_repeater {inst} {
     expr {[string match BUF* $name] || [string match INV* $name]}
 }
 
-# the scan flop or port behind a net, through buffers and inverters, and
+# the chain cell or port behind a net, through buffers and inverters, and
 # the repeaters passed on the way
 proc scan_source {net} {
     set passed {}
@@ -36,7 +51,7 @@ proc scan_source {net} {
         if {$driver eq "NULL"} {
             return [list none $passed]
         }
-        if {[is_scan_flop $driver]} {
+        if {[is_chain_cell $driver]} {
             return [list $driver $passed]
         }
         if {![is_repeater $driver]} {
@@ -51,43 +66,19 @@ proc scan_source {net} {
     }
 }
 
-# successor of each flop, and the first flop of each chain
-set next [dict create]
-set first {}
-set repeaters {}
-foreach inst [$block getInsts] {
-    if {![is_scan_flop $inst]} {
-        continue
+# one segment leaf by leaf between its first and its last flop, whose leaves
+# come first and last
+proc by_leaf {segment} {
+    if {[llength $segment] < 3} {
+        return $segment
     }
-    lassign [scan_source [[$inst findITerm SI] getNet]] source passed
-    lappend repeaters {*}$passed
-    if {$source eq "port"} {
-        lappend first $inst
-    } elseif {$source eq "none"} {
-        error "scan input of [$inst getName] has no scan flop or port behind it"
-    } else {
-        dict set next $source $inst
-    }
-}
-
-set moved 0
-set groups 0
-foreach head $first {
-    set order {}
-    set flop $head
-    while {$flop ne ""} {
-        lappend order $flop
-        set flop [expr {[dict exists $next $flop] ? [dict get $next $flop] : ""}]
-    }
-
-    # leaf by leaf between the first and the last flop, whose leaves come
-    # first and last
+    set head [lindex $segment 0]
+    set tail [lindex $segment end]
     set head_leaf [[$head findITerm CLK] getNet]
-    set tail [lindex $order end]
     set tail_leaf [[$tail findITerm CLK] getNet]
     set leaves {}
     set members [dict create]
-    foreach flop [lrange $order 1 end-1] {
+    foreach flop [lrange $segment 1 end-1] {
         set leaf [[$flop findITerm CLK] getNet]
         if {![dict exists $members $leaf]} {
             lappend leaves $leaf
@@ -99,25 +90,67 @@ foreach head $first {
             set leaves [linsert [lsearch -all -inline -not -exact $leaves $leaf] $end $leaf]
         }
     }
+    incr ::leaf_groups [llength $leaves]
     set reordered [list $head]
     foreach leaf $leaves {
         lappend reordered {*}[dict get $members $leaf]
     }
-    if {$tail ne $head} {
-        lappend reordered $tail
+    lappend reordered $tail
+    return $reordered
+}
+
+# successor of each chain cell, and the first flop of each chain
+set next [dict create]
+set first {}
+set repeaters {}
+foreach inst [$block getInsts] {
+    if {![is_chain_cell $inst]} {
+        continue
     }
-    incr groups [llength $leaves]
+    lassign [scan_source [[chain_input $inst] getNet]] source passed
+    lappend repeaters {*}$passed
+    if {$source eq "port"} {
+        lappend first $inst
+    } elseif {$source eq "none"} {
+        error "chain input of [$inst getName] has no scan flop, latch or port behind it"
+    } else {
+        dict set next $source $inst
+    }
+}
+
+set moved 0
+set ::leaf_groups 0
+foreach head $first {
+    set order {}
+    set cell $head
+    while {$cell ne ""} {
+        lappend order $cell
+        set cell [expr {[dict exists $next $cell] ? [dict get $next $cell] : ""}]
+    }
+
+    # segments between the lockup latches
+    set reordered {}
+    set segment {}
+    foreach cell $order {
+        if {[is_latch $cell]} {
+            lappend reordered {*}[by_leaf $segment] $cell
+            set segment {}
+        } else {
+            lappend segment $cell
+        }
+    }
+    lappend reordered {*}[by_leaf $segment]
 
     # restitch only the links that changed
     for {set index 1} {$index < [llength $reordered]} {incr index} {
         set previous [lindex $reordered [expr {$index - 1}]]
-        set flop [lindex $reordered $index]
-        if {[dict exists $next $previous] && [dict get $next $previous] eq $flop} {
+        set cell [lindex $reordered $index]
+        if {[dict exists $next $previous] && [dict get $next $previous] eq $cell} {
             continue
         }
-        set scan_input [$flop findITerm SI]
-        $scan_input disconnect
-        $scan_input connect [[$previous findITerm QN] getNet]
+        set input [chain_input $cell]
+        $input disconnect
+        $input connect [[chain_output $previous] getNet]
         incr moved
     }
 }
@@ -158,4 +191,4 @@ while {$found} {
     }
     set repeaters $kept
 }
-utl::info FLW 23 "scan chains: $moved links moved, through $groups leaf groups; $removed repeaters removed"
+utl::info FLW 23 "scan chains: $moved links moved, through $::leaf_groups leaf groups; $removed repeaters removed"

@@ -2,9 +2,10 @@
 #
 # One group of gates stands beside the decision logic, in SLVT because the
 # change lands in the redirect loop, and one beside the configuration
-# registers, with a spare scan flop on the cfg_clk leaf. The gates keep
-# dont_touch with their inputs tied low. The flop stays free, since a
-# dont_touch flop stops the clock tree builder.
+# registers. Each group has a spare scan flop, on clk beside the decision
+# logic and on the cfg_clk leaf beside the configuration registers. The gates
+# keep dont_touch with their inputs tied low. The flops stay free, since a
+# dont_touch flop stops the clock tree builder, and join the scan chains.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -39,6 +40,14 @@ proc add_spare {block master name place} {
     return $inst
 }
 
+proc add_flop {block db name clock low place} {
+    set flop [add_spare $block [$db findMaster SDFHx1_ASAP7_75t_L] $name $place]
+    [$flop findITerm CLK] connect $clock
+    [$flop findITerm D] connect $low
+    [$flop findITerm SI] connect $low
+    [$flop findITerm SE] connect [[$block findBTerm scan_en] getNet]
+}
+
 proc add_group {block db group vt kinds place} {
     set low [odb::dbNet_create $block spare_${group}_low]
     set tie [add_spare $block [$db findMaster TIELOx1_ASAP7_75t_$vt] spare_${group}_tie $place]
@@ -62,7 +71,9 @@ proc add_group {block db group vt kinds place} {
 set ::spare_count 0
 
 # decision logic
-add_group $block $db decision SL $gate_kinds [centre_of $block $decision_registers]
+set decision_place [centre_of $block $decision_registers]
+set low [add_group $block $db decision SL $gate_kinds $decision_place]
+add_flop $block $db spare_decision_flop [[$block findBTerm clk] getNet] $low $decision_place
 
 # configuration registers
 set configuration_place [centre_of $block $configuration_registers]
@@ -77,11 +88,7 @@ foreach inst [$block getInsts] {
 if {$gate eq ""} {
     error "no configuration clock gate found"
 }
-set flop [add_spare $block [$db findMaster SDFHx1_ASAP7_75t_L] spare_configuration_flop $configuration_place]
-[$flop findITerm CLK] connect [[$gate findITerm GCLK] getNet]
-[$flop findITerm D] connect $low
-[$flop findITerm SI] connect $low
-[$flop findITerm SE] connect [[$block findBTerm scan_en] getNet]
+add_flop $block $db spare_configuration_flop [[$gate findITerm GCLK] getNet] $low $configuration_place
 
 global_connect
-puts "spares: $::spare_count gates and one scan flop placed"
+puts "spares: $::spare_count gates and two scan flops placed"

@@ -2,13 +2,11 @@
 # the placed design and the flow settings against the floorplan and scan targets
 
 import argparse
-import fnmatch
 import math
 import re
 import sys
-from collections import deque
 
-from placed_design import PlacedDesign, layer_number, placed_box, read_lef, transform_point
+from placed_design import Netlist, PlacedDesign, layer_number, matches, placed_box, read_lef, trace_chains, transform_point
 
 # the specification's targets
 UTILIZATION = 0.52
@@ -31,9 +29,12 @@ ASPECT_TOLERANCE = 0.005
 # lie inside the core.
 FLUSH_TOLERANCE = 0.1
 
-# The longest chain sets the shift time. Chain 0 carries the cfg_clk
-# registers besides its share of the core registers.
-CHAIN_SPREAD = 0.05
+# The longest chain sets the shift time, so the chains hold the same
+# number of flops to within one.
+CHAIN_SPREAD = 1
+
+# a chain entering the flops behind this gate changes clock
+CONFIGURATION_CLOCK_GATE = "*cfg_clock_gate*"
 
 PIN_SIDES = [
     ("north", ["fetch_req_*", "pred_*"]),
@@ -66,14 +67,6 @@ def read_settings(path):
     return settings
 
 
-def is_sequential(master):
-    return master.is_block() or re.match(r"(SDF|DFF|DHL|DLL|ICG)", master.name) is not None
-
-
-def is_transparent(master):
-    return re.match(r"(BUF|INV|HB)", master.name) is not None
-
-
 def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
@@ -87,120 +80,6 @@ def pin_centre(component, master, prefixes):
     if not points:
         return None
     return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-
-
-class Netlist:
-    # connectivity of the placed design for tracing through cells
-
-    def __init__(self, design, masters):
-        self.design = design
-        self.masters = masters
-        self.drivers = {}
-        for net, terminals in design.nets.items():
-            for component, pin in terminals:
-                if component == "PIN":
-                    port = design.pins.get(pin)
-                    if port is not None and port.direction == "INPUT":
-                        self.drivers[net] = ("PIN", pin)
-                elif self.direction(component, pin) == "OUTPUT":
-                    self.drivers[net] = (component, pin)
-
-    def master(self, component):
-        return self.masters[self.design.components[component].master]
-
-    def direction(self, component, pin):
-        master_pin = self.master(component).pins.get(pin)
-        return master_pin.direction if master_pin else "INPUT"
-
-    def output_pins(self, component):
-        return [pin.name for pin in self.master(component).pins.values()
-                if pin.direction == "OUTPUT" and pin.use == "SIGNAL"]
-
-    def input_pins(self, component):
-        return [pin.name for pin in self.master(component).pins.values()
-                if pin.direction == "INPUT" and pin.use == "SIGNAL"]
-
-    def loads(self, net):
-        for component, pin in self.design.nets.get(net, []):
-            if component != "PIN" and self.direction(component, pin) != "OUTPUT":
-                yield component, pin
-
-    def through_buffers(self, net):
-        # loads of a net behind buffers and inverters, with their inversion
-        found = []
-        queue = deque([(net, 0)])
-        seen = {net}
-        while queue:
-            current, inversion = queue.popleft()
-            for component, pin in self.loads(current):
-                if is_transparent(self.master(component)):
-                    for output in self.output_pins(component):
-                        following = self.design.connections.get((component, output))
-                        if following and following not in seen:
-                            seen.add(following)
-                            step = 1 if self.master(component).name.startswith("INV") else 0
-                            queue.append((following, inversion ^ step))
-                else:
-                    found.append((component, pin, inversion))
-        return found
-
-    def source_through_buffers(self, net):
-        # driver of a net ahead of buffers and inverters, with the inversion
-        inversion = 0
-        for _ in range(1000):
-            driver = self.drivers.get(net)
-            if driver is None or driver[0] == "PIN":
-                return driver, inversion
-            component = driver[0]
-            if not is_transparent(self.master(component)):
-                return driver, inversion
-            if self.master(component).name.startswith("INV"):
-                inversion ^= 1
-            net = self.design.connections.get((component, self.input_pins(component)[0]))
-        return None, inversion
-
-    def budget_registers(self, patterns):
-        # registers on paths from or to the ports that match the patterns
-        registers = set()
-        ports = [pin for pin in self.design.pins.values() if pin.use == "SIGNAL" and matches(pin.name, patterns)]
-
-        # forward from inputs to the first registers
-        queue = deque(port.net for port in ports if port.direction == "INPUT")
-        seen = set(queue)
-        while queue:
-            net = queue.popleft()
-            for component, pin in self.loads(net):
-                if is_sequential(self.master(component)):
-                    registers.add(component)
-                    continue
-                for output in self.output_pins(component):
-                    following = self.design.connections.get((component, output))
-                    if following and following not in seen:
-                        seen.add(following)
-                        queue.append(following)
-
-        # backward from outputs to the last registers
-        queue = deque(port.net for port in ports if port.direction == "OUTPUT")
-        seen = set(queue)
-        while queue:
-            net = queue.popleft()
-            driver = self.drivers.get(net)
-            if driver is None or driver[0] == "PIN":
-                continue
-            component = driver[0]
-            if is_sequential(self.master(component)):
-                registers.add(component)
-                continue
-            for pin in self.input_pins(component):
-                previous = self.design.connections.get((component, pin))
-                if previous and previous not in seen:
-                    seen.add(previous)
-                    queue.append(previous)
-        return registers
-
-
-def matches(name, patterns):
-    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 
 
 def check_utilization(design, masters, core):
@@ -377,52 +256,51 @@ def check_pin_sides(design, rows):
            ", ".join("%s %d" % (side, counts.get(side, 0)) for side, _ in PIN_SIDES) + "; north and south pins in the row windows")
 
 
+def clock_domain(netlist, component):
+    gates = netlist.clock_gates(component)
+    return "cfg_clk" if any(matches(gate, [CONFIGURATION_CLOCK_GATE]) for gate in gates) else "clk"
+
+
 def check_scan(design, masters, netlist):
     faults = []
     scan_flops = {name for name, component in design.components.items() if masters[component.master].name.startswith("SDF")}
     budget = netlist.budget_registers(BUDGET_PORTS)
+    chains = trace_chains(netlist, CHAINS)
     visited = set()
     lengths = []
-    for chain in range(CHAINS):
-        port = design.pins.get("scan_in[%d]" % chain)
-        exit_port = design.pins.get("scan_out[%d]" % chain)
-        if port is None or exit_port is None:
-            faults.append("chain %d has no scan_in or scan_out port" % chain)
+    latches = []
+    for chain in chains:
+        if chain.fault:
+            faults.append(chain.fault)
             continue
-        exit_driver, exit_inversion = netlist.source_through_buffers(exit_port.net)
-        net = port.net
-        members = []
-        end = None
-        while True:
-            following = netlist.through_buffers(net)
-            flops = [(component, pin) for component, pin, _ in following if component in scan_flops and pin == "SI"]
-            gates = [(component, pin) for component, pin, _ in following if exit_driver and component == exit_driver[0]]
-            if len(flops) == 1 and not gates:
-                flop = flops[0][0]
-                if flop in visited:
-                    faults.append("chain %d runs into %s a second time" % (chain, flop))
-                    break
-                visited.add(flop)
-                members.append(flop)
-                net = design.connections.get((flop, "QN")) or design.connections.get((flop, "Q"))
-                continue
-            if not flops and len(gates) == 1:
-                end = gates[0][0]
-            else:
-                faults.append("chain %d forks or stops after %d flops (%s)" % (chain, len(members), net))
-            break
-        if end is None:
-            continue
+        members = chain.flops()
+        visited.update(members)
         lengths.append(len(members))
 
         # the chain leaves through a gate that scan_en opens, onto its own scan_out
-        if exit_inversion:
-            faults.append("chain %d reaches scan_out[%d] through an inversion" % (chain, chain))
-        enables = [netlist.source_through_buffers(design.connections.get((end, pin))) for pin in netlist.input_pins(end)]
+        if chain.output_inversion != (chain.cells[-1][2] if chain.cells else 0):
+            faults.append("chain %d reaches scan_out[%d] through an inversion" % (chain.index, chain.index))
+        enables = [netlist.source_through_buffers(design.connections.get((chain.end, pin))) for pin in netlist.input_pins(chain.end)]
         if not any(driver == ("PIN", "scan_en") and inversion == 0 for driver, inversion in enables):
-            faults.append("chain %d output gate %s is not opened by scan_en" % (chain, end))
+            faults.append("chain %d output gate %s is not opened by scan_en" % (chain.index, chain.end))
         if members and members[-1] in budget:
-            faults.append("chain %d ends on %s, a register of a port with a budget" % (chain, members[-1]))
+            faults.append("chain %d ends on %s, a register of a port with a budget" % (chain.index, members[-1]))
+
+        # a lockup latch, clocked by the domain before it, wherever the clock changes
+        previous = None
+        latch = None
+        for component, kind, _ in chain.cells:
+            domain = clock_domain(netlist, component)
+            if kind == "latch":
+                latches.append(component)
+                if previous is None or domain != previous[1]:
+                    faults.append("lockup latch %s of chain %d is not clocked by the domain before it" % (component, chain.index))
+                latch = component
+                continue
+            if previous is not None and domain != previous[1] and latch is None:
+                faults.append("chain %d passes from %s to %s at %s without a lockup latch" % (chain.index, previous[1], domain, component))
+            previous = (component, domain)
+            latch = None
 
     missing = scan_flops - visited
     if missing:
@@ -432,16 +310,14 @@ def check_scan(design, masters, netlist):
         if driver != ("PIN", "scan_en") or inversion:
             faults.append("%s has its scan enable from %s" % (flop, driver))
             break
-    if len(lengths) == CHAINS:
-        mean = sum(lengths) / len(lengths)
-        if max(lengths) > (1 + CHAIN_SPREAD) * mean or min(lengths) < (1 - CHAIN_SPREAD) * mean:
-            faults.append("chain lengths %s spread more than %.0f%% about their mean %.0f"
-                          % (lengths, 100 * CHAIN_SPREAD, mean))
-    summary = "%d chains of %s flops, %d scan flops, %d registers on budgeted port paths" % (
-        len(lengths), "/".join(str(length) for length in lengths), len(scan_flops), len(budget))
+    if len(lengths) == CHAINS and max(lengths) - min(lengths) > CHAIN_SPREAD:
+        faults.append("chain lengths %s differ by more than %d" % (lengths, CHAIN_SPREAD))
+    summary = "%d chains of %s flops, %d scan flops, lockup latches %s, %d registers on budgeted port paths" % (
+        len(lengths), "/".join(str(length) for length in lengths), len(scan_flops), ", ".join(latches) or "none", len(budget))
     report("scan_chains", not faults,
            "; ".join(faults[:10] + [summary]) if faults else
-           summary + "; all stitched, within %.0f%% of the mean, none ending on a port register" % (100 * CHAIN_SPREAD))
+           summary + "; all stitched, within %d flop of each other, a lockup latch at each change of clock, "
+           "none ending on a port register" % CHAIN_SPREAD)
 
 
 def check_layers(design, settings):

@@ -1,5 +1,7 @@
+import fnmatch
 import gzip
 import re
+from collections import deque
 
 
 def layer_number(name):
@@ -242,3 +244,209 @@ def transform_point(component, master, x, y):
         "FE": (height - y, width - x),
     }[component.orient]
     return component.x + mapped[0], component.y + mapped[1]
+
+
+def is_sequential(master):
+    return master.is_block() or re.match(r"(SDF|DFF|DHL|DLL|ICG)", master.name) is not None
+
+
+def is_transparent(master):
+    return re.match(r"(BUF|INV|HB|CKINV)", master.name) is not None
+
+
+def is_inverting(master):
+    return re.match(r"(INV|CKINV)", master.name) is not None
+
+
+class Netlist:
+    # connectivity of the placed design for tracing through cells
+
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.drivers = {}
+        for net, terminals in design.nets.items():
+            for component, pin in terminals:
+                if component == "PIN":
+                    port = design.pins.get(pin)
+                    if port is not None and port.direction == "INPUT":
+                        self.drivers[net] = ("PIN", pin)
+                elif self.direction(component, pin) == "OUTPUT":
+                    self.drivers[net] = (component, pin)
+
+    def master(self, component):
+        return self.masters[self.design.components[component].master]
+
+    def direction(self, component, pin):
+        master_pin = self.master(component).pins.get(pin)
+        return master_pin.direction if master_pin else "INPUT"
+
+    def output_pins(self, component):
+        return [pin.name for pin in self.master(component).pins.values()
+                if pin.direction == "OUTPUT" and pin.use == "SIGNAL"]
+
+    def input_pins(self, component):
+        return [pin.name for pin in self.master(component).pins.values()
+                if pin.direction == "INPUT" and pin.use == "SIGNAL"]
+
+    def loads(self, net):
+        for component, pin in self.design.nets.get(net, []):
+            if component != "PIN" and self.direction(component, pin) != "OUTPUT":
+                yield component, pin
+
+    def through_buffers(self, net):
+        # loads of a net behind buffers and inverters, with their inversion
+        found = []
+        queue = deque([(net, 0)])
+        seen = {net}
+        while queue:
+            current, inversion = queue.popleft()
+            for component, pin in self.loads(current):
+                if is_transparent(self.master(component)):
+                    for output in self.output_pins(component):
+                        following = self.design.connections.get((component, output))
+                        if following and following not in seen:
+                            seen.add(following)
+                            step = 1 if is_inverting(self.master(component)) else 0
+                            queue.append((following, inversion ^ step))
+                else:
+                    found.append((component, pin, inversion))
+        return found
+
+    def source_through_buffers(self, net):
+        # driver of a net ahead of buffers and inverters, with the inversion
+        inversion = 0
+        for _ in range(1000):
+            driver = self.drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                return driver, inversion
+            component = driver[0]
+            if not is_transparent(self.master(component)):
+                return driver, inversion
+            if is_inverting(self.master(component)):
+                inversion ^= 1
+            net = self.design.connections.get((component, self.input_pins(component)[0]))
+        return None, inversion
+
+    def budget_registers(self, patterns):
+        # registers on paths from or to the ports that match the patterns
+        registers = set()
+        ports = [pin for pin in self.design.pins.values() if pin.use == "SIGNAL" and matches(pin.name, patterns)]
+
+        # forward from inputs to the first registers
+        queue = deque(port.net for port in ports if port.direction == "INPUT")
+        seen = set(queue)
+        while queue:
+            net = queue.popleft()
+            for component, pin in self.loads(net):
+                if is_sequential(self.master(component)):
+                    registers.add(component)
+                    continue
+                for output in self.output_pins(component):
+                    following = self.design.connections.get((component, output))
+                    if following and following not in seen:
+                        seen.add(following)
+                        queue.append(following)
+
+        # backward from outputs to the last registers
+        queue = deque(port.net for port in ports if port.direction == "OUTPUT")
+        seen = set(queue)
+        while queue:
+            net = queue.popleft()
+            driver = self.drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                continue
+            component = driver[0]
+            if is_sequential(self.master(component)):
+                registers.add(component)
+                continue
+            for pin in self.input_pins(component):
+                previous = self.design.connections.get((component, pin))
+                if previous and previous not in seen:
+                    seen.add(previous)
+                    queue.append(previous)
+        return registers
+
+    def clock_gates(self, component):
+        # clock gates between a cell's clock pin and the clock port, nearest first
+        gates = []
+        net = self.design.connections.get((component, "CLK"))
+        for _ in range(100):
+            driver, _ = self.source_through_buffers(net)
+            if driver is None or driver[0] == "PIN":
+                return gates
+            gates.append(driver[0])
+            net = self.design.connections.get((driver[0], "CLK"))
+        return gates
+
+
+# chain cells: the scan flop inverts from SI to QN, the lockup latch passes D to Q
+CHAIN_PINS = {"flop": ("SI", "QN", 1), "latch": ("D", "Q", 0)}
+
+
+def chain_kind(master):
+    if master.name.startswith("SDF"):
+        return "flop"
+    if master.name.startswith("DLL"):
+        return "latch"
+    return None
+
+
+class ScanChain:
+    def __init__(self, index):
+        self.index = index
+        # (component, kind, inversion of its output against scan_in)
+        self.cells = []
+        self.end = None
+        self.output_inversion = 0
+        self.fault = None
+
+    def flops(self):
+        return [component for component, kind, _ in self.cells if kind == "flop"]
+
+
+def trace_chains(netlist, count):
+    # each chain from scan_in through its cells to the gate that drives scan_out
+    design = netlist.design
+    visited = set()
+    chains = []
+    for index in range(count):
+        chain = ScanChain(index)
+        chains.append(chain)
+        port = design.pins.get("scan_in[%d]" % index)
+        exit_port = design.pins.get("scan_out[%d]" % index)
+        if port is None or exit_port is None:
+            chain.fault = "chain %d has no scan_in or scan_out port" % index
+            continue
+        exit_driver, exit_inversion = netlist.source_through_buffers(exit_port.net)
+        net = port.net
+        inversion = 0
+        while True:
+            following = netlist.through_buffers(net)
+            cells = [(component, pin, step) for component, pin, step in following
+                     if chain_kind(netlist.master(component)) and pin == CHAIN_PINS[chain_kind(netlist.master(component))][0]]
+            gates = [(component, pin, step) for component, pin, step in following
+                     if exit_driver and component == exit_driver[0]]
+            if len(cells) == 1 and not gates:
+                component, _, step = cells[0]
+                if component in visited:
+                    chain.fault = "chain %d runs into %s a second time" % (index, component)
+                    break
+                visited.add(component)
+                kind = chain_kind(netlist.master(component))
+                _, output, flip = CHAIN_PINS[kind]
+                inversion ^= step ^ flip
+                chain.cells.append((component, kind, inversion))
+                net = design.connections.get((component, output))
+                continue
+            if not cells and len(gates) == 1:
+                chain.end = gates[0][0]
+                chain.output_inversion = inversion ^ gates[0][2] ^ exit_inversion
+            else:
+                chain.fault = "chain %d forks or stops after %d cells (%s)" % (index, len(chain.cells), net)
+            break
+    return chains
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)

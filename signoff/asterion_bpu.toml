@@ -38,6 +38,11 @@ stage = "layout"
 reason = "scan flops are swapped and stitched by the layout flow; the RTL holds the scan ports with the outputs low"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch where scan chain 0 passes from the clk tree to the cfg_clk tree. It is open while clk is low, so the chain keeps half a cycle of hold between the two trees in shift"
+
+[[allow]]
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "the configuration slave answers every access OKAY, as the interface manual states"
