@@ -73,4 +73,42 @@ sim-x:
 	  exit 1; \
 	fi
 
+# scan shift of the routed netlist in the simulator, with the kit's cell
+# models; the chain description comes from the final DEF
+SCAN_SIM_DIR := build/scan_sim
+SCAN_SIM_DEF ?= $(ORFS_RESULTS)/6_final.def
+SCAN_SIM_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+SCAN_SIM_KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+SCAN_SIM_MODELS := $(SCAN_SIM_DIR)/cells/primitives.v $(SCAN_SIM_DIR)/cells/cells_L.v $(SCAN_SIM_DIR)/cells/cells_SL.v \
+  rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
+
+.PHONY: scan_sim
+
+# The kit's models name the RVT cells, and the netlist holds LVT and SLVT
+# cells of the same functions, so run-time copies are renamed for each Vt.
+# Every file repeats the state tables, so those of one file are kept.
+# A run passes when poppy ends without error and the bench's last line is
+# SCAN SHIFT PASS.
+scan_sim: $(STAMP_DIR)/final.done
+	@mkdir -p $(SCAN_SIM_DIR)/cells
+	@test -n "$(SCAN_SIM_KIT_MODELS)" || { echo "no cell models in the kit"; exit 1; }
+	python3 scripts/scan_chains.py --def $(SCAN_SIM_DEF) --lef $(CHECK_LEFS) \
+	  --include $(SCAN_SIM_DIR)/scan_chains.svh --list $(SCAN_SIM_DIR)/scan_chains.txt
+	@sed -n '/^primitive/,/^endprimitive/p' $(filter %_INVBUF_RVT_TT_201020.v,$(SCAN_SIM_KIT_MODELS)) > $(SCAN_SIM_DIR)/cells/primitives.v
+	@for vt in L SL; do \
+	  sed '/^primitive/,/^endprimitive/d; s/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' $(SCAN_SIM_KIT_MODELS) > $(SCAN_SIM_DIR)/cells/cells_$$vt.v; \
+	done
+	@start=$$(date +%s.%N); \
+	timeout $(SIM_TIMEOUT_S) poppy sim $(SIM_OPTIONS) -nospecify --timescale 1ns/1ps --top scan_shift_tb \
+	  +incdir+$(SCAN_SIM_DIR) tb/scan_shift_tb.sv $(SCAN_SIM_NETLIST) $(SCAN_SIM_MODELS) > $(SCAN_SIM_DIR)/scan_sim.log 2>&1; \
+	status=$$?; \
+	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SCAN_SIM_DIR)/scan_sim.log)" = "SCAN SHIFT PASS" ]; then \
+	  printf '%-24s %6.1f s  PASS  %s\n' scan_shift "$$seconds" "$$(grep -m 1 'checked$$' $(SCAN_SIM_DIR)/scan_sim.log)"; \
+	else \
+	  printf '%-24s %6.1f s  FAIL (exit %d), log in %s\n' scan_shift "$$seconds" $$status $(SCAN_SIM_DIR)/scan_sim.log; \
+	  grep -m 8 -E "ERROR|mismatches|[Ee]rror" $(SCAN_SIM_DIR)/scan_sim.log | grep -v " 0 output and 0 flop" | sed 's/^/    /'; \
+	  exit 1; \
+	fi
+
 .DEFAULT_GOAL := $(sim_default_goal)
