@@ -168,4 +168,10 @@ $(HANDOFF_DIR)/model/func.sdc: $(HANDOFF_DIR)/$(DESIGN).func.sdc
 $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(STAMP_DIR)/final.done $(HANDOFF_DIR)/model/func.sdc flow/handoff_corner.tcl
 	$(call run_handoff_corner,$*)
 
+# the whole sign-off: RTL to GDS, hand-off views, the sign-off command and
+# the project's own checks, ending in one summary
+.PHONY: signoff
+signoff:
+	@THREADS=$(THREADS) bash scripts/signoff.sh
+
 FORCE:

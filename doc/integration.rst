@@ -1,0 +1,63 @@
+Integration
+===========
+
+``asterion_bpu`` is delivered as one hard block with 18 SRAM macros inside.
+``make handoff`` writes its views from the final database into
+``build/handoff/``, and ``make signoff`` builds them as part of the whole
+sign-off. The views are built, not committed.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``asterion_bpu.gds``
+     - Merged layout. The SRAM macros are empty cells, because the kit's
+       ``fakeram_256x64`` and ``fakeregfile_128x64`` have no layout.
+   * - ``asterion_bpu.lef``
+     - Abstract of the 211.896 x 141.21 um block. Signal pins are on M5 at
+       the north and south edges and on M4 at the west and east edges.
+       ``VDD`` and ``VSS`` are the M8 and M9 straps. M1 to M9 are blocked
+       over the whole die.
+   * - ``asterion_bpu.v``
+     - Logical netlist of the routed design, without fill, decap and tap
+       cells and without supply connections, for simulation and timing.
+   * - ``asterion_bpu.physical.v``
+     - Physical netlist of the routed design, with every fill, decap and tap
+       cell and the ``VDD`` and ``VSS`` connections of every cell, for LVS
+       and the physical netlist of the next level.
+   * - ``asterion_bpu.func.sdc``, ``asterion_bpu.shift.sdc``
+     - Constraints of each mode as the routed design is timed: clocks
+       propagated, and port delays referred to the register clock pin
+       nearest the mean clock arrival. The driving cells name no library.
+   * - ``asterion_bpu_slow.lib``, ``asterion_bpu_typical.lib``,
+       ``asterion_bpu_fast.lib``
+     - Timing model of the functional mode at SS (0.63 V, 100 C), TT
+       (0.70 V, 25 C) and FF (0.77 V, 0 C), with the block's clock tree
+       delay on ``clk``.
+   * - ``asterion_bpu_slow.spef``, ``asterion_bpu_typical.spef``,
+       ``asterion_bpu_fast.spef``
+     - Parasitics extracted from the routed layout for each corner.
+
+Each Liberty view is written in a session that loads its corner alone,
+because a timing model written with several corners loaded gets the slow
+corner's clock-to-output in every corner. The views are written from the
+functional constraints without their ``set_driving_cell`` lines, since the
+model would otherwise count the clock port's driving cell into every arc.
+``scan_en`` is held low in them, so the scan paths are timed only by the
+shift-mode constraints.
+
+The kit's extraction rules hold one process model, so the three SPEF files
+carry the same resistance and capacitance, and the corners differ in their
+cell libraries alone. The SRAM macros have typical views only, so every
+figure of a path through a macro is an estimate at SS and FF.
+
+Checks
+------
+
+``make equivalence_routed`` proves the logical netlist equal to the RTL with
+``scan_en`` held low and ``scan_out`` taken off both sides.
