@@ -7,7 +7,6 @@ root=$PWD
 logs=build/signoff_steps
 config=signoff/asterion_bpu.toml
 threads=${THREADS:-8}
-stamps=build/flow/stamps
 start=$SECONDS
 
 # build may be a link to a cache folder that does not exist yet
@@ -22,13 +21,11 @@ run_step final make final THREADS="$threads"
 report_step final
 layout=$(cat "$logs/final.code")
 
-# Later steps must not rebuild the layout, whose stages are done or failed.
-keep=(-o "$stamps/place.done" -o "$stamps/final.done")
-
-# hand-off views and the sign-off command
+# hand-off views, written afresh, and the sign-off command
 verdict="SIGNOFF (not run)"
 if [[ $layout == 0 ]]; then
-    run_step handoff make "${keep[@]}" handoff THREADS="$threads"
+    rm -rf build/handoff
+    run_step handoff make handoff THREADS="$threads"
     report_step handoff
 
     code=0
@@ -56,7 +53,7 @@ for step in floorplan_check cell_count slvt_share clock_report equivalence_route
     elif ! grep -qE "^$step:" Makefile tools/*.mk; then
         result "$step" fail "not run, no make target $step"
     else
-        run_step "$step" make "${keep[@]}" "$step" THREADS="$threads"
+        run_step "$step" make "$step" THREADS="$threads"
         report_step "$step"
     fi
 done
