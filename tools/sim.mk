@@ -107,7 +107,7 @@ scan_sim: $(STAMP_DIR)/final.done
 	  printf '%-24s %6.1f s  PASS  %s\n' scan_shift "$$seconds" "$$(grep -m 1 'checked$$' $(SCAN_SIM_DIR)/scan_sim.log)"; \
 	else \
 	  printf '%-24s %6.1f s  FAIL (exit %d), log in %s\n' scan_shift "$$seconds" $$status $(SCAN_SIM_DIR)/scan_sim.log; \
-	  grep -m 8 -E "ERROR|mismatches|[Ee]rror" $(SCAN_SIM_DIR)/scan_sim.log | grep -v " 0 output and 0 flop" | sed 's/^/    /'; \
+	  { grep -m 4 -iE "error" $(SCAN_SIM_DIR)/scan_sim.log; grep -E "^chain [0-9]+:" $(SCAN_SIM_DIR)/scan_sim.log | grep -v " 0 output and 0 flop"; } | sed 's/^/    /'; \
 	  exit 1; \
 	fi
 
