@@ -9,3 +9,4 @@ p4,40692,detailed placement,placement estimate,66.6,0.0,,,,,50,placement_rounds.
 4,25476,final and GDS,sign-off timing,63.9,0.0,6.4,0,0,15077,53,signoff_full_a0.rst
 5,25397,final and GDS,flow routed report,45.8,0.0,6.9,1,0,15144,53,loop_hold_congestion.rst
 6,25397,final and GDS; SIGNOFF PASS,sign-off timing,78.3,0.0,8.1,0,0,14487,51,signoff_pass_a0.rst
+7,25397,final and GDS; sign-off of slack electrical clocks structure crossings equiv,sign-off timing,80.6,0.0,10.7,0,0,14475,51,scan_chains_shift.rst

@@ -89,8 +89,9 @@ def main():
 
     write_include(arguments.include, chains, max(len(chain.flops()) for chain in chains))
     write_list(arguments.list, chains)
-    latches = sum(1 for chain in chains for _, kind, _ in chain.cells if kind == "latch")
-    print("scan chains: %s flops, %d lockup latches" % ("/".join(str(len(chain.flops())) for chain in chains), latches))
+    latches = [component for chain in chains for component, kind, _ in chain.cells if kind == "latch"]
+    print("scan chains: %s flops, lockup latches %s"
+          % ("/".join(str(len(chain.flops())) for chain in chains), ", ".join(latches) or "none"))
     return 0
 
 
