@@ -110,10 +110,12 @@ It passed in 3.9 to 4.6 s over several runs:
    scan chains: 1202/1201/1201/1201/1201/1201/1201/1201 flops, lockup latches scan_lockup_latch
    scan_shift                  4.6 s  PASS  9759 scan_out bits and 317097 flop states checked
 
-It was seen to fail on two copies of the final netlist made under
-``build/scan_sim/bad/``. In the first, ``spare_decision_flop`` and the flop
-after it in chain 3 swap places, which leaves the chain's length and
-inversions as they were, so only the flop checks see it:
+It was seen to fail on two copies of the final netlist, made under
+``build/scan_sim/bad/`` by ``tests/cases/scan_chain_fault.py`` and run with
+``make scan_sim SCAN_SIM_NETLIST=...``. In the first (``swap``, chain 3,
+position 600), ``spare_decision_flop`` and the flop after it swap places,
+which leaves the chain's length and inversions as they were, so only the
+flop checks see it:
 
 .. code-block:: text
 
@@ -122,8 +124,8 @@ inversions as they were, so only the flop checks see it:
        ERROR: tb/scan_shift_tb.sv:135: chain 3 position 601 (u_update.second[13]$_DFFE_PP_) holds 0 after edge 1201, expected 1
        chain 3: 1201 flops, 0 output and 30 flop mismatches
 
-In the second, chain 6 bypasses its flop at position 300, so the chain is
-one flop short:
+In the second (``bypass``, chain 6, position 300), the flop at position 300
+is taken out of the chain, which is then one flop short:
 
 .. code-block:: text
 
