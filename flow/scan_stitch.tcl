@@ -42,10 +42,10 @@ foreach inst [$block getInsts] {
 }
 
 # registers of the ports with a budget
-# A chain must not end on one, because the scan output path would then share
-# the register with the port's own budgeted path. They are the first
-# registers behind an input of these ports, and the last ones ahead of an
-# output, through logic alone.
+# A chain must not end on one, because the long wire to scan_out would then
+# load a register on a budgeted port path. They are the first registers
+# behind an input of these ports, and the last ones ahead of an output,
+# through logic alone.
 proc is_sequential {inst} {
     set master [$inst getMaster]
     expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}
