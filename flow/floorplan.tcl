@@ -25,10 +25,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clock tree, hold buffers at the macro inputs and timing repair are taken
-# to add a fifth to the cells after the scan swap.
+# The outline is fixed at RTL freeze: the 14,487 um2 of cells, taps and
+# macros of the routed design at freeze, at 52% utilization. Before freeze the
+# core was sized from the netlist, with a fifth added to the scan-swapped
+# cells for the clock tree, hold buffers and repair.
 set placed_area [expr {1.20 * ($cell_area + $scan_area)}]
-set core_area [expr {($placed_area + $macro_area) / 0.52}]
+set core_area [expr {14487.0 / 0.52}]
 
 # 1.5:1 die around that core
 # The margin keeps the core on the row and M1 grids, and the die height H
