@@ -19,7 +19,7 @@ Views
      - Merged layout. The SRAM macros are empty cells, because the kit's
        ``fakeram_256x64`` and ``fakeregfile_128x64`` have no layout.
    * - ``asterion_bpu.lef``
-     - Abstract of the 211.896 x 141.21 um block. Signal pins are on M5 at
+     - Abstract of the 209.844 x 139.86 um block. Signal pins are on M5 at
        the north and south edges and on M4 at the west and east edges.
        ``VDD`` and ``VSS`` are the M8 and M9 straps. M1 to M9 are blocked
        over the whole die.
