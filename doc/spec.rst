@@ -433,7 +433,9 @@ running.
 
 Scan is full, in eight chains, with scan flops swapped and stitched by the
 flow. The scan ports stand in the RTL with ``scan_out`` tied low. Clock gates
-carry ``scan_en`` on their test enable.
+carry ``scan_en`` on their test enable: the ``cfg_clk`` gate, and one gate on
+each in-flight record, which opens while that entry waits free at the tail of
+the table.
 
 Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, and the chains hold
 the same number of flops to within one. Each scan flop inverts, because the
@@ -574,6 +576,8 @@ reads zero. Spare cells (inverters, NAND, NOR, AOI and XOR gates, and a spare
 scan flop) are placed in A0 beside the decision logic and beside the
 configuration registers. The spare flop beside the decision logic is clocked
 by ``clk`` and the one beside the configuration registers by ``cfg_clk``. Both
-stand in scan chains with their data input tied low. The change is made by a script on the routed A0 database, adds or
+stand in scan chains with their data input tied low.
+
+The change is made by a script on the routed A0 database, adds or
 moves at most 300 cells, and leaves the macros, the clock tree and the power
 grid as they are.
