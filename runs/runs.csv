@@ -10,3 +10,5 @@ p4,40692,detailed placement,placement estimate,66.6,0.0,,,,,50,placement_rounds.
 5,25397,final and GDS,flow routed report,45.8,0.0,6.9,1,0,15144,53,loop_hold_congestion.rst
 6,25397,final and GDS; SIGNOFF PASS,sign-off timing,78.3,0.0,8.1,0,0,14487,51,signoff_pass_a0.rst
 7,25397,final and GDS; sign-off of slack electrical clocks structure crossings equiv,sign-off timing,80.6,0.0,10.7,0,0,14475,51,scan_chains_shift.rst
+8,25397,final and GDS; sign-off FAIL on ir,sign-off timing,81.1,0.0,5.4,0,0,14570,52,outline_freeze.rst
+9,25397,final and GDS; SIGNOFF PASS,sign-off timing,88.1,0.0,10.1,0,0,14435,52,outline_freeze.rst
