@@ -246,8 +246,10 @@ Prediction link
 
 Decided predictions enter a four-entry output buffer. The oldest entry drives
 the ``pred_*`` outputs from a register. ``pred_valid`` stays high and the
-outputs stay unchanged until the edge at which ``pred_ready`` is high. A
-prediction leaves no earlier than the cycle after it is decided.
+outputs stay unchanged until the edge at which ``pred_ready`` is high, or until
+a redirect is taken, which withdraws every prediction still in the buffer
+(section Redirect). A prediction leaves no earlier than the cycle after it is
+decided.
 
 Stream and latency
 ------------------
@@ -263,7 +265,9 @@ delivers its prediction ``k - 1`` cycles later than a block without one.
 A lookup is held, and presented again, when in its decide cycle the output
 buffer holds four predictions or every in-flight entry is in use. A BTB
 write takes the lookup slot of one cycle. It never takes the first lookup
-of a stream or a walk step. The exact slot rules are in the specification,
+of a stream or a walk step. Walk retraining can also read the tables, but
+only in a cycle in which no stream runs, the output buffer is full, or every
+in-flight entry is in use. The exact slot rules are in the specification,
 section Lookup slots.
 
 A stream stops after a prediction with ``pred_stall`` high. It also stops
@@ -277,8 +281,19 @@ decided. Its tag is the entry index with the entry's generation bit, which
 toggles at each allocation of that entry, and the tag carries the toggled
 bit. The generation bits are zero after ``rst_n``, so the first tags after a
 reset are 0x10, 0x11 and so on. The table holds
-``INFLIGHT_ENTRIES`` entries (16 in this design). Every prediction that has
-left on ``pred_*`` must receive exactly one resolution, in any order.
+``INFLIGHT_ENTRIES`` entries (16 in this design).
+
+Every prediction that has left on ``pred_*`` receives exactly one resolution,
+in any order, unless a redirect releases its entry first. A prediction whose
+entry a redirect releases is owed no resolution. Its resolution, if the
+branch unit sends one, must be transferred no later than the edge at which
+the releasing redirect is transferred, and no redirect may name it after
+that edge. ``resolve_valid`` may fall without a transfer, so a resolution that
+waits on the link for ``resolve_ready`` can be withdrawn when its prediction
+is flushed. This bound does not depend on how long ``resolve_ready`` stays
+low, and the unit drops every resolution that it holds for a released entry
+(section Redirect), so a resolution never reaches a later use of the same
+tag.
 
 Resolution
 ----------
@@ -290,14 +305,16 @@ from its buffer by the training logic when that logic is free and the BTB
 write queue can take a write. A resolution whose tag names no open entry
 (entry free, or generation bit different) is taken and ignored.
 
-One generation bit tells an entry from its next use only. The branch unit
-must therefore deliver a resolution for a wrong-path prediction, if it sends
-one at all, before the entry that the prediction held has been allocated
-twice more.
+The generation bit tells an entry from its next use. A tag that breaks the
+rule above can still name the entry's next use but one, and then trains and
+resolves the wrong prediction.
 
 ``resolve_ready`` follows the resolution buffer alone. When the training
 logic cannot take resolutions, because it is busy or its BTB write queue is
-full, the buffer fills and ``resolve_ready`` falls.
+full, the buffer fills and ``resolve_ready`` falls. Walk retraining that
+searches the walk's later steps keeps the training logic busy until its
+reads have found a slot each, which can take until the output buffer or the
+in-flight table fills.
 
 Entries are released in order, one per cycle, from the oldest. An entry is
 released when it has been resolved and, if ``resolve_mispredict`` was high,
@@ -324,9 +341,19 @@ there, and acts on it in that cycle:
 The entry named by the redirect is kept until it is resolved.
 
 The output buffer is emptied at the end of the cycle in which the redirect is
-taken, so a prediction of the old stream can still be transferred at that
-edge. Its entry has been released, and a resolution for it is ignored. From
-the next cycle on, only predictions of the new stream are given.
+taken, whether ``pred_ready`` is high or not, so ``pred_valid`` can fall
+without a transfer. With the redirect transferred at the edge that ends
+cycle ``t``, it is taken in cycle ``t + 1``:
+
+* a prediction transferred at the edge that ends ``t + 1`` or earlier belongs
+  to the old stream, and is discarded by the fetch unit when it lies beyond
+  the mispredicted one
+* ``pred_valid`` is low in cycle ``t + 2``
+* every prediction transferred from the edge that ends ``t + 3`` on belongs to
+  the new stream, which starts at ``redirect_addr``
+
+A prediction transferred at the edge that ends ``t + 1`` that is younger than
+the redirected one has been released, and is owed no resolution.
 
 Configuration registers
 -----------------------
@@ -444,6 +471,12 @@ Requests on one resource
        redirect
    * - redirect during a walk
      - the walk is abandoned with no prediction
+   * - redirect in the decide cycle of a search read
+     - both act; the read's result still goes to the training logic
+   * - redirect for an entry whose walk is being retrained
+     - both act; the retraining goes on
+   * - search read and BTB write waiting together
+     - the write is presented first; the read waits for an empty queue
    * - redirect during the clear sweep
      - not taken; ``redirect_ready`` is low
    * - redirect and fetch request held together

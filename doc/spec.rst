@@ -261,13 +261,35 @@ decided in cycle ``c``. In every cycle the unit does the following, in order.
    is never held.
 #. Next slot. The lookup for the next cycle is, in this order: the next walk
    step; the oldest write of the BTB write queue as it stands at the start of
-   the cycle; the kept or next lookup; none. A write that enters the queue at
-   the end of cycle ``t`` can therefore be presented at the end of ``t + 1`` at
-   the earliest. A held lookup that is presented again reads the tables
-   again, and sees the training writes made since.
+   the cycle; a waiting search read, when it is allowed; the kept or next
+   lookup; none. A write that enters the queue at the end of cycle ``t`` can
+   therefore be presented at the end of ``t + 1`` at the earliest. A held
+   lookup that is presented again reads the tables again, and sees the
+   training writes made since.
 
 A BTB write slot writes one word into one BTB macro and reads nothing. The
 lookup it displaces is presented in the following cycle.
+
+A search read (section Training) is allowed in cycle ``c`` when, at the start of
+``c``, it waits, the BTB write queue and the redirect buffer are empty, the
+clear sweep is done, and one of the following holds:
+
+* no stream runs and the fetch request buffer is empty
+* the output buffer holds four predictions
+* every in-flight entry is open and the head entry is not released at the
+  end of ``c``
+
+A walk is never under way in the last two cases, because its first step was
+decided with room in both and a walk fills neither until it ends. The
+stream's block lookup is then held in ``c``. With a full table it would be
+held again in ``c + 1``, so the read displaces no prediction. With a full
+output buffer the read can delay the lookup by one cycle, but the buffer
+still holds at least two predictions when the lookup is decided, so the
+fetch unit is never left without one. The output buffer case also keeps a
+search from waiting on the fetch unit while the fetch unit waits on the
+branch unit. A search read reads all 18 macros and writes none. The compare
+tags of its decide cycle are the read's own, and its result goes to the
+training logic alone.
 
 In-flight table
 ---------------
@@ -310,12 +332,12 @@ allocation until its release. Each holds:
    * - step 1 signature
      - 8
      - target signature of step 1's entry (zero without one)
-
-Step records beyond step ``k`` are not cleared, and training reads only steps
-1 to ``k``.
    * - last-step victim
      - 2
      - victim way of the BTB set of step ``k``
+
+Step records beyond step ``k`` are not cleared, and training reads only steps
+1 to ``k``.
 
 An entry is released, one per cycle from the head, when at the start of the
 cycle it is resolved and, if mispredicted, redirected. A redirect taken for an
@@ -330,9 +352,10 @@ BTB write queue holds fewer than two writes at the start of the cycle. A
 resolution whose tag names no open entry is dropped. Otherwise the entry is
 marked resolved (and mispredicted when ``resolve_mispredict`` is high) at the
 end of the cycle, its record is copied, and the writes below begin in the
-same cycle. Resolution never reads a macro: it uses the record and
-recomputes indexes and tags from the checkpoint, from ``B = resolve_pc[47:5]``
-and from the step constants.
+same cycle. Training uses the record and recomputes indexes and tags from
+the checkpoint, from ``B = resolve_pc[47:5]`` and from the step constants. The
+only macro reads it makes are the search reads of walk retraining, in lookup
+slots that no lookup could use.
 
 Direction update of one slot or step with outcome ``o``, from its record
 ``{p, ctr, alt, u}`` at lookup ``(A, V)``:
@@ -363,35 +386,74 @@ already 3, and the prediction was taken. When ``h`` missed, the word goes to the
 count 1. A block that ended not taken writes no BTB word.
 
 Walk retraining, for a taken exit of kind 2 or 3 at slot ``x`` with target
-``T``. This follows the reference's Unique-LFU scheme (Kim et al., Fig. 9) as
-far as the looked-up steps allow.
+``T``. This follows the reference's Unique-LFU scheme (Kim et al., Fig. 9): a
+target that one of the walk's virtual branches already holds is trained
+there, and a new target replaces the least-used virtual branch. ``L`` is the
+walk limit recorded with the prediction, and ``S`` the signature of ``T``.
 
-* The prediction walked slot ``x`` when its recorded exit was taken, of kind
-  2, at slot ``x``, stalls included. When it did not (another exit was
-  predicted, or slot ``x`` missed in the BTB): step 1 is trained taken in the block cycle,
-  and a word (kind 2, use count 1, target ``T``) is written to ``h``'s way if
-  it hit, else to the block victim way.
-* Otherwise let ``k`` be the steps looked up, and ``j`` the first step that hit
-  with the signature of ``T``. When ``j`` exists, steps 1 to ``j - 1`` are trained
-  not taken and step ``j`` taken, and step ``j``'s word (kind 2, slot ``x``, the
-  tag of ``B ^ K[j]``, target ``T``) is written to step ``j``'s way with use
-  count plus one, unless it was 3.
-* When no step has the signature, the new target goes to step ``m``: ``k + 1``
-  when the walk ended taken with ``k`` below the recorded walk limit, ``k`` when it stalled on a BTB
-  miss, and otherwise the looked-up step with the smallest use count (the
-  latest of equal ones). The word (kind 2, use count 1, target ``T``) goes to
-  step ``m``'s way when it hit, to the last-step victim for a miss at ``k``, and
-  to way ``m mod 4`` for step ``k + 1``, whose set was not read. Steps 1 to
-  ``k`` other than ``m`` are trained not taken and step ``m`` taken. Step ``k + 1``
-  has no record, so it is trained by writing a T1 entry alone (its tag,
-  counter 4, useful bit 0).
+The prediction walked slot ``x`` when its recorded exit was taken, of kind 2,
+at slot ``x``, stalls included. Its known steps are then steps 1 to ``k``, with
+their records. A prediction that did not walk slot ``x`` has no known steps.
+The target step ``m``, and the way and use count of the BTB word, are chosen
+by the first rule below that applies.
 
-Steps beyond ``k + 1`` are not searched, because that would need BTB reads. A
-target can therefore stand twice in one walk until its older copy is
-replaced. Step 1 is trained in the block cycle, and each later step in one
-cycle of its own, in order, so a walk resolution takes as many cycles as the
-highest step it trains. At most one BTB word is written for each resolution.
-It enters the BTB write queue at the end of the block cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - case
+     - ``m``
+     - BTB word goes to
+   * - a known step hits with signature ``S`` (the first such step ``j``)
+     - ``j``
+     - step ``j``'s way, use count plus one; no write when it was 3
+   * - the walk stalled on a BTB miss at step ``k``
+     - ``k``
+     - the last-step victim, use count 1
+   * - no walk, and slot ``x`` missed in the block lookup
+     - 1
+     - the block victim, use count 1
+   * - the walk stalled at its limit, or ended taken at step ``L``
+     - the least-used of steps 1 to ``L``
+     - that step's way, use count 1
+   * - otherwise
+     - found by a search
+     - as the search ends
+
+The search reads steps ``k + 1`` to ``L`` after a walk that ended taken below
+its limit, and steps 1 to ``L`` when slot ``x`` hit but was not walked. Each
+search read looks up step ``i`` exactly as a walk step does, at slot ``x``, and
+gives that step's record: the direction record, whether slot ``x`` hit, the way
+and use count of the hit, its target signature and kind, and the victim way of
+the set. The search stops at the first step that hits with signature ``S``
+(``m`` is that step, and the word goes to its way as for a known step) or that
+misses (``m`` is that step, and the word goes to its victim way with use count
+1). Before that test, it stops at step 1 when slot ``x`` hits an entry of kind
+0 or 1, because the branch has become indirect: ``m`` is 1 and the word replaces
+that entry in its way with use count 1. When step ``L`` hits with another
+signature, ``m`` is the least-used of steps 1 to ``L`` and the word goes to its
+way with use count 1.
+
+The least-used step is the one with the smallest use count, the latest of
+equal ones. The word is kind 2, slot ``x``, the tag of ``B ^ K[m]`` and target
+``T``, and at most one word is written for each resolution. Steps 1 to
+``m - 1`` are trained not taken and step ``m`` taken, each from its record: the
+prediction's for known steps, the search read's for the others.
+
+Without a search, step 1 is trained in the block cycle and each later step
+in one cycle of its own, in order, so a walk resolution takes as many cycles
+as the highest step it trains. The word enters the BTB write queue at the end
+of the block cycle.
+
+With a search, the block cycle trains only the slots marked not taken. The
+read of step ``i`` waits in the training logic from the end of the block
+cycle, or of the cycle that evaluated step ``i - 1``. It is presented at the
+end of a cycle ``c`` in which it is allowed (section Lookup slots), decided in
+``c + 1`` whatever else happens in that cycle, and evaluated in ``c + 2``. The
+cycle that evaluates the last read ``e`` puts the word into the BTB write queue
+at its end, and steps 1 to ``m`` are trained in cycles ``e + 1`` to ``e + m``. The
+training logic takes no resolution from the end of the block cycle until
+cycle ``e + m + 1``.
 
 Clocks, resets and modes
 ------------------------
@@ -457,8 +519,9 @@ free, and ``pred_ready`` is high in it. Cycles in which a walk step is decided
 without ending the walk are walk holds and are not eligible. Cycles taken by
 BTB writes and restarts are not eligible, since no block or step lookup is
 being decided in them, and neither is the cycle in which a redirect for an
-open entry is taken. The reference model counts the same cycles, and the
-figure must be 100.
+open entry is taken. Search reads take no eligible cycle, since one is
+allowed only when no stream runs or every entry is open. The reference model
+counts the same cycles, and the figure must be 100.
 
 Floorplan
 ---------
@@ -506,8 +569,11 @@ compare, so that the late decision only selects among finished index sets.
 The way targets are hashed straight from each way's read data, with the
 taken-shifted history folds taken from registers. The late select has six
 inputs: the four way targets, the next walk step and one early set, which
-merges the start or redirect, the BTB write, the held lookup and the
-fall-through with selects that come from registers alone. The next walk step
+merges the start or redirect, the BTB write, the search read, the held
+lookup and the fall-through with selects that come from registers alone. In
+the decide cycle of a search read, the compare tags and the bank come from the
+training logic's registers through a mux whose select is a register, so the
+mux stands beside the macro read data and not behind it. The next walk step
 and the fall-through stay apart, because one block lookup can end in
 either. The exit is decided per BTB way, so the slot direction enters the
 decision last, through one mux and one gate.
@@ -571,7 +637,9 @@ Revision B0
 -----------
 
 B0 treats a walk step (step 2 or later) that hits a conditional-branch BTB
-entry as a miss when ``CTRL.alias_check`` is set. A0 reserves that bit, which
+entry as a miss when ``CTRL.alias_check`` is set. A search read of step 2 or
+later follows the same rule, with the bit's value in the cycle in which the
+read is presented. A0 reserves that bit, which
 reads zero. Spare cells (inverters, NAND, NOR, AOI and XOR gates, and a spare
 scan flop) are placed in A0 beside the decision logic and beside the
 configuration registers. The spare flop beside the decision logic is clocked
