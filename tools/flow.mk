@@ -102,3 +102,12 @@ endef
 define run_clock_report
 	CLOCK_STAGE=6_final $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=6_clocks
 endef
+
+# B0 trial on the routed database, with its own work folder so that the
+# routed results stay as they are
+ECO_TRIAL_DIR := build/eco_trial
+
+define run_eco_trial
+	ECO_BASE=$(abspath $(ORFS_RESULTS)) $(ORFS) WORK_HOME=$(abspath $(ECO_TRIAL_DIR)) \
+	  run RUN_SCRIPT=$(abspath flow/eco_trial.tcl) RUN_LOG_NAME_STEM=eco_trial
+endef
