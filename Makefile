@@ -95,6 +95,12 @@ final_report: $(STAMP_DIR)/final.done
 clock_report: $(STAMP_DIR)/final.done
 	$(run_clock_report)
 
+# trial of the B0 way-valid joins on the routed database, timed at SS and
+# held to the loop margin, the router's violations and the 300-cell limit
+.PHONY: eco_trial
+eco_trial: $(STAMP_DIR)/final.done
+	$(run_eco_trial)
+
 # layout picture of the final DEF for the records, drawn by OpenROAD and
 # cut to 16 colours
 layout_image: $(STAMP_DIR)/final.done

@@ -12,3 +12,4 @@ p4,40692,detailed placement,placement estimate,66.6,0.0,,,,,50,placement_rounds.
 7,25397,final and GDS; sign-off of slack electrical clocks structure crossings equiv,sign-off timing,80.6,0.0,10.7,0,0,14475,51,scan_chains_shift.rst
 8,25397,final and GDS; sign-off FAIL on ir,sign-off timing,81.1,0.0,5.4,0,0,14570,52,outline_freeze.rst
 9,25397,final and GDS; SIGNOFF PASS,sign-off timing,88.1,0.0,10.1,0,0,14435,52,outline_freeze.rst
+b0_trial,25397,B0 trial ECO on run 9: joins placed and routed,flow extraction,79.0,0.0,11.3,,0,14437,52,eco_trial.rst
