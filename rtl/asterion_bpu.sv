@@ -108,6 +108,8 @@ module asterion_bpu #(
   logic                      select_step;
   logic                      select_early;
   logic                      btb_write_pop;
+  logic                      early_search;
+  logic                      search_presented;
   logic [111:0]              push_data;
   bpu_pkg::inflight_record_t alloc_record;
 
@@ -168,6 +170,7 @@ module asterion_bpu #(
   bpu_pkg::inflight_record_t record;
   logic                      record_mark;
   logic                      record_mispredict;
+  logic                      release_head;
 
   bpu_inflight #(
     .ENTRIES (INFLIGHT_ENTRIES)
@@ -188,7 +191,8 @@ module asterion_bpu #(
     .resolve_open        (record_open),
     .resolve_record      (record),
     .resolve_mark        (record_mark),
-    .resolve_mispredict  (record_mispredict)
+    .resolve_mispredict  (record_mispredict),
+    .release_head        (release_head)
   );
 
   // training
@@ -199,6 +203,18 @@ module asterion_bpu #(
   bpu_pkg::table_write_t t4_write;
   logic                  btb_write_valid;
   bpu_pkg::btb_write_t   btb_write;
+  logic                  search_request;
+  logic [2:0]            search_slot;
+  logic                  search_bank;
+  logic [7:0]            search_btb_row;
+  logic [9:0]            search_btb_tag;
+  logic [6:0]            search_base_row;
+  logic [2:0]            search_sub_index;
+  logic [3:0][6:0]       search_tagged_row;
+  logic [3:0][11:0]      search_tagged_tag;
+  bpu_pkg::step_record_t search_record;
+  logic [1:0]            search_kind;
+  logic [1:0]            victim;
 
   bpu_update u_update (
     .clk                   (clk),
@@ -228,7 +244,21 @@ module asterion_bpu #(
     .t4_write              (t4_write),
     .btb_write_valid       (btb_write_valid),
     .btb_write             (btb_write),
-    .btb_write_pop         (btb_write_pop)
+    .btb_write_pop         (btb_write_pop),
+    .search_request        (search_request),
+    .search_slot           (search_slot),
+    .search_bank           (search_bank),
+    .search_btb_row        (search_btb_row),
+    .search_btb_tag        (search_btb_tag),
+    .search_base_row       (search_base_row),
+    .search_sub_index      (search_sub_index),
+    .search_tagged_row     (search_tagged_row),
+    .search_tagged_tag     (search_tagged_tag),
+    .search_grant          (early_search),
+    .search_presented      (search_presented),
+    .search_record         (search_record),
+    .search_kind           (search_kind),
+    .search_victim         (victim)
   );
 
   // configuration
@@ -301,6 +331,14 @@ module asterion_bpu #(
     .write_bank          (btb_write.bank),
     .write_way           (btb_write.way),
     .write_row           (btb_write.row),
+    .early_search        (early_search),
+    .search_bank         (search_bank),
+    .search_btb_row      (search_btb_row),
+    .search_btb_tag      (search_btb_tag),
+    .search_base_row     (search_base_row),
+    .search_sub_index    (search_sub_index),
+    .search_tagged_row   (search_tagged_row),
+    .search_tagged_tag   (search_tagged_tag),
     .select_way          (select_way),
     .select_step         (select_step),
     .select_early        (select_early),
@@ -326,7 +364,6 @@ module asterion_bpu #(
   logic [3:0][1:0] way_use;
   logic [3:0]      way_hit;
   logic [3:0][2:0] way_slot;
-  logic [1:0]      victim;
 
   assign btb_write_word = sweep ? 64'd0 : btb_write.word;
 
@@ -391,6 +428,9 @@ module asterion_bpu #(
     .entry_free      (entry_free),
     .alloc_tag       (alloc_tag),
     .btb_write_valid (btb_write_valid),
+    .release_head    (release_head),
+    .search_request  (search_request),
+    .search_slot     (search_slot),
     .block_addr      (block_addr),
     .next_block      (next_block),
     .history         (history),
@@ -428,6 +468,10 @@ module asterion_bpu #(
     .select_step     (select_step),
     .select_early    (select_early),
     .btb_write_pop   (btb_write_pop),
+    .early_search    (early_search),
+    .search_presented (search_presented),
+    .search_record   (search_record),
+    .search_kind     (search_kind),
     .pred_data       (push_data),
     .alloc_record    (alloc_record)
   );

@@ -28,6 +28,16 @@ module bpu_hash (
   input  logic [1:0]          write_way,
   input  logic [7:0]          write_row,
 
+  // search read of the training logic, from its registers
+  input  logic                early_search,
+  input  logic                search_bank,
+  input  logic [7:0]          search_btb_row,
+  input  logic [9:0]          search_btb_tag,
+  input  logic [6:0]          search_base_row,
+  input  logic [2:0]          search_sub_index,
+  input  logic [3:0][6:0]     search_tagged_row,
+  input  logic [3:0][11:0]    search_tagged_tag,
+
   // late select, one-hot
   input  logic [3:0]          select_way,
   input  logic                select_step,
@@ -186,9 +196,35 @@ module bpu_hash (
   assign next_block = look_addr[47:5] + 43'd1;
 
   // tags of the lookup being decided
-  assign look_bank = look_addr[13] ^ look_addr[22];
-  assign look_btb_tag = look_addr[32:23] ^ look_addr[42:33];
-  assign look_sub_index = look_addr[14:12];
+  // A search read's tags reach the compare as their difference from the held
+  // lookup's, kept in registers that are zero outside its decide cycle. The
+  // held lookup's registers do not change in the grant cycle, so the compare
+  // tags leave flops through one more XOR, with no select before them.
+  logic             search_bank_change;
+  logic [9:0]       search_btb_tag_change;
+  logic [2:0]       search_sub_index_change;
+  logic [3:0][11:0] search_tagged_tag_change;
+  logic             held_bank;
+  logic [9:0]       held_btb_tag;
+  logic [2:0]       held_sub_index;
+  logic [3:0][11:0] held_tagged_tag;
+
+  assign held_bank = look_addr[13] ^ look_addr[22];
+  assign held_btb_tag = look_addr[32:23] ^ look_addr[42:33];
+  assign held_sub_index = look_addr[14:12];
+
+  always_ff @(posedge clk) begin
+    search_bank_change <= early_search & (search_bank ^ held_bank);
+    search_btb_tag_change <= {10{early_search}} & (search_btb_tag ^ held_btb_tag);
+    search_sub_index_change <= {3{early_search}} & (search_sub_index ^ held_sub_index);
+    for (int n = 0; n < 4; n++) begin
+      search_tagged_tag_change[n] <= {12{early_search}} & (search_tagged_tag[n] ^ held_tagged_tag[n]);
+    end
+  end
+
+  assign look_bank = held_bank ^ search_bank_change;
+  assign look_btb_tag = held_btb_tag ^ search_btb_tag_change;
+  assign look_sub_index = held_sub_index ^ search_sub_index_change;
 
   // history part of the tagged tags, kept with the lookup so that the compare
   // tags leave registers through one XOR. A history that takes a new bit b
@@ -237,7 +273,8 @@ module bpu_hash (
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      look_tagged_tag[n] = look_addr[30:19] ^ tag_folds[n];
+      held_tagged_tag[n] = look_addr[30:19] ^ tag_folds[n];
+      look_tagged_tag[n] = held_tagged_tag[n] ^ search_tagged_tag_change[n];
     end
   end
 
@@ -283,6 +320,13 @@ module bpu_hash (
     if (!(early_start | early_held | early_fall)) begin
       early_set.btb_enable = '0;
       early_set.table_read = 1'b0;
+    end
+    if (early_search) begin
+      early_set.btb_enable = search_bank ? 8'hF0 : 8'h0F;
+      early_set.btb_row = search_btb_row;
+      early_set.table_read = 1'b1;
+      early_set.base_row = search_base_row;
+      early_set.tagged_row = search_tagged_row;
     end
     if (early_write) begin
       early_set.btb_enable = write_select;

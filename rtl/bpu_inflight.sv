@@ -17,7 +17,8 @@ module bpu_inflight #(
   output logic                      resolve_open,
   output bpu_pkg::inflight_record_t resolve_record,
   input  logic                      resolve_mark,
-  input  logic                      resolve_mispredict
+  input  logic                      resolve_mispredict,
+  output logic                      release_head
 );
 
   localparam int RECORD_BITS = $bits(bpu_pkg::inflight_record_t);
@@ -43,7 +44,6 @@ module bpu_inflight #(
   logic [ENTRIES-1:0]        younger;
   logic [ENTRIES-1:0]        head_select;
   logic [ENTRIES-1:0]        tail_select;
-  logic                      release_head;
 
   function automatic logic [3:0] advance(input logic [3:0] pointer);
     if (pointer == 4'(ENTRIES - 1)) begin

@@ -26,7 +26,21 @@ module bpu_update (
   output bpu_pkg::table_write_t     t4_write,
   output logic                      btb_write_valid,
   output bpu_pkg::btb_write_t       btb_write,
-  input  logic                      btb_write_pop
+  input  logic                      btb_write_pop,
+  output logic                      search_request,
+  output logic [2:0]                search_slot,
+  output logic                      search_bank,
+  output logic [7:0]                search_btb_row,
+  output logic [9:0]                search_btb_tag,
+  output logic [6:0]                search_base_row,
+  output logic [2:0]                search_sub_index,
+  output logic [3:0][6:0]           search_tagged_row,
+  output logic [3:0][11:0]          search_tagged_tag,
+  input  logic                      search_grant,
+  input  logic                      search_presented,
+  input  bpu_pkg::step_record_t     search_record,
+  input  logic [1:0]                search_kind,
+  input  logic [1:0]                search_victim
 );
 
   typedef struct packed {
@@ -53,6 +67,13 @@ module bpu_update (
     logic [3:0][6:0]  rows;
     logic [3:0][11:0] tags;
   } index_set_t;
+
+  typedef struct packed {
+    logic       bank;
+    logic [7:0] btb_row;
+    logic [9:0] btb_tag;
+    index_set_t tables;
+  } search_set_t;
 
   typedef struct packed {
     logic [15:0]      base_data;
@@ -82,6 +103,17 @@ module bpu_update (
     return index;
   endfunction
 
+  function automatic search_set_t search_index(input logic [42:5] address, input logic [47:0] history);
+    search_set_t index;
+    logic [8:0]  set;
+    set = address[13:5] ^ address[22:14];
+    index.bank = set[8];
+    index.btb_row = set[7:0];
+    index.btb_tag = address[32:23] ^ address[42:33];
+    index.tables = lookup_index(address[30:5], history);
+    return index;
+  endfunction
+
   // walk step constants, entry i is K[i]
   localparam logic [15:0][47:0] STEP_KEY = {
     48'h0,
@@ -106,12 +138,42 @@ module bpu_update (
     return STEP_KEY[step];
   endfunction
 
+  // least-used of steps 1 to last with its way, the latest of equal ones
+  function automatic logic [5:0] least_used_step(input logic [12:1][1:0] uses, input logic [12:1][1:0] ways, input logic [3:0] last);
+    logic [2:0]      present;
+    logic [3:0][3:0] latest;
+    logic [3:0][1:0] latest_way;
+    present = '0;
+    latest = '0;
+    latest_way = '0;
+    for (int i = 1; i <= 12; i++) begin
+      for (int count = 0; count < 4; count++) begin
+        if (4'(i) <= last && uses[i] == 2'(count)) begin
+          latest[count] = 4'(i);
+          latest_way[count] = ways[i];
+          if (count < 3) begin
+            present[count] = 1'b1;
+          end
+        end
+      end
+    end
+    if (present[0]) begin
+      return {latest[0], latest_way[0]};
+    end
+    if (present[1]) begin
+      return {latest[1], latest_way[1]};
+    end
+    if (present[2]) begin
+      return {latest[2], latest_way[2]};
+    end
+    return {latest[3], latest_way[3]};
+  endfunction
+
   // direction update of one slot
   function automatic slot_write_t train_slot(
     input logic              train,
     input logic              outcome,
     input direction_record_t entry,
-    input logic              first_table_only,
     input logic [2:0]        sub_index,
     input logic [3:0][11:0]  tags
   );
@@ -134,10 +196,7 @@ module bpu_update (
       counter_next = entry.counter == 3'd0 ? 3'd0 : entry.counter - 3'd1;
       base_next = entry.counter[1:0] == 2'd0 ? 2'd0 : entry.counter[1:0] - 2'd1;
     end
-    if (first_table_only) begin
-      write.mask[0] = 16'hFFFF;
-      write.data[0] = {tags[0], 3'd4, 1'b0};
-    end else if (train) begin
+    if (train) begin
       if (!tagged_provider) begin
         write.base_mask = 16'h0003 << {sub_index, 1'b0};
         write.base_data = {8{base_next}};
@@ -244,20 +303,17 @@ module bpu_update (
   logic [12:1][7:0]      step_signature;
   logic [12:1][1:0]      step_use;
   logic [12:1][1:0]      step_way;
-  logic [12:1]           step_looked_up;
   logic [12:1]           step_match;
   logic                  found;
   logic [3:0]            matching_step;
   logic [1:0]            matching_use;
   logic [1:0]            matching_way;
-  logic [1:0]            least_used_way;
   logic [3:0]            least_used;
-  logic [3:0]            next_step;
+  logic [1:0]            least_used_way;
   logic                  ended_below_limit;
   logic                  stalled_on_miss;
+  logic                  search;
   logic [3:0]            target_step;
-  logic [3:0]            last_step;
-  logic                  first_table_step;
 
   assign exit_hit = record.slots[head.slot].btb_hit;
   assign exit_way = record.slots[head.slot].btb_way;
@@ -265,7 +321,6 @@ module bpu_update (
   assign target_signature = head.target[9:2] ^ head.target[17:10];
   assign indirect_exit = head.taken && head.kind[1];
   assign walked = record.exit_taken && record.exit_kind == bpu_pkg::KIND_INDIRECT && record.exit_slot == head.slot;
-  assign next_step = record.steps + 4'd1;
   assign ended_below_limit = !record.stall && record.steps < record.walk_limit;
   assign stalled_on_miss = record.stall && record.stall_on_miss;
 
@@ -281,12 +336,11 @@ module bpu_update (
       step_way[i] = record.step_records[i].btb_way;
     end
     for (int i = 1; i <= 12; i++) begin
-      step_looked_up[i] = 4'(i) <= record.steps;
-      step_match[i] = step_looked_up[i] && step_hit[i] && step_signature[i] == target_signature;
+      step_match[i] = 4'(i) <= record.steps && step_hit[i] && step_signature[i] == target_signature;
     end
   end
 
-  // first step holding the target
+  // first known step holding the target
   always_comb begin
     found = 1'b0;
     matching_step = 4'd0;
@@ -302,107 +356,154 @@ module bpu_update (
     end
   end
 
-  // least-used looked-up step, the latest of equal ones
-  always_comb begin
-    logic [2:0]      present;
-    logic [3:0][3:0] latest;
-    logic [3:0][1:0] latest_way;
-    present = '0;
-    latest = '0;
-    latest_way = '0;
-    for (int i = 1; i <= 12; i++) begin
-      for (int count = 0; count < 4; count++) begin
-        if (step_looked_up[i] && step_use[i] == 2'(count)) begin
-          latest[count] = 4'(i);
-          latest_way[count] = step_way[i];
-          if (count < 3) begin
-            present[count] = 1'b1;
-          end
-        end
-      end
-    end
-    if (present[0]) begin
-      least_used = latest[0];
-      least_used_way = latest_way[0];
-    end else if (present[1]) begin
-      least_used = latest[1];
-      least_used_way = latest_way[1];
-    end else if (present[2]) begin
-      least_used = latest[2];
-      least_used_way = latest_way[2];
-    end else begin
-      least_used = latest[3];
-      least_used_way = latest_way[3];
-    end
-  end
+  assign {least_used, least_used_way} = least_used_step(step_use, step_way, record.steps);
 
+  // target step, unless only a search can find it
   always_comb begin
-    first_table_step = 1'b0;
-    if (!walked) begin
-      target_step = 4'd1;
-      last_step = 4'd1;
-    end else if (found) begin
+    search = 1'b0;
+    if (walked && found) begin
       target_step = matching_step;
-      last_step = matching_step;
-    end else if (ended_below_limit) begin
-      target_step = next_step;
-      last_step = next_step;
-      first_table_step = 1'b1;
-    end else if (stalled_on_miss) begin
+    end else if (walked && stalled_on_miss) begin
       target_step = record.steps;
-      last_step = record.steps;
-    end else begin
+    end else if (walked && !ended_below_limit) begin
       target_step = least_used;
-      last_step = record.steps;
+    end else if (!walked && !exit_hit) begin
+      target_step = 4'd1;
+    end else begin
+      target_step = 4'd1;
+      search = 1'b1;
     end
   end
 
-  // btb word
-  logic                 word_valid;
-  logic [1:0]           word_way;
-  logic [1:0]           word_use;
-  logic [1:0]           word_kind;
-  logic [47:0]          word_constant;
-  logic [42:5]          word_address;
-  logic [8:0]           word_set;
-  logic [9:0]           word_tag;
-  bpu_pkg::btb_write_t  word;
+  // btb word of the block cycle
+  logic       block_word_valid;
+  logic [1:0] block_word_way;
+  logic [1:0] block_word_use;
 
   always_comb begin
-    word_valid = 1'b0;
-    word_way = exit_hit ? exit_way : record.block_victim;
-    word_use = 2'd1;
+    block_word_valid = 1'b0;
+    block_word_way = exit_hit ? exit_way : record.block_victim;
+    block_word_use = 2'd1;
     if (indirect_exit) begin
       if (walked && found) begin
-        word_valid = matching_use != 2'd3;
-        word_way = matching_way;
-        word_use = matching_use + 2'd1;
-      end else if (walked && ended_below_limit) begin
-        word_valid = 1'b1;
-        word_way = next_step[1:0];
+        block_word_valid = matching_use != 2'd3;
+        block_word_way = matching_way;
+        block_word_use = matching_use + 2'd1;
       end else if (walked && stalled_on_miss) begin
-        word_valid = 1'b1;
-        word_way = record.last_step_victim;
-      end else if (walked) begin
-        word_valid = 1'b1;
-        word_way = least_used_way;
-      end else begin
-        word_valid = 1'b1;
+        block_word_valid = 1'b1;
+        block_word_way = record.last_step_victim;
+      end else if (walked && !ended_below_limit) begin
+        block_word_valid = 1'b1;
+        block_word_way = least_used_way;
+      end else if (!walked && !exit_hit) begin
+        block_word_valid = 1'b1;
+        block_word_way = record.block_victim;
       end
     end else if (head.taken) begin
-      word_valid = 1'b1;
+      block_word_valid = 1'b1;
       if (exit_hit) begin
-        word_use = exit_use == 2'd3 ? 2'd3 : exit_use + 2'd1;
+        block_word_use = exit_use == 2'd3 ? 2'd3 : exit_use + 2'd1;
         if (record.exit_taken && record.exit_slot == head.slot && record.exit_kind == head.kind && record.exit_signature == target_signature && exit_use == 2'd3) begin
-          word_valid = 1'b0;
+          block_word_valid = 1'b0;
         end
       end
     end
   end
 
-  assign word_kind = head.kind[1] ? bpu_pkg::KIND_INDIRECT : head.kind;
-  assign word_constant = step_constant(indirect_exit ? target_step : 4'd1);
-  assign word_address = head.pc ^ word_constant[42:5];
+  // training state
+  logic                     searching;
+  logic                     search_evaluate;
+  logic                     training;
+  logic [3:0]               step;
+  logic [3:0]               step_target;
+  logic [2:0]               step_slot;
+  logic [47:0]              step_history;
+  logic [42:5]              step_pc;
+  logic [47:2]              step_branch_target;
+  direction_record_t [12:1] step_records;
+  logic [12:1][1:0]         step_uses;
+  logic [12:1][1:0]         step_ways;
+  logic                     walk_search;
+  logic [3:0]               search_first;
+
+  // search result of the last read
+  logic       result_hit;
+  logic       result_indirect;
+  logic [1:0] result_way;
+  logic [1:0] result_use;
+  logic [7:0] result_signature;
+  logic [1:0] result_victim;
+
+  // evaluation of the last read
+  logic [7:0] search_target_signature;
+  logic       kind_changed;
+  logic       result_match;
+  logic       search_stop;
+  logic [3:0] search_least_used;
+  logic [1:0] search_least_used_way;
+  logic [3:0] search_step;
+  logic       search_word_valid;
+  logic [1:0] search_word_way;
+  logic [1:0] search_word_use;
+
+  assign search_target_signature = step_branch_target[9:2] ^ step_branch_target[17:10];
+  assign kind_changed = step == 4'd1 && result_hit && !result_indirect;
+  assign result_match = result_hit && result_signature == search_target_signature;
+  assign search_stop = kind_changed || result_match || !result_hit || step == step_target;
+  assign {search_least_used, search_least_used_way} = least_used_step(step_uses, step_ways, step_target);
+
+  always_comb begin
+    search_step = step;
+    search_word_valid = 1'b1;
+    search_word_way = result_way;
+    search_word_use = 2'd1;
+    if (!result_hit) begin
+      search_word_way = result_victim;
+    end else if (result_match && !kind_changed) begin
+      search_word_valid = result_use != 2'd3;
+      search_word_use = result_use + 2'd1;
+    end else if (!kind_changed) begin
+      search_step = search_least_used;
+      search_word_way = search_least_used_way;
+    end
+  end
+
+  // btb word, from the resolution in the block cycle or from the search at its end
+  logic [42:5]         word_pc;
+  logic [3:0]          word_step;
+  logic [47:2]         word_target;
+  logic [2:0]          word_slot;
+  logic [1:0]          word_kind;
+  logic [1:0]          word_way;
+  logic [1:0]          word_use;
+  logic [47:0]         word_constant;
+  logic [42:5]         word_address;
+  logic [8:0]          word_set;
+  logic [9:0]          word_tag;
+  bpu_pkg::btb_write_t word;
+
+  always_comb begin
+    if (busy) begin
+      word_pc = step_pc;
+      word_step = search_step;
+      word_target = step_branch_target;
+      word_slot = step_slot;
+      word_kind = bpu_pkg::KIND_INDIRECT;
+      word_way = search_word_way;
+      word_use = search_word_use;
+    end else begin
+      word_pc = head.pc;
+      word_step = indirect_exit ? target_step : 4'd1;
+      word_target = head.target;
+      word_slot = head.slot;
+      word_kind = head.kind[1] ? bpu_pkg::KIND_INDIRECT : head.kind;
+      word_way = block_word_way;
+      word_use = block_word_use;
+    end
+  end
+
+  assign word_constant = step_constant(word_step);
+  assign word_address = word_pc ^ word_constant[42:5];
   assign word_set = word_address[13:5] ^ word_address[22:14];
   assign word_tag = word_address[32:23] ^ word_address[42:33];
 
@@ -410,7 +511,7 @@ module bpu_update (
     bank: word_set[8],
     row:  word_set[7:0],
     way:  word_way,
-    word: {1'b1, word_kind, head.slot, word_use, word_tag, head.target}
+    word: {1'b1, word_kind, word_slot, word_use, word_tag, word_target}
   };
 
   // btb write queue
@@ -420,7 +521,7 @@ module bpu_update (
   logic                queue_push;
   logic                queue_pop;
 
-  assign queue_push = active && word_valid;
+  assign queue_push = active && block_word_valid || search_evaluate && search_stop && search_word_valid;
   assign queue_pop = btb_write_pop && queue_head_valid;
   assign queue_full = queue_second_valid;
   assign btb_write_valid = queue_head_valid;
@@ -446,42 +547,54 @@ module bpu_update (
     end
   end
 
-  // walk steps after the block cycle
-  logic                     step_busy_next;
-  logic [3:0]               step;
-  logic [3:0]               step_target;
-  logic [3:0]               step_last;
-  logic                     step_first_table;
-  logic [2:0]               step_slot;
-  logic [47:0]              step_history;
-  logic [30:5]              step_pc;
-  direction_record_t [12:2] step_records;
-
-  assign step_busy_next = active && indirect_exit && last_step != 4'd1;
+  // training sequence
+  // A walk resolution with a search reads its steps first and then trains
+  // steps 1 to m; without one it trains steps 2 to m after the block cycle.
+  assign walk_search = active && indirect_exit && search;
+  assign search_first = walked ? record.steps + 4'd1 : 4'd1;
+  assign training = busy && !searching;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-    end else if (busy) begin
-      busy <= step != step_last;
+      searching <= 1'b0;
+      search_request <= 1'b0;
+      search_evaluate <= 1'b0;
     end else begin
-      busy <= step_busy_next;
+      search_evaluate <= search_presented;
+      if (!busy) begin
+        busy <= walk_search || active && indirect_exit && target_step != 4'd1;
+        searching <= walk_search;
+        search_request <= walk_search;
+      end else if (searching) begin
+        if (search_grant) begin
+          search_request <= 1'b0;
+        end
+        if (search_evaluate) begin
+          searching <= !search_stop;
+          search_request <= !search_stop;
+        end
+      end else begin
+        busy <= step != step_target;
+      end
     end
   end
 
   // loaded in every idle cycle, so that the walk analysis reaches only busy
   always_ff @(posedge clk) begin
-    if (busy) begin
-      step <= step + 4'd1;
-      step_history <= {step_history[46:0], 1'b0};
-    end else begin
-      step <= 4'd2;
-      step_target <= target_step;
-      step_last <= last_step;
-      step_first_table <= first_table_step;
+    if (!busy) begin
+      step <= search ? search_first : 4'd2;
+      step_target <= search ? record.walk_limit : target_step;
       step_slot <= head.slot;
-      step_history <= {record.checkpoint[46:0], 1'b0};
-      step_pc <= head.pc[30:5];
+      step_history <= search ? record.checkpoint : {record.checkpoint[46:0], 1'b0};
+      step_pc <= head.pc;
+      step_branch_target <= head.target;
+      step_records[1] <= '{
+        provider:  record.slots[head.slot].provider,
+        counter:   record.slots[head.slot].counter,
+        alternate: record.slots[head.slot].alternate,
+        useful:    record.slots[head.slot].useful
+      };
       for (int i = 2; i <= 12; i++) begin
         step_records[i] <= '{
           provider:  record.step_records[i].provider,
@@ -490,8 +603,77 @@ module bpu_update (
           useful:    record.step_records[i].useful
         };
       end
+      step_uses <= step_use;
+      step_ways <= step_way;
+    end else if (searching) begin
+      for (int i = 1; i <= 12; i++) begin
+        if (search_presented && step == 4'(i)) begin
+          step_records[i] <= '{
+            provider:  search_record.provider,
+            counter:   search_record.counter,
+            alternate: search_record.alternate,
+            useful:    search_record.useful
+          };
+          step_uses[i] <= search_record.btb_use;
+          step_ways[i] <= search_record.btb_way;
+        end
+      end
+      if (search_evaluate) begin
+        step <= search_stop ? 4'd1 : step + 4'd1;
+      end
+      if (search_evaluate && search_stop) begin
+        step_target <= search_step;
+      end
+    end else begin
+      step <= step + 4'd1;
+      step_history <= {step_history[46:0], 1'b0};
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (search_presented) begin
+      result_hit <= search_record.btb_hit;
+      result_indirect <= search_kind[1];
+      result_way <= search_record.btb_way;
+      result_use <= search_record.btb_use;
+      result_signature <= search_record.signature;
+      result_victim <= search_victim;
+    end
+  end
+
+  // search read request
+  // The block cycle and each evaluation keep only the step's address and
+  // history, and the index set is hashed from them while the read waits, like
+  // the other early candidates.
+  logic [3:0]  search_next_step;
+  logic [47:0] search_constant;
+  logic [42:5] search_address;
+  logic [47:0] search_history;
+  search_set_t search_set;
+
+  assign search_next_step = busy ? step + 4'd1 : search_first;
+  assign search_constant = step_constant(search_next_step);
+
+  always_ff @(posedge clk) begin
+    if (!busy) begin
+      search_address <= head.pc ^ search_constant[42:5];
+      search_history <= record.checkpoint << (walked ? record.steps : 4'd0);
+    end else if (search_evaluate) begin
+      search_address <= step_pc ^ search_constant[42:5];
+      search_history <= {search_history[46:0], 1'b0};
+    end
+  end
+
+  assign search_set = search_index(search_address, search_history);
+
+  assign search_slot = step_slot;
+  assign search_bank = search_set.bank;
+  assign search_btb_row = search_set.btb_row;
+  assign search_btb_tag = search_set.btb_tag;
+  assign search_base_row = search_set.tables.base_row;
+  assign search_sub_index = search_set.tables.sub_index;
+  assign search_tagged_row = search_set.tables.rows;
+  assign search_tagged_tag = search_set.tables.tags;
 
   // direction writes
   index_set_t           index;
@@ -500,17 +682,18 @@ module bpu_update (
   logic [30:5]          step_address;
   logic [7:0]           slot_train;
   logic [7:0]           slot_outcome;
-  logic [7:0]           slot_first_table;
+  logic [7:0]           slot_skip;
   direction_record_t    slot_entry [8];
   slot_write_t          slot_taken_write [8];
   slot_write_t          slot_not_taken_write [8];
   slot_write_t          slot_write [8];
 
   assign step_address_constant = step_constant(step);
-  assign step_address = step_pc ^ step_address_constant[30:5];
+  assign step_address = step_pc[30:5] ^ step_address_constant[30:5];
+
   always_comb begin
     step_entry = '0;
-    for (int i = 2; i <= 12; i++) begin
+    for (int i = 1; i <= 12; i++) begin
       if (step == 4'(i)) begin
         step_entry = step_records[i];
       end
@@ -527,15 +710,13 @@ module bpu_update (
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      if (busy) begin
+      if (training) begin
         slot_train[s] = step_slot == 3'(s);
         slot_outcome[s] = step == step_target;
-        slot_first_table[s] = step_slot == 3'(s) && step_first_table && step == step_last;
         slot_entry[s] = step_entry;
       end else begin
         slot_train[s] = active && head.not_taken[s];
         slot_outcome[s] = 1'b0;
-        slot_first_table[s] = 1'b0;
         slot_entry[s] = '{
           provider:  record.slots[s].provider,
           counter:   record.slots[s].counter,
@@ -544,13 +725,19 @@ module bpu_update (
         };
         if (active && head.slot == 3'(s) && head.taken && (head.kind == bpu_pkg::KIND_CONDITIONAL || head.kind[1])) begin
           slot_train[s] = 1'b1;
-          slot_outcome[s] = head.kind[1] ? target_step == 4'd1 : 1'b1;
+          slot_outcome[s] = head.kind[1] ? target_step == 4'd1 && !search : 1'b1;
         end
       end
+      // with a search the exit slot is trained after it, as step 1
+      slot_skip[s] = walk_search && head.slot == 3'(s) && !head.not_taken[s];
       // both outcomes are built ahead of the walk analysis, which settles last
-      slot_taken_write[s] = train_slot(slot_train[s], 1'b1, slot_entry[s], slot_first_table[s], index.sub_index, index.tags);
-      slot_not_taken_write[s] = train_slot(slot_train[s], 1'b0, slot_entry[s], slot_first_table[s], index.sub_index, index.tags);
-      slot_write[s] = slot_outcome[s] ? slot_taken_write[s] : slot_not_taken_write[s];
+      slot_taken_write[s] = train_slot(slot_train[s], 1'b1, slot_entry[s], index.sub_index, index.tags);
+      slot_not_taken_write[s] = train_slot(slot_train[s], 1'b0, slot_entry[s], index.sub_index, index.tags);
+      if (slot_skip[s]) begin
+        slot_write[s] = '0;
+      end else begin
+        slot_write[s] = slot_outcome[s] ? slot_taken_write[s] : slot_not_taken_write[s];
+      end
     end
   end
 
@@ -586,6 +773,7 @@ module bpu_update (
 
   logic unused;
   assign unused = ^{resolve_pc[47:43], resolve_pc[4:0], resolve_target[1:0], word_constant[47:43], word_constant[4:0],
-                    step_address_constant[47:31], step_address_constant[4:0]};
+                    step_address_constant[47:31], step_address_constant[4:0], search_constant[47:43], search_constant[4:0],
+                    search_kind[0]};
 
 endmodule

@@ -15,6 +15,9 @@ module bpu_walk (
   input  logic                      entry_free,
   input  logic [4:0]                alloc_tag,
   input  logic                      btb_write_valid,
+  input  logic                      release_head,
+  input  logic                      search_request,
+  input  logic [2:0]                search_slot,
 
   // lookup being decided
   input  logic [47:2]               block_addr,
@@ -58,6 +61,10 @@ module bpu_walk (
   output logic                      select_step,
   output logic                      select_early,
   output logic                      btb_write_pop,
+  output logic                      early_search,
+  output logic                      search_presented,
+  output bpu_pkg::step_record_t     search_record,
+  output logic [1:0]                search_kind,
 
   // prediction and in-flight record
   output logic [111:0]              pred_data,
@@ -223,6 +230,26 @@ module bpu_walk (
     end
   end
 
+  // slot record of a search read, captured by the training logic
+  logic [3:0] search_way;
+
+  always_comb begin
+    search_record.provider = provider[search_slot];
+    search_record.counter = counter[search_slot];
+    search_record.alternate = alternate[search_slot];
+    search_record.useful = useful[search_slot];
+    search_record.btb_hit = slot_hit[search_slot];
+    search_record.btb_way = slot_way_index[search_slot];
+    search_record.btb_use = slot_use[search_slot];
+    search_record.signature = '0;
+    search_kind = '0;
+    for (int w = 0; w < 4; w++) begin
+      search_way[w] = way_hit[w] & way_slot[w] == search_slot;
+      search_record.signature = search_record.signature | ({8{search_way[w]}} & (way_target[w][7:0] ^ way_target[w][15:8]));
+      search_kind = search_kind | ({2{search_way[w]}} & way_kind[w]);
+    end
+  end
+
   // outcome
   logic fall;
   logic stall_miss;
@@ -242,6 +269,15 @@ module bpu_walk (
   assign take_target = {4{decided}} & target_way;
   assign take_fall = decided & fall;
 
+  // search read
+  // Allowed only in a slot that no prediction could use. The stream's lookup
+  // is then held or absent and no walk is under way, so the read takes the
+  // early candidate in place of the kept lookup.
+  logic spare_slot;
+
+  assign spare_slot = (!stream_running & !fetch_valid) | buffer_full | (!entry_free & !release_head);
+  assign early_search = search_request & !btb_write_valid & !redirect_valid & core_ready & spare_slot;
+
   // next slot
   logic late_enable;
   logic write_go;
@@ -249,7 +285,7 @@ module bpu_walk (
   assign early_sweep = sweep;
   assign early_redirect = redirect_act;
   assign early_write = btb_write_valid & !early_start;
-  assign early_held = !btb_write_valid & (held | kept);
+  assign early_held = !btb_write_valid & !early_search & (held | kept);
   assign early_fall = !btb_write_valid & lookup_active & !held & block_lookup;
 
   assign late_enable = lookup_active & !held & !redirect_act & !scan_en;
@@ -265,11 +301,13 @@ module bpu_walk (
     if (!rst_n) begin
       stream_running <= 1'b0;
       look_presented <= 1'b0;
+      search_presented <= 1'b0;
       look_step <= 4'd1;
       block_lookup <= 1'b1;
     end else begin
       stream_running <= stream_next;
-      look_presented <= stream_next & !write_go;
+      look_presented <= stream_next & !write_go & !early_search;
+      search_presented <= early_search;
       look_step <= walk_continue ? look_step + 4'd1 : 4'd1;
       block_lookup <= !walk_continue;
     end
