@@ -520,7 +520,8 @@ without ending the walk are walk holds and are not eligible. Cycles taken by
 BTB writes and restarts are not eligible, since no block or step lookup is
 being decided in them, and neither is the cycle in which a redirect for an
 open entry is taken. Search reads take no eligible cycle, since one is
-allowed only when no stream runs or every entry is open. The reference model
+allowed only when no stream runs, the output buffer is full or every entry
+is open. The reference model
 counts the same cycles, and the figure must be 100.
 
 Floorplan
@@ -630,8 +631,16 @@ with SLVT cells on the loop:
 
 A0 must close the loop with at least 50 ps of slack at SS on the routed
 design. The term that B0 adds joins each way's valid qualification ahead of
-the tag compare, which must keep at least 100 ps of slack in A0, because one
-gate costs 80 to 140 ps at SS and the clock tree is frozen by then.
+the tag compare. The kind decode and the join fit one cell per way (OA31,
+``valid & (kind[1] | kind[0] | alias_step_n)``), with the alias step from a
+register, so the B0 path is one gate and its wire. Its cost is measured, not
+estimated: before A0 is frozen, ``make eco_trial`` makes the join on A0's
+routed database with new cells beside the valid bit's loads, routes and
+extracts it, and reports the paths through it. A0 is accepted only when the
+trial leaves the loop its 50 ps and adds no slew, capacitance or fanout
+violation. The join keeps at least 100 ps in A0, which covers the trial's
+cost with the cells beside the loads and also with the cells at the spare
+gates, where the wire is longer.
 
 Revision B0
 -----------
