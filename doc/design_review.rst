@@ -53,8 +53,9 @@ run named here that does not exist yet is listed as open in the README.
      - Two alternating targets overwrote each other at step 1 and the walk
        never grew.
      - serious
-     - A target absent from the looked-up steps is written at step ``k + 1``
-       when the walk ended taken below its limit.
+     - A target absent from the looked-up steps goes to a later step, found
+       by the search that R5 added: the first one that misses, or the
+       least-used one when the walk's steps are all taken.
      - testbench run ``training``: two and four alternating targets;
        mispredicts stop and the walk reaches steps 2 and 4
    * - D6
@@ -81,8 +82,9 @@ run named here that does not exist yet is listed as open in the README.
      - serious
      - The B0 term joins each way's valid qualification ahead of the tag
        compare, which keeps at least 100 ps of slack in A0.
-     - runs record loop_and_b0_join.rst (190.5 ps at SS on the routed A0);
-       the B0 change and its sign-off are still to come
+     - runs records loop_and_b0_join.rst and eco_trial.rst (the change
+       made on the routed A0, ``make eco_trial``); the B0 change and its
+       sign-off are still to come
    * - D9
      - The locked ceiling of 96,000 cells lets synthesis reach 144,000.
      - serious
@@ -141,3 +143,76 @@ run named here that does not exist yet is listed as open in the README.
        cap.
      - clock report after the tree (``make clock_report``): cfg_clk
        registers within 2 ps of the clk registers' mean, run 6
+
+Second review
+-------------
+
+After A0 was signed off, a second reading of the plan against the
+requirements worked five more cases through it. Each case was turned into a
+testbench run or a layout run and tried on the design as it stood. R1 and R3
+held already, R2 and R5 needed a change, and R4's premise did not hold once
+measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Every entry open and the youngest redirected, so nothing is
+       released; the new stream's first lookup held on the full table; two
+       queued BTB writes never get a slot, ``resolve_ready`` stays low and
+       the head is never resolved.
+     - serious
+     - None needed. A BTB write takes precedence over a held or kept
+       lookup, a stream's first lookup included, and a walk step is never
+       held, so the queue drains. A write only never displaces the first
+       lookup in the cycle it is presented.
+     - testbench run ``inflight``, full-table phase
+   * - R2
+     - A late resolution for a prediction that a redirect released matches
+       the same tag two allocations later, trains and resolves the new
+       prediction, and that prediction's own redirect is then ignored.
+     - serious
+     - The interface manual bounds the branch unit. A released prediction
+       is owed no resolution, and one that is sent must be transferred no
+       later than the releasing redirect. A resolution waiting on the link
+       may be withdrawn. Held resolutions for released entries were already
+       dropped, so no resolution reaches a later use of its tag.
+     - testbench run ``stale``, with an assertion on the bench's branch
+       unit
+   * - R3
+     - A prediction waits in the output register with ``pred_ready`` low
+       when a redirect is taken. The plan did not say whether it is
+       withdrawn, and the fetch unit could not tell it from the new
+       stream.
+     - serious
+     - The redirect withdraws every prediction still in the output buffer,
+       the one at the ports included, as the RTL already did. The interface
+       manual now gives the cycles at which the old stream ends and the new
+       one begins.
+     - testbench run ``redirects``, redirect under back-pressure
+   * - R4
+     - A0 keeps 100 ps at the B0 join, less than a kind decode and a join
+       at 80 to 140 ps each.
+     - serious as reported, not found
+     - The decode and the join are one OA31 cell per way, with the alias
+       step from a register. A trial of the change on the routed A0
+       measured the whole B0 path at 21 to 30 ps with the cells beside
+       their loads, and 45 to 112 ps with them at the spare gates. A0 is now
+       accepted only after that trial.
+     - ``make eco_trial`` on each routed A0; runs record eco_trial.rst
+   * - R5
+     - A walk ended taken at step 1 while the target stood at step 3.
+       Training wrote it at step 2 without reading that set, over a live
+       target.
+     - serious
+     - Training searches the walk's later steps with table reads in lookup
+       slots that no prediction can use. It stops at the target, at a miss
+       or at the limit, and replaces the least-used step only when the
+       target is new (Kim et al., Fig. 9).
+     - testbench run ``search``

@@ -571,10 +571,11 @@ The way targets are hashed straight from each way's read data, with the
 taken-shifted history folds taken from registers. The late select has six
 inputs: the four way targets, the next walk step and one early set, which
 merges the start or redirect, the BTB write, the search read, the held
-lookup and the fall-through with selects that come from registers alone. In
-the decide cycle of a search read, the compare tags and the bank come from the
-training logic's registers through a mux whose select is a register, so the
-mux stands beside the macro read data and not behind it. The next walk step
+lookup and the fall-through with selects that come from registers alone. A
+search read is hashed from registers while it waits. In its decide cycle the
+compare tags and the bank are the held lookup's XORed with a registered
+difference, which is zero in every other cycle, so the compare side stays one
+gate from flops and nothing is added behind the macro read data. The next walk step
 and the fall-through stay apart, because one block lookup can end in
 either. The exit is decided per BTB way, so the slot direction enters the
 decision last, through one mux and one gate.
