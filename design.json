@@ -42,7 +42,8 @@
       "+test=history",
       "+test=walk_limit",
       "+test=resets",
-      "+test=axi"
+      "+test=axi",
+      "+test=search"
     ]
   },
   "spec": "doc/spec.rst",
