@@ -28,10 +28,14 @@ cells of the flat netlist, SRAM macros excluded.
      - 16
      - 25,397
      - 9,607
+   * - commit dea1e55 (run 10, walk retraining with a search)
+     - 16
+     - 27,258
+     - 9,887
 
 Each in-flight entry costs about 900 cells with the clock gates. The count
 grows with the depth, so 16 entries come nearest the plan, and the design
-stays about 47% under it. The plan's estimate counted a hold multiplexer and
+stays about 43% under it after the search of walk retraining (run 10). The plan's estimate counted a hold multiplexer and
 an output inverter on each of the roughly 7,600 record flops. The clock
 gating that the specification asks for replaces them with one gate per
 entry, which removed about 15,200 cells with no change of function. No

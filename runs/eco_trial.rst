@@ -206,3 +206,26 @@ Not checked
 - Whether the sign-off's frozen check counts removed and added fill as
   moved cells is not known. Global routing of the edits reported no
   overflow figure.
+
+The trial on run 10
+-------------------
+
+After the walk-retraining search changed the RTL, ``make eco_trial`` ran
+again on the routed database of run 10 (``runs/walk_search.rst``) with the
+same script and four threads. It placed the joins beside their loads again,
+with the alias-step buffer at (134.57, 75.33) um.
+
+.. code-block:: text
+
+   figure                                         before    after
+   way valid join worst at slow, ps                162.5    137.4
+   redirect loop worst at slow, ps                  88.0     88.1
+   setup worst at slow, ps                          74.2     74.2
+   hold worst, ps                                   10.4     10.4
+   setup worst through the new cells, ps               -    121.1
+   slew, capacitance and fanout violations             0        0
+   cells_added 9
+   cells_moved 0
+   router_violations 0
+
+The B0 path costs 20.2 to 28.9 ps a way, and the worst join keeps 137.4 ps.

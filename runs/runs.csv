@@ -13,3 +13,5 @@ p4,40692,detailed placement,placement estimate,66.6,0.0,,,,,50,placement_rounds.
 8,25397,final and GDS; sign-off FAIL on ir,sign-off timing,81.1,0.0,5.4,0,0,14570,52,outline_freeze.rst
 9,25397,final and GDS; SIGNOFF PASS,sign-off timing,88.1,0.0,10.1,0,0,14435,52,outline_freeze.rst
 b0_trial,25397,B0 trial ECO on run 9: joins placed and routed,flow extraction,79.0,0.0,11.3,,0,14437,52,eco_trial.rst
+10,27258,final and GDS; SIGNOFF PASS,sign-off timing,85.5,0.0,6.7,0,0,14778,53,walk_search.rst
+b0_trial_10,27258,B0 trial ECO on run 10: joins placed and routed,flow extraction,74.2,0.0,10.4,,0,14779,53,eco_trial.rst
