@@ -45,9 +45,9 @@ for step in sim sim-x; do
     report_step "$step"
 done
 
-# The project's checks of the layout. scan_sim is run once the Makefile has
-# it, and fails as not run until then.
-for step in floorplan_check cell_count slvt_share clock_report equivalence_routed scan_sim; do
+# The project's checks of the layout, the trial of the B0 join included,
+# since A0 is accepted only when that trial keeps the loop's margin
+for step in floorplan_check cell_count slvt_share clock_report equivalence_routed scan_sim eco_trial; do
     if [[ $layout != 0 ]]; then
         result "$step" fail "not run, the layout did not reach GDS"
     elif ! grep -qE "^$step:" Makefile tools/*.mk; then
