@@ -56,6 +56,25 @@ carry the same resistance and capacitance, and the corners differ in their
 cell libraries alone. The SRAM macros have typical views only, so every
 figure of a path through a macro is an estimate at SS and FF.
 
+Core connections
+----------------
+
+The fetch unit and the branch unit keep to the link rules of the interface
+manual. Three of them shape their design:
+
+* A redirect withdraws every prediction still in the output buffer, whether
+  ``pred_ready`` is high or not. With the redirect transferred at the edge
+  that ends cycle ``t``, the fetch unit treats every prediction transferred
+  up to the edge that ends ``t + 1`` as the old stream, and every one from the
+  edge that ends ``t + 3`` as the new stream.
+* When the branch unit flushes the predictions younger than a redirect, it
+  withdraws a resolution of theirs that waits for ``resolve_ready``, and
+  sends none after the redirect's transfer edge.
+* Walk retraining can hold ``resolve_ready`` low until the output buffer or
+  the in-flight table fills. The retraining goes on with the output buffer
+  full, so a fetch unit that stops taking predictions while the branch unit
+  waits for ``resolve_ready`` does not stall the two for good.
+
 Checks
 ------
 
