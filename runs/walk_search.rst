@@ -91,11 +91,14 @@ FF, 6.7 ps.
 Not checked or open
 -------------------
 
-- The mutant check drew new mutants for the changed RTL. Three survivors
-  are new: the least-used choice in ``u_update`` stuck to the latest step,
-  one alternate bit of step 9's walk record inverted, and entry 8's term of
-  the release mask stuck at 0. The mutant of the resolution buffer's reset
-  survives as before. They need better tests.
+- The mutant check drew new mutants for the changed RTL, and three of them
+  survived in run 10: one compare of the least-used choice in ``u_update``
+  stuck at 1, the alternate bit of step 9's walk record inverted, and entry
+  8's term of the release mask stuck at 0. Directed checks in the ``walks``
+  and ``stale`` runs catch all three since commit f504589. The sign-off's
+  mutant check, rerun alone on that commit, catches 29 of 30 in the whole
+  draw by the design's own bench and 19 of 20 in the control draw. The
+  mutant of the resolution buffer's reset survives as before.
 - With seeds 2 and 3 the ``walks`` run's random program does not reach a
   walk that ends at step 12, and the run fails its own coverage check. The
   default seed, which the sign-off uses, passes.
