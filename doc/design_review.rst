@@ -170,8 +170,9 @@ measured.
      - serious
      - None needed. A BTB write takes precedence over a held or kept
        lookup, a stream's first lookup included, and a walk step is never
-       held, so the queue drains. A write only never displaces the first
-       lookup in the cycle it is presented.
+       held, so the queue drains. The rule that a write never takes a
+       stream's first lookup holds for the cycle in which that lookup is
+       first presented.
      - testbench run ``inflight``, full-table phase
    * - R2
      - A late resolution for a prediction that a redirect released matches
