@@ -264,8 +264,10 @@ delivers its prediction ``k - 1`` cycles later than a block without one.
 
 A lookup is held, and presented again, when in its decide cycle the output
 buffer holds four predictions or every in-flight entry is in use. A BTB
-write takes the lookup slot of one cycle. It never takes the first lookup
-of a stream or a walk step. Walk retraining can also read the tables, but
+write takes the lookup slot of one cycle. It never delays the first
+presentation of a stream's first lookup, nor a walk step, but it does take
+the slot of a held lookup, the first one of a stream included, so writes
+drain while the in-flight table is full. Walk retraining can also read the tables, but
 only in a cycle in which no stream runs, the output buffer is full, or every
 in-flight entry is in use. The exact slot rules are in the specification,
 section Lookup slots.
