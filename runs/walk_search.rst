@@ -102,3 +102,10 @@ Not checked or open
 - With seeds 2 and 3 the ``walks`` run's random program does not reach a
   walk that ends at step 12, and the run fails its own coverage check. The
   default seed, which the sign-off uses, passes.
+
+``make signoff`` on a clean clone of commit 1891427 repeated run 10 from the
+RTL: the same design area of 14,778 um2, SIGNOFF PASS with 29 checks (the
+record check matching this run), and the project's own checks, 12 passed and
+0 failed. On commit b412788 the same command failed one step, because the
+simulator printed warnings about bench variables used ahead of their
+declaration after the last line BENCH PASS.
