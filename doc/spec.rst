@@ -275,19 +275,19 @@ A search read (section Training) is allowed in cycle ``c`` when, at the start of
 clear sweep is done, and one of the following holds:
 
 * no stream runs and the fetch request buffer is empty
-* the output buffer holds four predictions
+* the output buffer holds four predictions and ``pred_ready`` is low in ``c``
 * every in-flight entry is open and the head entry is not released at the
   end of ``c``
 
 A walk is never under way in the last two cases, because its first step was
 decided with room in both and a walk fills neither until it ends. The
-stream's block lookup is then held in ``c``. With a full table it would be
-held again in ``c + 1``, so the read displaces no prediction. With a full
-output buffer the read can delay the lookup by one cycle, but the buffer
-still holds at least two predictions when the lookup is decided, so the
-fetch unit is never left without one. The output buffer case also keeps a
-search from waiting on the fetch unit while the fetch unit waits on the
-branch unit. A search read reads all 18 macros and writes none. The compare
+stream's block lookup is then held in ``c``, and it would be held again in
+``c + 1``, because the output buffer is still full or every entry still
+open at the start of ``c + 1``. The read therefore takes a slot that no
+prediction could use. ``pred_ready`` enters only the select of the next
+slot, which is registered, and stays off the redirect loop. The output
+buffer case also keeps a search from waiting on the fetch unit while the
+fetch unit waits on the branch unit. A search read reads all 18 macros and writes none. The compare
 tags of its decide cycle are the read's own, and its result goes to the
 training logic alone.
 
@@ -380,9 +380,10 @@ write.
 BTB update for a taken exit of kind 0 or 1 at slot ``x``, from the slot record
 ``h``. The word written is valid, the resolved kind, slot ``x``, the tag of
 ``B`` and ``resolve_target``. When ``h`` hit, it goes to ``h``'s way with use
-count ``min(use + 1, 3)``. The write is skipped when the predicted exit was
-slot ``x`` with the same kind and target signature and the use count was
-already 3, and the prediction was taken. When ``h`` missed, the word goes to the block victim way with use
+count ``min(use + 1, 3)``. The write is skipped when the prediction was right
+(``resolve_mispredict`` low), its exit was slot ``x``, taken, of the same kind,
+and the use count was already 3. An equal target signature alone never skips
+the write, because two targets can share a signature. When ``h`` missed, the word goes to the block victim way with use
 count 1. A block that ended not taken writes no BTB word.
 
 Walk retraining, for a taken exit of kind 2 or 3 at slot ``x`` with target
@@ -394,8 +395,12 @@ walk limit recorded with the prediction, and ``S`` the signature of ``T``.
 The prediction walked slot ``x`` when its recorded exit was taken, of kind 2,
 at slot ``x``, stalls included. Its known steps are then steps 1 to ``k``, with
 their records. A prediction that did not walk slot ``x`` has no known steps.
-The target step ``m``, and the way and use count of the BTB word, are chosen
-by the first rule below that applies.
+A record holds only the signature of a step's target, and two targets can
+share a signature, so a signature never decides that a step holds ``T``. A
+known step before ``k`` whose signature is ``S`` is a candidate, which a search
+read confirms or rejects by the whole target. The target step ``m``, and the
+way and use count of the BTB word, are chosen by the first rule below that
+applies.
 
 .. list-table::
    :header-rows: 1
@@ -404,9 +409,12 @@ by the first rule below that applies.
    * - case
      - ``m``
      - BTB word goes to
-   * - a known step hits with signature ``S`` (the first such step ``j``)
-     - ``j``
-     - step ``j``'s way, use count plus one; no write when it was 3
+   * - the walk ended taken at step ``k`` and ``resolve_mispredict`` is low
+     - ``k``
+     - step ``k``'s way, use count plus one; no write when it was 3
+   * - a known step before ``k`` hits with signature ``S``
+     - found by a search
+     - as the search ends
    * - the walk stalled on a BTB miss at step ``k``
      - ``k``
      - the last-step victim, use count 1
@@ -420,18 +428,25 @@ by the first rule below that applies.
      - found by a search
      - as the search ends
 
-The search reads steps ``k + 1`` to ``L`` after a walk that ended taken below
-its limit, and steps 1 to ``L`` when slot ``x`` hit but was not walked. Each
+The search starts at the first known step before ``k`` that hits with
+signature ``S`` where there is one. Otherwise it starts at step ``k + 1`` after
+a walk that ended taken below its limit, and at step 1 when slot ``x`` hit but
+was not walked. It reads one step after the other, up to ``L`` at most. Each
 search read looks up step ``i`` exactly as a walk step does, at slot ``x``, and
 gives that step's record: the direction record, whether slot ``x`` hit, the way
-and use count of the hit, its target signature and kind, and the victim way of
-the set. The search stops at the first step that hits with signature ``S``
-(``m`` is that step, and the word goes to its way as for a known step) or that
-misses (``m`` is that step, and the word goes to its victim way with use count
-1). Before that test, it stops at step 1 when slot ``x`` hits an entry of kind
+and use count of the hit, its kind, whether its whole target (bits [47:2])
+equals ``T``, and the victim way of the set. The target compare is made in the
+read's decide cycle against ``T`` held in a register of the training logic,
+and its result is registered, so it stays off the redirect loop. The search
+stops at the first step that hits with target ``T`` (``m`` is that step, and
+the word goes to its way with use count plus one, with no write when it was
+3) or that misses (``m`` is that step, and the word goes to its victim way
+with use count 1). A search that starts at a known step reads the known
+steps after it again, the step at which the walk ended taken included,
+whose target was mispredicted. Before that test, it stops at step 1 when slot ``x`` hits an entry of kind
 0 or 1, because the branch has become indirect: ``m`` is 1 and the word replaces
 that entry in its way with use count 1. When step ``L`` hits with another
-signature, ``m`` is the least-used of steps 1 to ``L`` and the word goes to its
+target, ``m`` is the least-used of steps 1 to ``L`` and the word goes to its
 way with use count 1.
 
 The least-used step is the one with the smallest use count, the latest of
@@ -519,10 +534,18 @@ free, and ``pred_ready`` is high in it. Cycles in which a walk step is decided
 without ending the walk are walk holds and are not eligible. Cycles taken by
 BTB writes and restarts are not eligible, since no block or step lookup is
 being decided in them, and neither is the cycle in which a redirect for an
-open entry is taken. Search reads take no eligible cycle, since one is
-allowed only when no stream runs, the output buffer is full or every entry
-is open. The reference model
-counts the same cycles, and the figure must be 100.
+open entry is taken. No exception is made for search reads. A read is
+decided only in a cycle whose start finds no stream, a full output buffer or
+every entry open, which is not eligible by the rule above, and the lookup
+would have been held in that cycle in any case. The reference model counts
+the same cycles, and the figure must be 100.
+
+Walk retraining takes no resolution while its search runs, so the in-flight
+table can fill behind it and stop prediction until the search ends. Those
+cycles are not eligible. The workload reports them beside the figure as
+``search_full_cycles``: cycles in which a stream runs, every in-flight entry
+is open, the training logic is busy with a walk retraining that searches,
+and the resolution buffer holds a resolution.
 
 Floorplan
 ---------
