@@ -431,6 +431,7 @@ module asterion_bpu #(
     .release_head    (release_head),
     .search_request  (search_request),
     .search_slot     (search_slot),
+    .pred_ready      (pred_ready),
     .block_addr      (block_addr),
     .next_block      (next_block),
     .history         (history),

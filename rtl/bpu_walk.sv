@@ -19,6 +19,9 @@ module bpu_walk (
   input  logic                      search_request,
   input  logic [2:0]                search_slot,
 
+  // fetch unit's ready, straight from the port
+  input  logic                      pred_ready,
+
   // lookup being decided
   input  logic [47:2]               block_addr,
   input  logic [47:5]               next_block,
@@ -272,11 +275,13 @@ module bpu_walk (
   // search read
   // Allowed only in a slot that no prediction could use. The stream's lookup
   // is then held or absent and no walk is under way, so the read takes the
-  // early candidate in place of the kept lookup.
+  // early candidate in place of the kept lookup. A full output buffer counts
+  // only while pred_ready is low, since a pop lets the held lookup be decided
+  // in the next cycle.
   logic spare_slot;
 
-  assign spare_slot = (!stream_running & !fetch_valid) | buffer_full | (!entry_free & !release_head);
-  assign early_search = search_request & !btb_write_valid & !redirect_valid & core_ready & spare_slot;
+  assign spare_slot = (!stream_running & !fetch_valid) | (buffer_full & !pred_ready) | (!entry_free & !release_head);
+  assign early_search = search_request & !btb_write_valid & !redirect_valid & !early_start & core_ready & spare_slot;
 
   // next slot
   logic late_enable;
@@ -285,7 +290,9 @@ module bpu_walk (
   assign early_sweep = sweep;
   assign early_redirect = redirect_act;
   assign early_write = btb_write_valid & !early_start;
-  assign early_held = !btb_write_valid & !early_search & (held | kept);
+  // the search read overrides the held lookup inside the early set, so the
+  // late pred_ready term passes one mux on its way to the macros
+  assign early_held = !btb_write_valid & (held | kept);
   assign early_fall = !btb_write_valid & lookup_active & !held & block_lookup;
 
   assign late_enable = lookup_active & !held & !redirect_act & !scan_en;
