@@ -31,6 +31,16 @@ define run_synthesis
 	@cat $(SYNTH_DIR)/counts.txt
 endef
 
+# cells and registers by unit, from a second synthesis that keeps the module
+# borders; the report is parsed by scripts/unit_cells.py
+UNITS_DIR := build/units
+
+define run_unit_report
+	@mkdir -p $(UNITS_DIR)
+	@echo "$(GATESYN) tools/units.tcl > $(UNITS_DIR)/synth.log"
+	@$(SYNTH_ENV) SYNTH_DIR=$(UNITS_DIR) $(GATESYN) tools/units.tcl > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+endef
+
 # the ORFS flow with laypnr in place of openroad
 ORFS_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
