@@ -133,6 +133,12 @@ floorplan_check: $(STAMP_DIR)/place.done
 cell_count: $(STAMP_DIR)/place.done
 	python3 scripts/cell_count.py --def $(PLACED_DEF) --lef $(CHECK_LEFS) --inflight $(INFLIGHT_ENTRIES)
 
+# cells and registers by unit, for the specification's table
+.PHONY: cell_units
+cell_units: $(SYNTH_DIR)/$(DESIGN).v
+	$(run_unit_report)
+	python3 scripts/unit_cells.py --units $(UNITS_DIR)/units.txt --counts $(SYNTH_DIR)/counts.txt
+
 slvt_share: $(STAMP_DIR)/place.done
 	python3 scripts/slvt_share.py --def $(PLACED_DEF) --lef $(CHECK_LEFS)
 
