@@ -44,7 +44,6 @@ package bpu_pkg;
     logic [2:0]              exit_slot;
     logic [1:0]              exit_kind;
     logic                    exit_taken;
-    logic [7:0]              exit_signature;
     logic [3:0]              steps;
     logic                    stall;
     logic                    stall_on_miss;

@@ -403,7 +403,7 @@ module bpu_update (
       block_word_valid = 1'b1;
       if (exit_hit) begin
         block_word_use = exit_use == 2'd3 ? 2'd3 : exit_use + 2'd1;
-        if (record.exit_taken && record.exit_slot == head.slot && record.exit_kind == head.kind && record.exit_signature == target_signature && exit_use == 2'd3) begin
+        if (!head.mispredict && record.exit_taken && record.exit_slot == head.slot && record.exit_kind == head.kind && exit_use == 2'd3) begin
           block_word_valid = 1'b0;
         end
       end

@@ -331,7 +331,6 @@ module bpu_walk (
   logic [1:0]  pred_kind;
   logic [47:0] pred_target;
   logic [3:0]  pred_steps;
-  logic [7:0]  pred_signature;
 
   always_comb begin
     first_slot = '0;
@@ -371,7 +370,6 @@ module bpu_walk (
   end
 
   assign pred_steps = (pred_kind == KIND_INDIRECT) ? look_step : 4'd0;
-  assign pred_signature = pred_target[9:2] ^ pred_target[17:10];
 
   assign pred_data = {block_addr, 2'd0, pred_taken, pred_offset, pred_kind, pred_target, pred_steps, stall, alloc_tag};
 
@@ -434,7 +432,6 @@ module bpu_walk (
     alloc_record.exit_slot = pred_offset;
     alloc_record.exit_kind = pred_kind;
     alloc_record.exit_taken = pred_taken;
-    alloc_record.exit_signature = pred_signature;
     alloc_record.steps = pred_steps;
     alloc_record.stall = stall;
     alloc_record.stall_on_miss = stall_miss;
