@@ -131,7 +131,8 @@ floorplan_check: $(STAMP_DIR)/place.done
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk --lef $(CHECK_LEFS)
 
 cell_count: $(STAMP_DIR)/place.done
-	python3 scripts/cell_count.py --def $(PLACED_DEF) --lef $(CHECK_LEFS) --inflight $(INFLIGHT_ENTRIES)
+	python3 scripts/cell_count.py --def $(PLACED_DEF) --lef $(CHECK_LEFS) --inflight $(INFLIGHT_ENTRIES) \
+	  --counts $(SYNTH_DIR)/counts.txt --spec doc/spec.rst
 
 # cells and registers by unit, for the specification's table
 .PHONY: cell_units

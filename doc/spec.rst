@@ -48,8 +48,10 @@ Sizes
      - ``INFLIGHT_ENTRIES`` entries, 16 (accepted range 12 to 16)
    * - output buffer
      - four predictions
-   * - BTB write queue
+      * - BTB write queue
      - two writes
+   * - standard cells
+     - 27,300 after synthesis with ``INFLIGHT_ENTRIES`` at 16, within 10%
 
 Memories
 --------
