@@ -477,7 +477,7 @@ Requests on one resource
      - both act; the read's result still goes to the training logic
    * - redirect for an entry whose walk is being retrained
      - both act; the retraining goes on
-      * - search read and BTB write waiting together
+   * - search read and BTB write waiting together
      - the write is presented first; the read waits for an empty queue
    * - search read waiting, output buffer full, ``pred_ready`` high
      - the read waits; a prediction leaves, and the held lookup is decided
