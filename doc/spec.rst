@@ -48,7 +48,7 @@ Sizes
      - ``INFLIGHT_ENTRIES`` entries, 16 (accepted range 12 to 16)
    * - output buffer
      - four predictions
-      * - BTB write queue
+   * - BTB write queue
      - two writes
    * - standard cells
      - 27,300 after synthesis with ``INFLIGHT_ENTRIES`` at 16, within 10%
@@ -289,9 +289,9 @@ open at the start of ``c + 1``. The read therefore takes a slot that no
 prediction could use. ``pred_ready`` enters only the select of the next
 slot, which is registered, and stays off the redirect loop. The output
 buffer case also keeps a search from waiting on the fetch unit while the
-fetch unit waits on the branch unit. A search read reads all 18 macros and writes none. The compare
-tags of its decide cycle are the read's own, and its result goes to the
-training logic alone.
+fetch unit waits on the branch unit. A search read reads all 18 macros and
+writes none. The compare tags of its decide cycle are the read's own, and its
+result goes to the training logic alone.
 
 In-flight table
 ---------------
