@@ -212,8 +212,10 @@ module asterion_bpu #(
   logic [2:0]            search_sub_index;
   logic [3:0][6:0]       search_tagged_row;
   logic [3:0][11:0]      search_tagged_tag;
-  bpu_pkg::step_record_t search_record;
+  logic [47:2]           search_target;
+  bpu_pkg::slot_record_t search_record;
   logic [1:0]            search_kind;
+  logic                  search_match;
   logic [1:0]            victim;
 
   bpu_update u_update (
@@ -256,8 +258,10 @@ module asterion_bpu #(
     .search_tagged_tag     (search_tagged_tag),
     .search_grant          (early_search),
     .search_presented      (search_presented),
+    .search_target         (search_target),
     .search_record         (search_record),
     .search_kind           (search_kind),
+    .search_match          (search_match),
     .search_victim         (victim)
   );
 
@@ -431,6 +435,7 @@ module asterion_bpu #(
     .release_head    (release_head),
     .search_request  (search_request),
     .search_slot     (search_slot),
+    .search_target   (search_target),
     .pred_ready      (pred_ready),
     .block_addr      (block_addr),
     .next_block      (next_block),
@@ -473,6 +478,7 @@ module asterion_bpu #(
     .search_presented (search_presented),
     .search_record   (search_record),
     .search_kind     (search_kind),
+    .search_match    (search_match),
     .pred_data       (push_data),
     .alloc_record    (alloc_record)
   );

@@ -38,8 +38,10 @@ module bpu_update (
   output logic [3:0][11:0]          search_tagged_tag,
   input  logic                      search_grant,
   input  logic                      search_presented,
-  input  bpu_pkg::step_record_t     search_record,
+  output logic [47:2]               search_target,
+  input  bpu_pkg::slot_record_t     search_record,
   input  logic [1:0]                search_kind,
+  input  logic                      search_match,
   input  logic [1:0]                search_victim
 );
 
@@ -299,20 +301,22 @@ module bpu_update (
   logic [7:0]            target_signature;
   logic                  indirect_exit;
   logic                  walked;
-  logic [12:1]           step_hit;
-  logic [12:1][7:0]      step_signature;
+  logic [11:1]           step_hit;
+  logic [11:1][7:0]      step_signature;
   logic [12:1][1:0]      step_use;
   logic [12:1][1:0]      step_way;
-  logic [12:1]           step_match;
-  logic                  found;
-  logic [3:0]            matching_step;
-  logic [1:0]            matching_use;
-  logic [1:0]            matching_way;
+  logic [11:1]           step_candidate;
+  logic                  candidate_found;
+  logic [3:0]            candidate_step;
+  logic [1:0]            last_use;
+  logic [1:0]            last_way;
   logic [3:0]            least_used;
   logic [1:0]            least_used_way;
+  logic                  walk_right;
   logic                  ended_below_limit;
   logic                  stalled_on_miss;
   logic                  search;
+  logic [3:0]            search_first;
   logic [3:0]            target_step;
 
   assign exit_hit = record.slots[head.slot].btb_hit;
@@ -321,6 +325,7 @@ module bpu_update (
   assign target_signature = head.target[9:2] ^ head.target[17:10];
   assign indirect_exit = head.taken && head.kind[1];
   assign walked = record.exit_taken && record.exit_kind == bpu_pkg::KIND_INDIRECT && record.exit_slot == head.slot;
+  assign walk_right = walked && !record.stall && !head.mispredict;
   assign ended_below_limit = !record.stall && record.steps < record.walk_limit;
   assign stalled_on_miss = record.stall && record.stall_on_miss;
 
@@ -330,28 +335,40 @@ module bpu_update (
     step_use[1] = exit_use;
     step_way[1] = exit_way;
     for (int i = 2; i <= 12; i++) begin
-      step_hit[i] = record.step_records[i].btb_hit;
-      step_signature[i] = record.step_records[i].signature;
       step_use[i] = record.step_records[i].btb_use;
       step_way[i] = record.step_records[i].btb_way;
     end
-    for (int i = 1; i <= 12; i++) begin
-      step_match[i] = 4'(i) <= record.steps && step_hit[i] && step_signature[i] == target_signature;
+    for (int i = 2; i <= 11; i++) begin
+      step_hit[i] = record.step_records[i].btb_hit;
+      step_signature[i] = record.step_records[i].signature;
+    end
+    for (int i = 1; i <= 11; i++) begin
+      step_candidate[i] = 4'(i) < record.steps && step_hit[i] && step_signature[i] == target_signature;
     end
   end
 
-  // first known step holding the target
+  // first known step before the last with the target's signature
+  // Two targets can share a signature, so such a step is only where the
+  // search starts, and its read compares the whole target.
   always_comb begin
-    found = 1'b0;
-    matching_step = 4'd0;
-    matching_use = 2'd0;
-    matching_way = 2'd0;
-    for (int i = 12; i >= 1; i--) begin
-      if (step_match[i]) begin
-        found = 1'b1;
-        matching_step = 4'(i);
-        matching_use = step_use[i];
-        matching_way = step_way[i];
+    candidate_found = 1'b0;
+    candidate_step = 4'd0;
+    for (int i = 11; i >= 1; i--) begin
+      if (step_candidate[i]) begin
+        candidate_found = 1'b1;
+        candidate_step = 4'(i);
+      end
+    end
+  end
+
+  // step at which the walk ended
+  always_comb begin
+    last_use = step_use[1];
+    last_way = step_way[1];
+    for (int i = 2; i <= 12; i++) begin
+      if (record.steps == 4'(i)) begin
+        last_use = step_use[i];
+        last_way = step_way[i];
       end
     end
   end
@@ -361,8 +378,11 @@ module bpu_update (
   // target step, unless only a search can find it
   always_comb begin
     search = 1'b0;
-    if (walked && found) begin
-      target_step = matching_step;
+    if (walk_right) begin
+      target_step = record.steps;
+    end else if (walked && candidate_found) begin
+      target_step = 4'd1;
+      search = 1'b1;
     end else if (walked && stalled_on_miss) begin
       target_step = record.steps;
     end else if (walked && !ended_below_limit) begin
@@ -372,6 +392,17 @@ module bpu_update (
     end else begin
       target_step = 4'd1;
       search = 1'b1;
+    end
+  end
+
+  // first step that a search reads
+  always_comb begin
+    if (walked && candidate_found) begin
+      search_first = candidate_step;
+    end else if (walked) begin
+      search_first = record.steps + 4'd1;
+    end else begin
+      search_first = 4'd1;
     end
   end
 
@@ -385,10 +416,12 @@ module bpu_update (
     block_word_way = exit_hit ? exit_way : record.block_victim;
     block_word_use = 2'd1;
     if (indirect_exit) begin
-      if (walked && found) begin
-        block_word_valid = matching_use != 2'd3;
-        block_word_way = matching_way;
-        block_word_use = matching_use + 2'd1;
+      if (walk_right) begin
+        block_word_valid = last_use != 2'd3;
+        block_word_way = last_way;
+        block_word_use = last_use + 2'd1;
+      end else if (walked && candidate_found) begin
+        block_word_valid = 1'b0;
       end else if (walked && stalled_on_miss) begin
         block_word_valid = 1'b1;
         block_word_way = record.last_step_victim;
@@ -424,18 +457,17 @@ module bpu_update (
   logic [12:1][1:0]         step_uses;
   logic [12:1][1:0]         step_ways;
   logic                     walk_search;
-  logic [3:0]               search_first;
+  logic [3:0]               known_steps;
 
   // search result of the last read
   logic       result_hit;
   logic       result_indirect;
   logic [1:0] result_way;
   logic [1:0] result_use;
-  logic [7:0] result_signature;
+  logic       result_target;
   logic [1:0] result_victim;
 
   // evaluation of the last read
-  logic [7:0] search_target_signature;
   logic       kind_changed;
   logic       result_match;
   logic       search_stop;
@@ -446,9 +478,8 @@ module bpu_update (
   logic [1:0] search_word_way;
   logic [1:0] search_word_use;
 
-  assign search_target_signature = step_branch_target[9:2] ^ step_branch_target[17:10];
   assign kind_changed = step == 4'd1 && result_hit && !result_indirect;
-  assign result_match = result_hit && result_signature == search_target_signature;
+  assign result_match = result_hit && result_target;
   assign search_stop = kind_changed || result_match || !result_hit || step == step_target;
   assign {search_least_used, search_least_used_way} = least_used_step(step_uses, step_ways, step_target);
 
@@ -551,7 +582,6 @@ module bpu_update (
   // A walk resolution with a search reads its steps first and then trains
   // steps 1 to m; without one it trains steps 2 to m after the block cycle.
   assign walk_search = active && indirect_exit && search;
-  assign search_first = walked ? record.steps + 4'd1 : 4'd1;
   assign training = busy && !searching;
 
   always_ff @(posedge clk) begin
@@ -589,6 +619,7 @@ module bpu_update (
       step_history <= search ? record.checkpoint : {record.checkpoint[46:0], 1'b0};
       step_pc <= head.pc;
       step_branch_target <= head.target;
+      known_steps <= walked ? record.steps : 4'd0;
       step_records[1] <= '{
         provider:  record.slots[head.slot].provider,
         counter:   record.slots[head.slot].counter,
@@ -606,8 +637,9 @@ module bpu_update (
       step_uses <= step_use;
       step_ways <= step_way;
     end else if (searching) begin
+      // a known step read again keeps the prediction's record
       for (int i = 1; i <= 12; i++) begin
-        if (search_presented && step == 4'(i)) begin
+        if (search_presented && step == 4'(i) && 4'(i) > known_steps) begin
           step_records[i] <= '{
             provider:  search_record.provider,
             counter:   search_record.counter,
@@ -636,7 +668,7 @@ module bpu_update (
       result_indirect <= search_kind[1];
       result_way <= search_record.btb_way;
       result_use <= search_record.btb_use;
-      result_signature <= search_record.signature;
+      result_target <= search_match;
       result_victim <= search_victim;
     end
   end
@@ -657,7 +689,7 @@ module bpu_update (
   always_ff @(posedge clk) begin
     if (!busy) begin
       search_address <= head.pc ^ search_constant[42:5];
-      search_history <= record.checkpoint << (walked ? record.steps : 4'd0);
+      search_history <= record.checkpoint << (search_first - 4'd1);
     end else if (search_evaluate) begin
       search_address <= step_pc ^ search_constant[42:5];
       search_history <= {search_history[46:0], 1'b0};
@@ -667,6 +699,7 @@ module bpu_update (
   assign search_set = search_index(search_address, search_history);
 
   assign search_slot = step_slot;
+  assign search_target = step_branch_target;
   assign search_bank = search_set.bank;
   assign search_btb_row = search_set.btb_row;
   assign search_btb_tag = search_set.btb_tag;

@@ -18,6 +18,7 @@ module bpu_walk (
   input  logic                      release_head,
   input  logic                      search_request,
   input  logic [2:0]                search_slot,
+  input  logic [47:2]               search_target,
 
   // fetch unit's ready, straight from the port
   input  logic                      pred_ready,
@@ -66,8 +67,9 @@ module bpu_walk (
   output logic                      btb_write_pop,
   output logic                      early_search,
   output logic                      search_presented,
-  output bpu_pkg::step_record_t     search_record,
+  output bpu_pkg::slot_record_t     search_record,
   output logic [1:0]                search_kind,
+  output logic                      search_match,
 
   // prediction and in-flight record
   output logic [111:0]              pred_data,
@@ -234,7 +236,11 @@ module bpu_walk (
   end
 
   // slot record of a search read, captured by the training logic
+  // Each way's whole target is compared with the resolved target, and the
+  // training logic registers the result. The compare is one load on each
+  // target bit and drives nothing that the redirect loop reads.
   logic [3:0] search_way;
+  logic [3:0] way_holds_target;
 
   always_comb begin
     search_record.provider = provider[search_slot];
@@ -244,12 +250,13 @@ module bpu_walk (
     search_record.btb_hit = slot_hit[search_slot];
     search_record.btb_way = slot_way_index[search_slot];
     search_record.btb_use = slot_use[search_slot];
-    search_record.signature = '0;
     search_kind = '0;
+    search_match = 1'b0;
     for (int w = 0; w < 4; w++) begin
       search_way[w] = way_hit[w] & way_slot[w] == search_slot;
-      search_record.signature = search_record.signature | ({8{search_way[w]}} & (way_target[w][7:0] ^ way_target[w][15:8]));
+      way_holds_target[w] = way_target[w] == search_target;
       search_kind = search_kind | ({2{search_way[w]}} & way_kind[w]);
+      search_match = search_match | (search_way[w] & way_holds_target[w]);
     end
   end
 
