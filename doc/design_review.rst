@@ -88,9 +88,11 @@ run named here that does not exist yet is listed as open in the README.
    * - D9
      - The locked ceiling of 96,000 cells lets synthesis reach 144,000.
      - serious
-     - No change: the locked value is a ceiling at twice the plan. The
-       planned size is held by the project's own count against 48,000 with
-       ``INFLIGHT_ENTRIES`` set.
+     - The locked value stays a ceiling at twice the plan, because synthesis
+       settings alone move the count by half. Once the first estimate of
+       48,000 was corrected to 27,300, the ceiling became 55,000. The
+       planned size is held by the project's own count against the
+       specification's 27,300 within 10%, with ``INFLIGHT_ENTRIES`` at 16.
      - runs record cell_count.rst and the project's cell-count check
    * - D10
      - A wrong-path prediction left in the cycle of a redirect.
@@ -217,3 +219,49 @@ measured.
        or at the limit, and replaces the least-used step only when the
        target is new (Kim et al., Fig. 9).
      - testbench run ``search``
+
+Review of walk retraining's search
+----------------------------------
+
+After the search of walk retraining was added, a reading of the
+specification and the interface manual worked cases through the search. Each
+case was tried on the design as it stood, and both needed a change of the
+specification, the reference model and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - Step 3 holds target T_a with use count 3, and the branch resolves to
+       a new T_b with the same 8-bit signature. The search stopped at step
+       3 as a match and wrote nothing, so T_b was never stored. The
+       write-skip of direct branches compared signatures the same way.
+     - serious
+     - A search read compares its whole target with the resolved target,
+       registered in its decide cycle and off the redirect loop. The taken
+       step counts as a match only when the resolution was not
+       mispredicted, and a signature match at a not-taken known step only
+       starts a search there. The write-skip of direct branches needs a
+       right prediction.
+     - testbench run ``search``: two targets of one signature behind a
+       walk, and a direct branch whose target changes to one of the same
+       signature
+   * - S2
+     - The output buffer holds four predictions at the start of cycle c and
+       ``pred_ready`` is high from c on. A search read presented at the end
+       of c took the slot of the held lookup in c + 1, so one prediction was
+       lost.
+     - serious
+     - A search read takes the full buffer's slot only while ``pred_ready``
+       is low in c, so the buffer is still full in c + 1. The throughput
+       figure makes no exception for search reads, and the cycles in which
+       the in-flight table is full behind a search are reported beside it
+       as ``search_full_cycles``.
+     - testbench run ``search``: a read waiting with the buffer full and
+       ``pred_ready`` rising; run ``workload`` prints both figures
