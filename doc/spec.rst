@@ -232,10 +232,14 @@ the next lookup is step ``i + 1``, unless ``i`` equals the walk limit. When it
 misses, or at the limit, the walk stalls: a prediction with ``pred_stall``
 high, ``pred_taken`` 1, ``pred_kind`` 2, ``pred_offset`` ``s``, ``pred_target``
 zero and ``pred_steps`` ``i`` is given, history bit 1, and the stream stops. In A0 an entry of any
-kind can hit at a walk step.
+kind can hit at a walk step. In B0, when the walk sampled ``CTRL.alias_check``
+set, a conditional entry (kind 0) does not hit at step 2 or later, and a step
+that finds only such an entry at slot ``s`` stalls as on a miss (section
+Revision B0).
 
 The walk limit is ``CTRL.walk_limit`` clamped to 1 to 12, sampled in the decide
-cycle of step 1.
+cycle of step 1. In B0 ``CTRL.alias_check`` is sampled in the same cycle, and
+both values hold for every later step of the walk.
 
 Every prediction shifts one bit into ``GHR`` when it is decided. The walk's
 shifted histories are copies, and no walk step changes ``GHR``.
@@ -417,6 +421,9 @@ applies.
    * - a known step before ``k`` hits with signature ``S``
      - found by a search
      - as the search ends
+   * - in B0, the walk stalled on an aliased step ``k`` (section Revision B0)
+     - the least-used of steps 1 to ``k - 1``
+     - that step's way, use count 1
    * - the walk stalled on a BTB miss at step ``k``
      - ``k``
      - the last-step victim, use count 1
@@ -447,7 +454,10 @@ with use count 1). A search that starts at a known step reads the known
 steps after it again, the step at which the walk ended taken included,
 whose target was mispredicted. Before that test, it stops at step 1 when slot ``x`` hits an entry of kind
 0 or 1, because the branch has become indirect: ``m`` is 1 and the word replaces
-that entry in its way with use count 1. When step ``L`` hits with another
+that entry in its way with use count 1. In B0 it also stops, before testing
+for a hit, at a step of 2 or later that the read finds aliased: ``m`` is the
+least-used of steps 1 to ``i - 1`` and the word goes to its way with use count
+1 (section Revision B0). When step ``L`` hits with another
 target, ``m`` is the least-used of steps 1 to ``L`` and the word goes to its
 way with use count 1.
 
@@ -673,15 +683,82 @@ gates, where the wire is longer.
 Revision B0
 -----------
 
-B0 treats a walk step (step 2 or later) that hits a conditional-branch BTB
-entry as a miss when ``CTRL.alias_check`` is set. A search read of step 2 or
-later follows the same rule, with the bit's value in the cycle in which the
-read is presented. A0 reserves that bit, which
-reads zero. Spare cells (inverters, NAND, NOR, AOI and XOR gates, and a spare
-scan flop) are placed in A0 beside the decision logic and beside the
+In B0, while ``CTRL.alias_check`` is set, a conditional-branch entry (kind
+field, bits [62:61] of the BTB word, zero) does not hit at walk step 2 or
+later. Walk
+retraining writes only indirect words (kind 2) at the steps of a walk, so a
+conditional entry that step ``i`` finds belongs to another block whose BTB set
+and tag equal those of ``B ^ K[i]``. In A0 such an alias can end a walk with
+the conditional branch's target, and walk retraining can replace the
+conditional entry. The bit's address, reset and access, and the revision field that
+tells B0 from A0, are given in the interface manual. A0 reads the bit as zero
+and applies no alias rule.
+
+Lookup. The rule applies to steps 2 to 12 of a walk and to search reads of
+steps 2 to 12. It never applies to step 1, which is the block's own lookup,
+nor to any other block lookup. A walk applies the value that it sampled at
+step 1 (section Prediction). A search read applies the value held in the
+cycle at whose end it is presented, which can differ from the value that the
+walk being retrained sampled.
+
+The rule acts on the way-valid term of the BTB compare (section Redirect
+loop). The alias step is a register on ``clk`` that is high in the decide
+cycle of each lookup to which the rule applies with the bit set, and low in
+every other cycle. A conditional entry then counts as invalid for the hit,
+and entries of kind 1 and 2 are unchanged. A higher way that holds another
+valid entry with the same tag at the same slot is used in its place. The
+victim choice still reads the stored valid bits.
+
+A step is aliased when the rule applies to it with the bit set, its slot hits
+no entry, and one of the ways holds a valid conditional entry with the step's
+tag at that slot.
+
+Walk. A walk stalls at an aliased step ``k`` as at a BTB miss (section
+Prediction), and the ports show the same prediction. Its in-flight entry
+records the stall on a miss, and the record of step ``k`` has its BTB hit bit
+set, with way, use count and signature zero. A0 never records a hit at a step
+that stalled on a miss, so this pair marks an aliased stall, and the
+in-flight table needs no new field. Training counts that step neither as a
+hit nor as a miss.
+
+Training. An aliased step is unusable for training: no BTB word is written
+into its set, and its direction rows are not trained. A miss there would put
+the new word into the set's victim way beside the live conditional entry. The
+conditional's own block lookup would then hit the indirect word, and the two
+branches would replace each other at every resolution with a duplicate in
+the set. The target goes instead to the least-used of the steps before the
+aliased one, into that step's way with use count 1:
+
+* When the walk stalled on an aliased step ``k``, ``m`` is the least-used of
+  steps 1 to ``k - 1``, from the prediction's records, and no search is made.
+  A search still comes first when a known step before ``k`` has the target's
+  signature (section Training).
+* When a search read finds step ``i`` aliased, the search stops there, and
+  ``m`` is the least-used of steps 1 to ``i - 1``, from the prediction's
+  records for known steps and the search reads' for the others. The read
+  tells the training logic, beside the record of section Training, whether
+  the step is aliased.
+
+Steps 1 to ``m - 1`` are trained not taken and step ``m`` taken, as for any
+walk retraining, and the steps after ``m`` are not trained. The steps before
+an aliased step are never fewer than one, because the rule never applies at
+step 1. A walk reaches step 2 only after step 1 hit an indirect entry, and a
+search reads step ``i`` only after steps 1 to ``i - 1`` hit, as known steps or
+in earlier reads, so ``m`` always names a step that holds an entry. At step 1
+a conditional entry at slot ``x`` is taken as the branch's own older entry: a
+search read of step 1 that finds one stops with ``m`` 1, and the word replaces
+that entry, in A0 and B0 alike.
+
+Implementation. Spare cells (inverters, NAND, NOR, AOI and XOR gates, and a
+spare scan flop) are placed in A0 beside the decision logic and beside the
 configuration registers. The spare flop beside the decision logic is clocked
 by ``clk`` and the one beside the configuration registers by ``cfg_clk``. Both
-stand in scan chains with their data input tied low.
+stand in scan chains with their data input tied low in A0. In B0 the first
+becomes the alias step and the second ``CTRL.alias_check``. Any further flop
+that B0 needs, such as the hold of the written bit in the write data
+register, is placed on an existing leaf net of its clock and stitched into an
+existing chain, and the B0 sign-off configuration lists each added clock sink
+with its reason.
 
 The change is made by a script on the routed A0 database, adds or
 moves at most 300 cells, and leaves the macros, the clock tree and the power
