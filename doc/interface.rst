@@ -378,8 +378,8 @@ returns zero. ``s_axi_wstrb`` selects the bytes written.
      - ``ID``
      - [31:0]
      - RO
-     - 0x4250_0A00
-     - block identifier; [7:0] is the revision (0x00 for A0)
+     - 0x4250_0A00 in A0, 0x4250_0A01 in B0
+     - block identifier; [7:0] is the revision, 0x00 for A0 and 0x01 for B0
    * - 0x004
      - ``CTRL``
      - [3:0] ``walk_limit``
@@ -389,9 +389,11 @@ returns zero. ``s_axi_wstrb`` selects the bytes written.
    * - 
      - 
      - [8] ``alias_check``
-     - RO in A0
+     - RO in A0, RW in B0
      - 0
-     - reserved in A0, reads zero; revision B0 makes it writable
+     - in B0, when set, a conditional BTB entry does not hit at walk steps
+       and search reads of steps 2 to 12 (specification, section Revision
+       B0); reserved in A0, reads zero and ignores writes
    * - 0x008
      - ``STATUS``
      - [0] ``ready``
@@ -402,13 +404,20 @@ returns zero. ``s_axi_wstrb`` selects the bytes written.
 Unused bits read zero. ``CTRL.walk_limit`` stores the four bits as written and
 reads them back; the clamp applies where the core uses the limit. Address bits
 [1:0] are ignored. In A0 only ``s_axi_wstrb[0]`` has a writable byte behind it.
+In B0 a write with ``s_axi_wstrb[1]`` high also stores ``s_axi_wdata[8]`` in
+``CTRL.alias_check``, which reads back as stored. The bit returns to 0 at
+``s_axi_aresetn`` and keeps its value through ``rst_n``.
 ``STATUS.ready`` reads the core's sweep-done register directly: a read
 performed at the edge that ends cycle 256 of the sweep returns zero, and one
 performed from cycle 257 on returns one.
 
-The walk limit and ``alias_check`` are sampled by the
-core when a walk starts (at step 1), so a write during a walk affects the next
-walk only.
+A write performed at the edge that ends cycle ``t`` is seen by the core from
+cycle ``t + 1``. The core samples the walk limit, and in B0 ``alias_check``, in
+the cycle in which a walk's step 1 is decided, and keeps both for the rest of
+that walk. A write therefore applies to walks whose step 1 is decided in
+cycle ``t + 1`` or later, and a walk under way keeps the old values. In B0 a
+search read of walk retraining uses ``alias_check`` as held in the cycle at
+whose end the read is presented.
 
 AXI4-Lite timing
 ----------------
@@ -489,3 +498,42 @@ Requests on one resource
        stops
    * - AW, W and AR in one ``cfg_clk`` cycle
      - all three are taken; the read returns the value before the write
+   * - in B0, ``CTRL.alias_check`` written during a walk
+     - the walk keeps the value sampled at its step 1; the new value applies
+       from the first walk whose step 1 is decided after the edge at which
+       the write is performed
+   * - in B0, ``CTRL.alias_check`` written during a search of walk
+       retraining
+     - each search read uses the value held in the cycle at whose end it is
+       presented, so the reads of one search can apply different values; a
+       read presented at the edge that performs the write uses the old value
+   * - in B0, ``CTRL.alias_check`` written in the cycle a redirect arrives
+     - no interaction; a walk under way is abandoned, and each walk of the
+       new stream uses the value held when its step 1 is decided. With the
+       redirect transferred at the edge that ends cycle ``t``, the new
+       stream's first lookup is decided in ``t + 2`` at the earliest, so a
+       write performed at the edge that ends ``t`` or ``t + 1`` applies to
+       every walk of the new stream
+   * - in B0, ``rst_n`` alone with ``CTRL.alias_check`` set
+     - the bit stays set and reads back one; a walk or a search under way is
+       abandoned with the rest of the core state. The clear sweep leaves
+       every BTB word invalid, so no step is aliased until training writes
+       conditional entries again, and walks then apply the bit
+   * - in B0, ``s_axi_aresetn`` alone in mid-walk
+     - ``CTRL`` returns to ``walk_limit`` 12 and ``alias_check`` 0 at the
+       first ``cfg_clk`` edge at which ``s_axi_aresetn`` is sampled low. The
+       walk under way ends with the limit and bit that it sampled at step 1.
+       A walk whose step 1 is decided after that edge, and a search read
+       presented at a later edge, use the reset values. A write not
+       performed before that edge is lost and gets no response
+   * - ``CTRL`` access in the first cycle after ``rst_n`` ends
+     - performed as at any other time, because ``rst_n`` does not reset the
+       configuration port; in B0 a write of ``alias_check`` applies from the
+       first walk after the clear sweep. The link inputs take no transfer
+       before cycle 257 (section Resets)
+   * - ``CTRL`` write and read transferred at the first edge at which the
+       channels accept after ``s_axi_aresetn`` ends
+     - both are performed at the next ``cfg_clk`` edge; the read returns
+       the reset values, ``walk_limit`` 12 and ``alias_check`` 0. In B0 a
+       written ``alias_check`` applies to walks whose step 1 is decided
+       after that edge
