@@ -740,9 +740,8 @@ aliased one, into that step's way with use count 1:
   the step is aliased.
 
 Steps 1 to ``m - 1`` are trained not taken and step ``m`` taken, as for any
-walk retraining, and the steps after ``m`` are not trained. The steps before
-an aliased step are never fewer than one, because the rule never applies at
-step 1. A walk reaches step 2 only after step 1 hit an indirect entry, and a
+walk retraining, and the steps after ``m`` are not trained. At least one step
+comes before an aliased step, because the rule does not apply at step 1. A walk reaches step 2 only after step 1 hit an indirect entry, and a
 search reads step ``i`` only after steps 1 to ``i - 1`` hit, as known steps or
 in earlier reads, so ``m`` always names a step that holds an entry. At step 1
 a conditional entry at slot ``x`` is taken as the branch's own older entry: a
