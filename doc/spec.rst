@@ -324,9 +324,8 @@ allocation until its release. Each holds:
      - 2
      - victim way of the block's BTB set
    * - exit
-     - 14
-     - predicted slot (3), kind (2), taken (1), signature of ``pred_target``
-       (8; the next block for a fall-through, zero for a stall)
+     - 6
+     - predicted slot (3), kind (2), taken (1)
    * - walk
      - 10
      - steps ``k`` (4), stall (1), stall on a miss (1), clamped walk limit at
@@ -403,8 +402,10 @@ at slot ``x``, stalls included. Its known steps are then steps 1 to ``k``, with
 their records. A prediction that did not walk slot ``x`` has no known steps.
 A record holds only the signature of a step's target, and two targets can
 share a signature, so a signature never decides that a step holds ``T``. A
-known step before ``k`` whose signature is ``S`` is a candidate, which a search
-read confirms or rejects by the whole target. The target step ``m``, and the
+known step that was predicted not taken and whose signature is ``S`` is a
+candidate, which a search read confirms or rejects by the whole target. The
+steps predicted not taken are the steps before ``k``, and also step ``k`` when
+the walk stalled at its limit. The target step ``m``, and the
 way and use count of the BTB word, are chosen by the first rule below that
 applies.
 
@@ -418,7 +419,7 @@ applies.
    * - the walk ended taken at step ``k`` and ``resolve_mispredict`` is low
      - ``k``
      - step ``k``'s way, use count plus one; no write when it was 3
-   * - a known step before ``k`` hits with signature ``S``
+   * - a candidate
      - found by a search
      - as the search ends
    * - in B0, the walk stalled on an aliased step ``k`` (section Revision B0)
@@ -437,8 +438,7 @@ applies.
      - found by a search
      - as the search ends
 
-The search starts at the first known step before ``k`` that hits with
-signature ``S`` where there is one. Otherwise it starts at step ``k + 1`` after
+The search starts at the first candidate where there is one. Otherwise it starts at step ``k + 1`` after
 a walk that ended taken below its limit, and at step 1 when slot ``x`` hit but
 was not walked. It reads one step after the other, up to ``L`` at most. Each
 search read looks up step ``i`` exactly as a walk step does, at slot ``x``, and
