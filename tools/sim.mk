@@ -111,4 +111,6 @@ scan_sim: $(STAMP_DIR)/final.done
 	  exit 1; \
 	fi
 
+include tools/cycle_match.mk
+
 .DEFAULT_GOAL := $(sim_default_goal)
