@@ -301,11 +301,11 @@ module bpu_update (
   logic [7:0]            target_signature;
   logic                  indirect_exit;
   logic                  walked;
-  logic [11:1]           step_hit;
-  logic [11:1][7:0]      step_signature;
+  logic [12:1]           step_hit;
+  logic [12:1][7:0]      step_signature;
   logic [12:1][1:0]      step_use;
   logic [12:1][1:0]      step_way;
-  logic [11:1]           step_candidate;
+  logic [12:1]           step_candidate;
   logic                  candidate_found;
   logic [3:0]            candidate_step;
   logic [1:0]            last_use;
@@ -315,6 +315,7 @@ module bpu_update (
   logic                  walk_right;
   logic                  ended_below_limit;
   logic                  stalled_on_miss;
+  logic                  stalled_at_limit;
   logic                  search;
   logic [3:0]            search_first;
   logic [3:0]            target_step;
@@ -328,6 +329,7 @@ module bpu_update (
   assign walk_right = walked && !record.stall && !head.mispredict;
   assign ended_below_limit = !record.stall && record.steps < record.walk_limit;
   assign stalled_on_miss = record.stall && record.stall_on_miss;
+  assign stalled_at_limit = record.stall && !record.stall_on_miss;
 
   always_comb begin
     step_hit[1] = 1'b1;
@@ -335,25 +337,23 @@ module bpu_update (
     step_use[1] = exit_use;
     step_way[1] = exit_way;
     for (int i = 2; i <= 12; i++) begin
+      step_hit[i] = record.step_records[i].btb_hit;
+      step_signature[i] = record.step_records[i].signature;
       step_use[i] = record.step_records[i].btb_use;
       step_way[i] = record.step_records[i].btb_way;
     end
-    for (int i = 2; i <= 11; i++) begin
-      step_hit[i] = record.step_records[i].btb_hit;
-      step_signature[i] = record.step_records[i].signature;
-    end
-    for (int i = 1; i <= 11; i++) begin
-      step_candidate[i] = 4'(i) < record.steps && step_hit[i] && step_signature[i] == target_signature;
+    for (int i = 1; i <= 12; i++) begin
+      step_candidate[i] = (4'(i) < record.steps || 4'(i) == record.steps && stalled_at_limit) && step_hit[i] && step_signature[i] == target_signature;
     end
   end
 
-  // first known step before the last with the target's signature
+  // first step predicted not taken with the target's signature
   // Two targets can share a signature, so such a step is only where the
   // search starts, and its read compares the whole target.
   always_comb begin
     candidate_found = 1'b0;
     candidate_step = 4'd0;
-    for (int i = 11; i >= 1; i--) begin
+    for (int i = 12; i >= 1; i--) begin
       if (step_candidate[i]) begin
         candidate_found = 1'b1;
         candidate_step = 4'(i);
