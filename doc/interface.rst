@@ -416,8 +416,8 @@ cycle ``t + 1``. The core samples the walk limit, and in B0 ``alias_check``, in
 the cycle in which a walk's step 1 is decided, and keeps both for the rest of
 that walk. A write therefore applies to walks whose step 1 is decided in
 cycle ``t + 1`` or later, and a walk under way keeps the old values. In B0 a
-search read of walk retraining uses ``alias_check`` as held in the cycle at
-whose end the read is presented.
+search read of walk retraining uses ``alias_check`` as held in its decide
+cycle.
 
 AXI4-Lite timing
 ----------------
@@ -504,9 +504,10 @@ Requests on one resource
        the write is performed
    * - in B0, ``CTRL.alias_check`` written during a search of walk
        retraining
-     - each search read uses the value held in the cycle at whose end it is
-       presented, so the reads of one search can apply different values; a
-       read presented at the edge that performs the write uses the old value
+     - each search read uses the value held in its decide cycle, so the
+       reads of one search can apply different values; a read decided in
+       the cycle that ends at the edge that performs the write uses the old
+       value
    * - in B0, ``CTRL.alias_check`` written in the cycle a redirect arrives
      - no interaction; a walk under way is abandoned, and each walk of the
        new stream uses the value held when its step 1 is decided. With the
@@ -524,7 +525,7 @@ Requests on one resource
        first ``cfg_clk`` edge at which ``s_axi_aresetn`` is sampled low. The
        walk under way ends with the limit and bit that it sampled at step 1.
        A walk whose step 1 is decided after that edge, and a search read
-       presented at a later edge, use the reset values. A write not
+       decided after it, use the reset values. A write not
        performed before that edge is lost and gets no response
    * - ``CTRL`` access in the first cycle after ``rst_n`` ends
      - performed as at any other time, because ``rst_n`` does not reset the

@@ -697,21 +697,30 @@ and applies no alias rule.
 Lookup. The rule applies to steps 2 to 12 of a walk and to search reads of
 steps 2 to 12. It never applies to step 1, which is the block's own lookup,
 nor to any other block lookup. A walk applies the value that it sampled at
-step 1 (section Prediction). A search read applies the value held in the
-cycle at whose end it is presented, which can differ from the value that the
-walk being retrained sampled.
+step 1 (section Prediction). A search read applies the value held in its
+decide cycle, which can differ from the value that the walk being retrained
+sampled.
 
 The rule acts on the way-valid term of the BTB compare (section Redirect
-loop). The alias step is a register on ``clk`` that is high in the decide
-cycle of each lookup to which the rule applies with the bit set, and low in
-every other cycle. A conditional entry then counts as invalid for the hit,
-and entries of kind 1 and 2 are unchanged. A higher way that holds another
+loop). The alias step is high in the decide cycle of each lookup to which the
+rule applies with the bit set, and low in every other cycle. It is made from
+registers alone: the walk sample, a ``clk`` register that takes
+``CTRL.alias_check`` in the decide cycle of every block lookup and holds it
+through the walk steps, gated by the register that marks the lookup being
+decided as a walk step, or ``CTRL.alias_check`` gated by the registers that
+mark a search read of step 2 or later. No net of the redirect loop feeds it,
+so the join adds one gate and its wire to the loop. A conditional entry then
+counts as invalid for the hit, and entries of kind 1 and 2 are unchanged. A higher way that holds another
 valid entry with the same tag at the same slot is used in its place. The
 victim choice still reads the stored valid bits.
 
 A step is aliased when the rule applies to it with the bit set, its slot hits
 no entry, and one of the ways holds a valid conditional entry with the step's
-tag at that slot.
+tag at that slot. The detect of that entry takes each way's tag compare into
+one gate, and its result goes only into the in-flight record and the
+registers of the training logic, never towards the macro address pins. The
+routed B0 design must keep the loop's 50 ps at SS with these loads and the
+new register inputs, and the B0 run reports it.
 
 Walk. A walk stalls at an aliased step ``k`` as at a BTB miss (section
 Prediction), and the ports show the same prediction. Its in-flight entry
@@ -739,6 +748,19 @@ aliased one, into that step's way with use count 1:
   tells the training logic, beside the record of section Training, whether
   the step is aliased.
 
+The guarantee that no walk retraining replaces a live conditional entry holds
+when a prediction and its training see the same value of the bit. A step
+looked up while the bit was clear records no kind, so a least-used choice made
+after the bit was set can still name a step that holds a conditional entry.
+The integration notes ask for the bit to be set once, after
+``s_axi_aresetn`` and before the first fetch request.
+
+Because an aliased step ends every walk that reaches it, a branch whose walk
+meets an aliased step ``k`` can hold at most ``k - 1`` targets. With step 2
+aliased, two targets that alternate replace each other at step 1 at every
+resolution, as every target of such a branch did before walks could grow.
+B0 accepts this, because the requirement is that such a step stalls.
+
 Steps 1 to ``m - 1`` are trained not taken and step ``m`` taken, as for any
 walk retraining, and the steps after ``m`` are not trained. At least one step
 comes before an aliased step, because the rule does not apply at step 1. A walk reaches step 2 only after step 1 hit an indirect entry, and a
@@ -752,13 +774,38 @@ Implementation. Spare cells (inverters, NAND, NOR, AOI and XOR gates, and a
 spare scan flop) are placed in A0 beside the decision logic and beside the
 configuration registers. The spare flop beside the decision logic is clocked
 by ``clk`` and the one beside the configuration registers by ``cfg_clk``. Both
-stand in scan chains with their data input tied low in A0. In B0 the first
-becomes the alias step and the second ``CTRL.alias_check``. Any further flop
-that B0 needs, such as the hold of the written bit in the write data
-register, is placed on an existing leaf net of its clock and stitched into an
-existing chain, and the B0 sign-off configuration lists each added clock sink
-with its reason.
+stand in scan chains with their data input tied low in A0. B0 needs four
+registers:
 
-The change is made by a script on the routed A0 database, adds or
-moves at most 300 cells, and leaves the macros, the clock tree and the power
-grid as they are.
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - cell
+   * - walk sample
+     - ``clk``
+     - the spare flop beside the decision logic
+   * - ``CTRL.alias_check``
+     - ``cfg_clk``
+     - the spare flop beside the configuration registers
+   * - value of bit 8 held in the write data register with its strobe
+     - ``cfg_clk``
+     - new, on a ``cfg_clk`` leaf net, at the tail of chain 0
+   * - search read aliased, for the cycle that evaluates the read
+     - ``clk``
+     - new, on a ``clk`` leaf net, in the shortest chain
+
+Each new flop is placed on an existing leaf net of its clock, and the B0
+sign-off configuration lists each added clock sink with its reason. The
+``cfg_clk`` registers stand at the tail of chain 0, so the new ``cfg_clk`` flop
+lengthens that chain. One ``clk`` flop of chain 0 is then moved into a shorter
+chain by its scan input alone, with no cell moved, so the chains still hold
+the same number of flops to within one.
+
+The change is made by a script on the routed A0 database, adds or moves at
+most 300 cells, and leaves the macros, the clock tree and the power grid as
+they are. The count takes every standard cell with a function (logic, buffer,
+inverter, flop) that is added, or that stands elsewhere than in A0. Filler
+cells that are taken out or put back around the new cells carry no function
+and are counted apart, not against the 300.
