@@ -124,9 +124,11 @@ run named here that does not exist yet is listed as open in the README.
    * - D14
      - B0's new flop against the frozen clock tree.
      - minor
-     - It joins an existing ``cfg_clk`` leaf and chain and is listed as the
-       one added sink, or a spare scan flop placed in A0 serves.
-     - B0 sign-off, check ``frozen``, still to come
+     - B0 needs four registers (B2). The two spare scan flops placed in A0
+       serve as the walk sample and ``CTRL.alias_check``, and the two new
+       flops join existing leaf nets of ``clk`` and ``cfg_clk`` and existing
+       chains, each listed as an added sink with its reason.
+     - B0 sign-off, check ``frozen``
    * - D15
      - Macro pins on one edge, read data and address 20 to 40 um apart.
      - minor
@@ -265,3 +267,107 @@ specification, the reference model and the RTL.
        as ``search_full_cycles``.
      - testbench run ``search``: a read waiting with the buffer full and
        ``pred_ready`` rising; run ``workload`` prints both figures
+
+Review of revision B0
+---------------------
+
+Before the B0 patch was written, a reading of the requirements and of the B0
+sections of the specification and the interface manual worked cases through
+them: the loop's timing, the added flops with their clock leaves and chains,
+the 300-cell budget, resets and mode changes. S3 comes from the earlier
+review of walk retraining's search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S3
+     - With the bit set, a search read meets step 4 on a conditional entry
+       in way 1 and counts it as a miss. The new indirect word goes to the
+       victim way 0 of that set, beside the live conditional, and the two
+       branches replace each other for ever.
+     - serious
+     - An aliased step is unusable for training. Nothing is written into
+       its set, and the target goes to the least-used of the steps before
+       it. The same holds when the walk itself stalls on an aliased step.
+     - B0 testbench: a search that meets an aliased conditional entry, and
+       a walk that stalls on one; the set holds no duplicate and both
+       branches predict correctly afterwards
+   * - B1
+     - The trial of the join tied the alias step low. A register that
+       holds its own walk sample through the walk's decision, and the
+       detect of an aliased step, load nets of the redirect loop that the
+       trial did not time.
+     - serious
+     - The alias step is made from registers alone (the walk sample gated
+       by the walk-step register, or the bit gated by the search-read
+       registers). The aliased detect takes one gate on each way's tag
+       compare and feeds registers only. The routed B0 must keep the loop's
+       50 ps with these loads.
+     - B0 run: loop and B0 path at SS on the routed B0 (runs record
+       eco_b0.rst)
+   * - B2
+     - The two spare flops cannot hold every register B0 needs. The write
+       data register holds only the bits A0 uses, and training must keep
+       the aliased result of a search read for its evaluation cycle.
+     - minor
+     - The specification lists four registers with their clocks and
+       chains. Two are new flops on existing leaf nets, listed as added
+       sinks.
+     - B0 sign-off, check ``frozen``; scan shift simulation of the B0
+       netlist
+   * - B3
+     - The new ``cfg_clk`` flop can only join chain 0, which then holds two
+       flops more than another chain.
+     - minor
+     - One ``clk`` flop of chain 0 moves to a shorter chain by its scan
+       input alone, and the new ``clk`` flop joins the shortest chain.
+     - floorplan and scan check on the B0 layout; scan shift simulation of
+       the B0 netlist
+   * - B4
+     - Filler cells taken out and put back around the new cells would use
+       most of the 300-cell budget.
+     - serious
+     - The budget counts standard cells with a function that are added or
+       moved. Filler changes are counted apart and listed in the B0
+       sign-off's frozen exceptions with their reason.
+     - the project's budget check on the B0 layout
+   * - B5
+     - With step 2 aliased, two alternating targets replace each other at
+       step 1 at every resolution, as before walks could grow.
+     - serious
+     - None in the design, because the requirement makes an aliased step
+       stall. The specification states that a branch whose walk meets an
+       aliased step k holds at most k - 1 targets.
+     - B0 testbench: two alternating targets behind an aliased step 2,
+       compared with the reference model
+   * - B6
+     - A walk stalls on a miss at step k, and before its resolution an entry
+       with the same tag and slot is written into another way of the set.
+       The miss rule then writes a duplicate, and with two ways hitting at
+       one slot the RTL merges their targets where the reference model
+       takes the lowest way.
+     - minor
+     - No change in A0, whose redirect loop has no room for a priority
+       among the ways. The state needs a write that lands between a
+       prediction and its training on the same set, tag and slot, and no
+       testbench run reaches it. It is listed open in the README.
+     - none; found by reasoning
+   * - B7
+     - A step looked up while the bit was clear records no kind, so a
+       least-used choice made after the bit is set can still replace a
+       conditional entry. After scan shift the bit holds what was shifted
+       in until ``s_axi_aresetn``.
+     - minor
+     - The specification bounds the guarantee to a bit that is stable
+       between a prediction and its training. The integration notes ask
+       for the bit to be set once after ``s_axi_aresetn`` and before the
+       first fetch request, for ``ID[7:0]`` to be read, and for both resets
+       after scan.
+     - B0 testbench: the bit written between a walk and its resolution,
+       compared with the reference model
