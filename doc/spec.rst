@@ -608,7 +608,11 @@ The way targets are hashed straight from each way's read data, with the
 taken-shifted history folds taken from registers. The late select has six
 inputs: the four way targets, the next walk step and one early set, which
 merges the start or redirect, the BTB write, the search read, the held
-lookup and the fall-through with selects that come from registers alone. A
+lookup and the fall-through with selects that come from registers, except
+that ``pred_ready`` joins the search read's select. The search read replaces
+every field of the held lookup inside the early set, so ``pred_ready`` passes
+one mux on its way to the macros and never reaches the late select or the
+way-hit logic. A
 search read is hashed from registers while it waits. In its decide cycle the
 compare tags and the bank are the held lookup's XORed with a registered
 difference, which is zero in every other cycle, so the compare side stays one
