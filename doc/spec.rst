@@ -53,6 +53,75 @@ Sizes
    * - standard cells
      - 27,300 after synthesis with ``INFLIGHT_ENTRIES`` at 16, within 10%
 
+The planned size is the synthesized count with ``INFLIGHT_ENTRIES`` at 16,
+the largest accepted depth, which bounds how far fetch runs ahead. The first
+estimate of 48,000 cells counted a hold multiplexer and an inverter on every
+in-flight record flop. One clock gate on each record replaces them, so the
+plan was corrected to 27,300. The table gives the cells and registers of each
+unit from a synthesis that keeps the module borders (``make cell_units``, RTL
+of commit ef9f225). The flat netlist that the layout uses is smaller, because
+logic is optimized across the borders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - cells
+     - registers
+   * - history and index hashing
+     - ``bpu_hash``
+     - 2,358
+     - 252
+   * - direction banks
+     - ``bpu_direction``
+     - 2,191
+     - 0
+   * - BTB
+     - ``bpu_btb``
+     - 403
+     - 0
+   * - walk controller
+     - ``bpu_walk``
+     - 2,762
+     - 427
+   * - in-flight table
+     - ``bpu_inflight``
+     - 12,821
+     - 7,578
+   * - update and training
+     - ``bpu_update``
+     - 6,208
+     - 789
+   * - configuration
+     - ``bpu_cfg``
+     - 229
+     - 52
+   * - links
+     - ``bpu_link``
+     - 671
+     - 202
+   * - output buffer
+     - ``bpu_pred_buffer``
+     - 1,510
+     - 456
+   * - clock gates
+     - ``bpu_clock_gate``
+     - 17
+     - 0
+   * - top level
+     - ``asterion_bpu``
+     - 109
+     - 0
+   * - total, borders kept
+     - 
+     - 29,279
+     - 9,756
+   * - flat netlist
+     - 
+     - 27,592
+     - 
+
 Memories
 --------
 
