@@ -1,9 +1,9 @@
 Cell count against the plan
 ===========================
 
-The plan puts the block at about 48,000 cells with ``INFLIGHT_ENTRIES`` at
-16, the upper end of its accepted range of 12 to 16. Synthesis counts all
-cells of the flat netlist, SRAM macros excluded.
+The plan first put the block at about 48,000 cells with ``INFLIGHT_ENTRIES``
+at 16, the upper end of its accepted range of 12 to 16, and now at 27,300.
+Synthesis counts all cells of the flat netlist, SRAM macros excluded.
 
 .. list-table::
    :header-rows: 1
