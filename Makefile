@@ -187,4 +187,87 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(STAMP_DIR)/fin
 signoff:
 	@THREADS=$(THREADS) bash scripts/signoff.sh
 
+# revision B0: the RTL patch on a copy, its synthesis, and the ECO on a copy
+# of A0's routed database, with results laid out as the flow's own
+B0_DIR := build/b0
+B0_RTL_DIR := $(B0_DIR)/rtl
+B0_SYNTH_DIR := $(B0_DIR)/synth
+B0_FLOW_DIR := $(B0_DIR)/flow
+B0_RESULTS := $(B0_FLOW_DIR)/results/asap7/$(DESIGN)/base
+B0_STAMPS := $(B0_DIR)/stamps
+B0_PATCH := $(B0_DIR)/patch/patch.tcl
+B0_RTL_FILES := $(patsubst rtl/%,$(B0_RTL_DIR)/%,$(RTL_FILES))
+B0_LIBERTY := $(foreach vt,LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(ASAP7)/lib/NLDM/fakeram_256x64.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+
+include tools/eco.mk
+
+.PHONY: b0_rtl b0_synth b0_patch b0 b0_report b0_budget b0_scan_sim b0_equivalence
+b0_rtl: $(B0_STAMPS)/rtl.done
+b0_synth: $(B0_SYNTH_DIR)/$(DESIGN).v
+b0_patch: $(B0_PATCH)
+b0: $(B0_STAMPS)/final.done
+
+# patched copy of the RTL, linted
+$(B0_STAMPS)/rtl.sum: FORCE
+	$(call fingerprint,$(RTL_FILES) eco/b0_rtl.patch,$(RTL_FILES))
+
+$(B0_STAMPS)/rtl.done: $(B0_STAMPS)/rtl.sum
+	rm -rf $(B0_RTL_DIR)
+	mkdir -p $(B0_RTL_DIR)
+	cp -r rtl/. $(B0_RTL_DIR)/
+	patch -p1 -s -d $(B0_DIR) < eco/b0_rtl.patch
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(DESIGN) $(SIM_MODELS) $(B0_RTL_FILES)
+	touch $@
+
+$(B0_STAMPS)/synth.sum: $(B0_STAMPS)/rtl.done FORCE
+	$(call fingerprint,$(B0_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk,INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES) $(SYNTH_VERSION))
+
+$(B0_SYNTH_DIR)/$(DESIGN).v: $(B0_STAMPS)/synth.sum
+	$(run_b0_synthesis)
+
+# The patch: what the routed A0 netlist must gain to compute what B0's
+# synthesis computes. The spare flops take the walk sample and the bit, the
+# valid bit of each BTB macro is joined in one cell, and the sinks behind
+# the two aliased detects are switched by them, since simulation sees those
+# terms too rarely to tell.
+B0_PATCH_OPTIONS := \
+  --spare-flop spare_decision_flop=u_walk.walk_sample \
+  --spare-flop spare_configuration_flop=u_cfg.alias_check \
+  --join 'u_btb.u_bank?_way?.u_macro:rd_out[63]:rd_out[62],rd_out[61]:alias_step:OA31x2_ASAP7_75t_SL' \
+  --rebuild-from u_walk.step_aliased \
+  --rebuild-from u_update.read_aliased
+
+$(B0_PATCH): $(B0_SYNTH_DIR)/$(DESIGN).v $(STAMP_DIR)/final.done scripts/eco_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --before $(ORFS_RESULTS)/6_final.v --after $(B0_SYNTH_DIR)/$(DESIGN).v \
+	  --liberty $(B0_LIBERTY) $(B0_PATCH_OPTIONS) --report $(@D)/patch.txt --tcl $@
+
+# the ECO, then the flow's final report, extraction and GDS merge on B0
+$(B0_STAMPS)/eco.done: $(B0_PATCH) flow/eco_b0.tcl
+	$(run_b0_eco)
+	touch $@
+
+$(B0_STAMPS)/final.done: $(B0_STAMPS)/eco.done
+	$(run_b0_final)
+	touch $@
+
+# routed timing of B0, as make final_report gives it for A0
+b0_report: $(B0_STAMPS)/final.done
+	$(run_b0_final_report)
+
+# cells added and moved against A0, within the 300 of the ECO
+b0_budget: $(B0_STAMPS)/final.done
+	python3 scripts/eco_budget.py --before $(ORFS_RESULTS)/6_final.def --after $(B0_RESULTS)/6_final.def --lef $(CHECK_LEFS) \
+	  --limit 300 --list $(B0_DIR)/budget.txt
+
+# scan shift of the routed B0 netlist through all eight chains
+b0_scan_sim: $(B0_STAMPS)/final.done
+	$(MAKE) --no-print-directory scan_sim SCAN_SIM_DEF=$(B0_RESULTS)/6_final.def \
+	  SCAN_SIM_NETLIST=$(B0_RESULTS)/6_final.v SCAN_SIM_DIR=$(B0_DIR)/scan_sim
+
+# the routed B0 netlist against the patched RTL, with scan_en held low
+b0_equivalence: $(B0_STAMPS)/final.done
+	$(run_b0_equivalence)
+
 FORCE:
