@@ -10,11 +10,14 @@ SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 LAYOUT_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
 
 # synthesis at the slow corner, LVT and SLVT, macros' views last
+# The kit's smallest cells (xp and x1p) are left free. The platform bars them
+# to ease congestion, and global routing of this block uses a fifth of its
+# tracks. The hold buffers stay barred.
 SYNTH_ENV := \
   SYNTH_DIR=$(SYNTH_DIR) \
   DESIGN_NAME=$(DESIGN) \
   SYNTH_THREADS=$(THREADS) \
-  SYNTH_DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DFF*_ASAP7_75t_SL' \
+  SYNTH_DONT_USE='HB*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DFF*_ASAP7_75t_SL' \
   SYNTH_CELL_LIBS='$(foreach vt,LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))' \
   SYNTH_MACRO_LIBS='$(ASAP7)/lib/NLDM/fakeram_256x64.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib' \
   TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
@@ -83,10 +86,13 @@ endef
 # The tree builder trades skew for setup slack unless -max_skew bounds it.
 # The bound keeps 30 ps of the 80 ps skew limit for the macro clock pins,
 # which are hung on the tree after it is built, and for routing.
-CTS_SKEW_BOUND := -max_skew 50
+# The leaves aim at 55 ps of slew at the registers at the slow corner, not
+# the libraries' 33 ps, which leaves about 40 ps at the typical corner
+# against the limit of 60 and takes a quarter of the area off the tree.
+CTS_BOUNDS := -max_skew 50 -max_slew 55
 
 define run_cts
-	$(ORFS) CTS_ARGS='$(CTS_SKEW_BOUND)' do-cts
+	$(ORFS) CTS_ARGS='$(CTS_BOUNDS)' do-cts
 	$(call write_def,4_cts)
 endef
 
