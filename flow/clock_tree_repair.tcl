@@ -153,11 +153,21 @@ set ::clock_tree_built 1
 source [file join $flow_dir .. constraints func.sdc]
 set_propagated_clock [all_clocks]
 source [file join $flow_dir scan_enable_free.tcl]
-
-# setup and hold at both corners
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing_helper
+
+# setup, then hold, at both corners
+repair_timing_helper -setup
+
+# The kit's hold buffers give up to twice the delay of a plain buffer of the
+# same area, but they are weak and slow at the slow corner. They go in first,
+# on paths that keep 100 ps of setup slack after them, so that the redirect
+# loop is left to plain buffers in the second pass.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin 100 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $hold_cells
+repair_timing_helper -hold
 detailed_placement
 optimize_mirroring
 utl::info FLW 22 "Placement violations [check_placement -verbose]."

@@ -20,8 +20,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # DFFHQx4 has no scan twin, and the platform's own list would be put back
-# over a plain assignment.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
+# over a plain assignment. The platform bars the kit's smallest cells (xp and
+# x1p) to ease congestion, but global routing here uses a fifth of its
+# tracks, so they are left free for sizing on paths with slack. The hold
+# buffers are freed only for hold repair.
+override export DONT_USE_CELLS = HB*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
 # SRAM macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -56,6 +59,10 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export TNS_END_PERCENT = 100
+# One site of room on each side of a cell in detailed placement. Without it,
+# in a third of the layouts, one gcell of M2 among the densest small cells
+# kept one wire too many through every round of global routing.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # clock tree
 # Timing is repaired in the hook, after the constraints are read again with
@@ -67,11 +74,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # repair margins, at the tree and at global routing
 # Hold buffers on the macro address nets also sit on the redirect loop, so
 # hold repair must leave setup some slack for the loop's 50 ps at sign-off.
-export HOLD_SLACK_MARGIN = 10
+# Detailed routing and extraction take up to 5 ps of hold from what the
+# repair sees on global routes, so 15 ps there keeps about 10 ps at sign-off
+# for the B0 change to spend.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 30
 
 # routing
+# The repair on the global routes is the hook's, so that hold repair there
+# takes the kit's hold buffers as it does after the tree.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_setup.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 
 # fill and final report
 # Fill cells take every free site of every row, and the taps stay.
