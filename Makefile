@@ -76,7 +76,7 @@ $(eval $(call layout_stage,cts,$(STAMP_DIR)/place.done, \
 
 # global route with repair on its parasitics
 $(eval $(call layout_stage,grt,$(STAMP_DIR)/cts.done, \
-  $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk flow/route_setup.tcl tools/flow.mk))
+  $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk flow/route_setup.tcl flow/route_repair.tcl tools/flow.mk))
 
 # detailed route and fill cells
 $(eval $(call layout_stage,route,$(STAMP_DIR)/grt.done, \
