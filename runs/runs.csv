@@ -15,3 +15,8 @@ p4,40692,detailed placement,placement estimate,66.6,0.0,,,,,50,placement_rounds.
 b0_trial,25397,B0 trial ECO on run 9: joins placed and routed,flow extraction,79.0,0.0,11.3,,0,14437,52,eco_trial.rst
 10,27258,final and GDS; SIGNOFF PASS,sign-off timing,85.5,0.0,6.7,0,0,14778,53,walk_search.rst
 b0_trial_10,27258,B0 trial ECO on run 10: joins placed and routed,flow extraction,74.2,0.0,10.4,,0,14779,53,eco_trial.rst
+u0,27592,final and GDS; sign-off of slack electrical clocks,sign-off timing,75.6,0.0,9.2,0,0,14747,52.9,utilization_recovery.rst
+u1,27592,final and GDS,flow routed report,65.7,0.0,8.4,0,0,14627,52.5,utilization_recovery.rst
+u2,27592,final and GDS; global route overflow,flow routed report,55.1,0.0,6.5,2,0,14549,52.2,utilization_recovery.rst
+u3,29170,final and GDS; sign-off of slack electrical clocks,sign-off timing,81.9,0.0,6.5,0,0,14348,51.5,utilization_recovery.rst
+u4,29170,final and GDS; sign-off of slack electrical clocks,sign-off timing,109.0,0.0,10.3,0,0,14445,51.9,utilization_recovery.rst
