@@ -59,8 +59,9 @@ estimate of 48,000 cells counted a hold multiplexer and an inverter on every
 in-flight record flop. One clock gate on each record replaces them, so the
 plan was corrected to 27,300. The table gives the cells and registers of each
 unit from a synthesis that keeps the module borders (``make cell_units``, RTL
-of commit ef9f225). The flat netlist that the layout uses is smaller, because
-logic is optimized across the borders.
+of commit ef9f225 with the synthesis settings of run u4). The flat netlist
+that the layout uses is smaller, because logic is optimized across the
+borders.
 
 .. list-table::
    :header-rows: 1
@@ -71,39 +72,39 @@ logic is optimized across the borders.
      - registers
    * - history and index hashing
      - ``bpu_hash``
-     - 2,358
+     - 2,624
      - 252
    * - direction banks
      - ``bpu_direction``
-     - 2,191
+     - 2,333
      - 0
    * - BTB
      - ``bpu_btb``
-     - 403
+     - 458
      - 0
    * - walk controller
      - ``bpu_walk``
-     - 2,762
+     - 2,704
      - 427
    * - in-flight table
      - ``bpu_inflight``
-     - 12,821
+     - 13,480
      - 7,578
    * - update and training
      - ``bpu_update``
-     - 6,208
+     - 6,523
      - 789
    * - configuration
      - ``bpu_cfg``
-     - 229
+     - 209
      - 52
    * - links
      - ``bpu_link``
-     - 671
+     - 718
      - 202
    * - output buffer
      - ``bpu_pred_buffer``
-     - 1,510
+     - 1,505
      - 456
    * - clock gates
      - ``bpu_clock_gate``
@@ -111,15 +112,15 @@ logic is optimized across the borders.
      - 0
    * - top level
      - ``asterion_bpu``
-     - 109
+     - 153
      - 0
    * - total, borders kept
      - 
-     - 29,279
+     - 30,724
      - 9,756
    * - flat netlist
      - 
-     - 27,592
+     - 29,170
      - 
 
 Memories

@@ -36,6 +36,10 @@ Synthesis counts all cells of the flat netlist, SRAM macros excluded.
      - 16
      - 27,592
      - 9,756
+   * - commit ef9f225, synthesis given the kit's smallest cells (run u4)
+     - 16
+     - 29,170
+     - 9,756
 
 Each in-flight entry costs about 900 cells with the clock gates. The count
 grows with the depth, so 16 entries come nearest the first estimate of
@@ -50,7 +54,11 @@ The plan was therefore corrected to 27,300 synthesized cells with
 ``INFLIGHT_ENTRIES`` at 16, and the specification holds the count within 10%
 of that figure. The locked cell ceiling followed, at 55,000. The project's
 cell-count check reads the planned figure and its window from the
-specification's table of sizes. At commit ef9f225 it passes with 27,592
-cells, 1.1% over the plan, and was seen to fail on a count of 20,000. The
+specification's table of sizes. At commit ef9f225 it passed with 27,592
+cells, 1.1% over the plan, and was seen to fail on a count of 20,000. Since
+synthesis may use the kit's smallest cells (run u4, runs record
+utilization_recovery.rst) the count is 29,170, 6.8% over the plan and inside
+the window. The smaller cells cut the cell area from 4,861 to 4,493 um2,
+and the extra cells are the splits that they need. The
 specification gives the cells and registers of each unit from ``make
 cell_units``.
