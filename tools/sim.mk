@@ -53,6 +53,20 @@ sim:
 	done; \
 	test $$failed -eq 0
 
+# the whole bench once for each seed of its random programs; the bench's own
+# default seed is 1
+SIM_SEEDS := 1 2 3
+
+.PHONY: sim-seeds
+sim-seeds:
+	@failed=0; \
+	for seed in $(SIM_SEEDS); do \
+	  echo "seed $$seed"; \
+	  $(MAKE) --no-print-directory sim SIM_DIR=$(SIM_DIR)/seed$$seed \
+	    SIM_RUNS="$(foreach run,$(SIM_RUNS),$(run),+seed=$$seed)" || failed=1; \
+	done; \
+	test $$failed -eq 0
+
 # four-state run of the control outputs after each reset; it passes when
 # poppy ends without error and the bench's last line is X CHECK PASS
 SIM_X_BENCH := tb/asterion_bpu_x_tb.sv
