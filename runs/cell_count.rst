@@ -59,6 +59,6 @@ cells, 1.1% over the plan, and was seen to fail on a count of 20,000. Since
 synthesis may use the kit's smallest cells (run u4, runs record
 utilization_recovery.rst) the count is 29,170, 6.8% over the plan and inside
 the window. The smaller cells cut the cell area from 4,861 to 4,493 um2,
-and the extra cells are the splits that they need. The
+while the count rose by 1,578. The
 specification gives the cells and registers of each unit from ``make
 cell_units``.
