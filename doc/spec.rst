@@ -640,9 +640,11 @@ repair, which at 52% utilization gives a core of ``(8,427 + 7,100) / 0.52 =
 Until RTL freeze the flow sized the core from the synthesized netlist: the
 cell area plus the area that the scan swap adds, grown by a fifth for the
 clock tree, hold buffers and repair, with the macros, at 52%. The RTL was
-frozen at commit 804bc96 and changed once since, at commit dea1e55, for the
-search of walk retraining. The outline below was kept through that change:
-the design places at 52.1% and routes at 53.0% (run 10). The routed design of run 6 has 14,487 um2 of
+frozen at commit 804bc96 and changed since at commit dea1e55, for the
+search of walk retraining, and at commit ef9f225, for the review of that
+search. The outline below was kept through both changes. The search took the
+routed design to 53.0% (run 10), and the flow brought it back to 51.9%
+(run u4, runs record utilization_recovery.rst). The routed design of run 6 has 14,487 um2 of
 cells, taps and macros in a core of 28,415 um2, which is 51.0%. At 52% the
 core is ``14,487 / 0.52 = 27,860`` um2. With a core margin of 2.16 um on each
 side, the die height ``H`` solves ``(1.5 H - 4.32)(H - 4.32) = 27,860``, so the
