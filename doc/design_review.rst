@@ -74,7 +74,7 @@ run named here that does not exist yet is listed as open in the README.
      - Budget rebuilt from Liberty, SLVT on the loop, early candidates
        merged a cycle ahead, five-input late mux, bank folded into way-hit,
        loop nets on M6 and M7.
-     - runs record loop_and_b0_join.rst: worst loop paths at SS, placed
+     - run record "Redirect loop and the B0 join": worst loop paths at SS, placed
        and routed, with slack and SLVT share
    * - D8
      - A spare gate on the way-hit nets costs 80 to 140 ps at SS, more than
@@ -82,7 +82,7 @@ run named here that does not exist yet is listed as open in the README.
      - serious
      - The B0 term joins each way's valid qualification ahead of the tag
        compare, which keeps at least 100 ps of slack in A0.
-     - runs records loop_and_b0_join.rst and eco_trial.rst (the change
+     - run records "Redirect loop and the B0 join" and "B0 trial on the routed A0 database" (the change
        made on the routed A0, ``make eco_trial``); the B0 change and its
        sign-off are still to come
    * - D9
@@ -93,7 +93,7 @@ run named here that does not exist yet is listed as open in the README.
        48,000 was corrected to 27,300, the ceiling became 55,000. The
        planned size is held by the project's own count against the
        specification's 27,300 within 10%, with ``INFLIGHT_ENTRIES`` at 16.
-     - runs record cell_count.rst and the project's cell-count check
+     - run record "Cell count against the plan" and the project's cell-count check
    * - D10
      - A wrong-path prediction left in the cycle of a redirect.
      - minor
@@ -210,7 +210,7 @@ measured.
        measured the whole B0 path at 21 to 30 ps with the cells beside
        their loads, and 45 to 112 ps with them at the spare gates. A0 is now
        accepted only after that trial.
-     - ``make eco_trial`` on each routed A0; runs record eco_trial.rst
+     - ``make eco_trial`` on each routed A0; run record "B0 trial on the routed A0 database"
    * - R5
      - A walk ended taken at step 1 while the target stood at step 3.
        Training wrote it at step 2 without reading that set, over a live
@@ -309,8 +309,8 @@ review of walk retraining's search.
        registers). The aliased detect takes one gate on each way's tag
        compare and feeds registers only. The routed B0 must keep the loop's
        50 ps with these loads.
-     - B0 run: loop and B0 path at SS on the routed B0 (runs record
-       eco_b0.rst)
+     - B0 run: loop and B0 path at SS on the routed B0 (``make
+       b0_report``)
    * - B2
      - The two spare flops cannot hold every register B0 needs. The write
        data register holds only the bits A0 uses, and training must keep

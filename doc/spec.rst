@@ -644,8 +644,8 @@ frozen at commit 804bc96 and changed since at commit dea1e55, for the
 search of walk retraining, and at commit ef9f225, for the review of that
 search. The outline below was kept through both changes. The search took the
 routed design to 53.0% (run 10), and the flow brought it back to 51.9%
-(run u4, runs record utilization_recovery.rst). The routed design of run 6 has 14,487 um2 of
-cells, taps and macros in a core of 28,415 um2, which is 51.0%. At 52% the
+(run u4). The routed design of run 6 has 14,487 um2 of cells, taps and
+macros in a core of 28,415 um2, which is 51.0%. At 52% the
 core is ``14,487 / 0.52 = 27,860`` um2. With a core margin of 2.16 um on each
 side, the die height ``H`` solves ``(1.5 H - 4.32)(H - 4.32) = 27,860``, so the
 die is 209.8 x 139.9 um (29,353 um2), and the outline is fixed there.
