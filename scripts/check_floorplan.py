@@ -89,7 +89,7 @@ def check_utilization(design, masters, core):
         master = masters[component.master]
         if master.is_block():
             macros += master.width * master.height
-        else:
+        elif master.kind != "CORE SPACER":
             cells += master.width * master.height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cells + macros) / core_area
@@ -98,6 +98,19 @@ def check_utilization(design, masters, core):
     report("utilization", low <= utilization <= high,
            "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2); target %.0f%%, accepted %.0f%% to %.0f%% at placement"
            % (100 * utilization, cells, macros, core_area, 100 * UTILIZATION, 100 * low, 100 * high))
+
+
+def check_macros_kept(design, macros, start_file):
+    start = PlacedDesign(start_file)
+    names = [component.name for component, _, _ in macros]
+    moved = []
+    for component, _, _ in macros:
+        before = start.components.get(component.name)
+        if before is None or (before.x, before.y, before.orient) != (component.x, component.y, component.orient):
+            moved.append(component.name)
+    report("macros_kept", len(names) == 18 and not moved,
+           "%d of %d macros at the places and orientations of %s; moved or new %s"
+           % (len(names) - len(moved), len(names), start_file, moved[:4]))
 
 
 def check_outline(design):
@@ -353,6 +366,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--start", help="DEF of the layout that an ECO started from, whose macros must stay")
     arguments = parser.parse_args()
 
     masters, sites = read_lef(arguments.lef)
@@ -380,6 +394,8 @@ def main():
     check_pin_sides(design, rows)
     check_scan(design, masters, netlist)
     check_layers(design, settings)
+    if arguments.start:
+        check_macros_kept(design, macros, arguments.start)
 
     print("floorplan check: %d passed, %d failed" % (results.count(True), results.count(False)))
     return 0 if all(results) else 1
