@@ -208,15 +208,20 @@ b0_synth: $(B0_SYNTH_DIR)/$(DESIGN).v
 b0_patch: $(B0_PATCH)
 b0: $(B0_STAMPS)/final.done
 
-# patched copy of the RTL, linted
+# patched copies of the RTL, the model and the testbench, the RTL linted
+B0_SOURCES := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/cells/*.sv) eco/b0_rtl.patch eco/b0_model.patch eco/b0_tb.patch
+
 $(B0_STAMPS)/rtl.sum: FORCE
-	$(call fingerprint,$(RTL_FILES) eco/b0_rtl.patch,$(RTL_FILES))
+	$(call fingerprint,$(B0_SOURCES),$(RTL_FILES))
 
 $(B0_STAMPS)/rtl.done: $(B0_STAMPS)/rtl.sum
-	rm -rf $(B0_RTL_DIR)
+	rm -rf $(B0_RTL_DIR) $(B0_DIR)/model $(B0_DIR)/tb
 	mkdir -p $(B0_RTL_DIR)
 	cp -r rtl/. $(B0_RTL_DIR)/
+	cp -r model tb $(B0_DIR)/
 	patch -p1 -s -d $(B0_DIR) < eco/b0_rtl.patch
+	patch -p1 -s -d $(B0_DIR) < eco/b0_model.patch
+	patch -p1 -s -d $(B0_DIR) < eco/b0_tb.patch
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(DESIGN) $(SIM_MODELS) $(B0_RTL_FILES)
 	touch $@
 
@@ -269,5 +274,23 @@ b0_scan_sim: $(B0_STAMPS)/final.done
 # the routed B0 netlist against the patched RTL, with scan_en held low
 b0_equivalence: $(B0_STAMPS)/final.done
 	$(run_b0_equivalence)
+
+# the project's checks and the hand-off views on the routed B0, by the A0
+# targets pointed at B0's folder; -o keeps make from laying B0 out as A0
+B0_AS_FLOW := FLOW_DIR=$(B0_FLOW_DIR) -o $(B0_FLOW_DIR)/stamps/final.done
+
+.PHONY: b0_floorplan_check b0_slvt_share b0_clock_report b0_handoff
+b0_floorplan_check: $(B0_STAMPS)/final.done
+	python3 scripts/check_floorplan.py --def $(B0_RESULTS)/6_final.def --settings flow/config.mk --lef $(CHECK_LEFS) \
+	  --start $(ORFS_RESULTS)/6_final.def
+
+b0_slvt_share: $(B0_STAMPS)/final.done
+	python3 scripts/slvt_share.py --def $(B0_RESULTS)/6_final.def --lef $(CHECK_LEFS)
+
+b0_clock_report: $(B0_STAMPS)/final.done
+	$(MAKE) --no-print-directory clock_report $(B0_AS_FLOW)
+
+b0_handoff: $(B0_STAMPS)/final.done
+	$(MAKE) --no-print-directory handoff $(B0_AS_FLOW) HANDOFF_DIR=build/handoff_b0
 
 FORCE:
