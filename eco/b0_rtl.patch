@@ -1,6 +1,6 @@
 diff -ruN a/rtl/asterion_bpu.sv b/rtl/asterion_bpu.sv
---- a/rtl/asterion_bpu.sv	2026-12-20 09:33:26.170422087 +0000
-+++ b/rtl/asterion_bpu.sv	2026-12-20 09:50:58.240430247 +0000
+--- a/rtl/asterion_bpu.sv	2026-12-20 11:13:50.721685564 +0000
++++ b/rtl/asterion_bpu.sv	2026-12-20 11:13:50.728642169 +0000
 @@ -216,6 +216,9 @@
    bpu_pkg::slot_record_t search_record;
    logic [1:0]            search_kind;
@@ -94,8 +94,8 @@ diff -ruN a/rtl/asterion_bpu.sv b/rtl/asterion_bpu.sv
      .alloc_record    (alloc_record)
    );
 diff -ruN a/rtl/bpu_btb.sv b/rtl/bpu_btb.sv
---- a/rtl/bpu_btb.sv	2026-12-20 09:33:26.170546871 +0000
-+++ b/rtl/bpu_btb.sv	2026-12-20 09:50:20.542087670 +0000
+--- a/rtl/bpu_btb.sv	2026-12-20 11:13:50.721782536 +0000
++++ b/rtl/bpu_btb.sv	2026-12-20 11:13:50.728998998 +0000
 @@ -10,7 +10,9 @@
    // lookup being decided
    input  logic             bank,
@@ -145,8 +145,8 @@ diff -ruN a/rtl/bpu_btb.sv b/rtl/bpu_btb.sv
    end
  
 diff -ruN a/rtl/bpu_cfg.sv b/rtl/bpu_cfg.sv
---- a/rtl/bpu_cfg.sv	2026-12-20 09:33:26.170607464 +0000
-+++ b/rtl/bpu_cfg.sv	2026-12-20 09:33:46.532619700 +0000
+--- a/rtl/bpu_cfg.sv	2026-12-20 11:13:50.721831247 +0000
++++ b/rtl/bpu_cfg.sv	2026-12-20 11:13:50.729235141 +0000
 @@ -23,7 +23,7 @@
    output logic        alias_check
  );
@@ -199,8 +199,8 @@ diff -ruN a/rtl/bpu_cfg.sv b/rtl/bpu_cfg.sv
  
  endmodule
 diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
---- a/rtl/bpu_update.sv	2026-12-20 09:33:26.171243066 +0000
-+++ b/rtl/bpu_update.sv	2026-12-20 09:55:05.678605765 +0000
+--- a/rtl/bpu_update.sv	2026-12-20 11:13:50.722285790 +0000
++++ b/rtl/bpu_update.sv	2026-12-20 11:13:59.117534672 +0000
 @@ -29,6 +29,7 @@
    input  logic                      btb_write_pop,
    output logic                      search_request,
@@ -217,54 +217,67 @@ diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
    input  logic [1:0]                search_victim
  );
  
-@@ -458,6 +460,9 @@
-   logic [12:1][1:0]         step_ways;
-   logic                     walk_search;
-   logic [3:0]               known_steps;
-+  // kept as nets for the change on the routed A0
-+  (* keep *) logic          read_aliased;
-+  (* keep *) logic [3:0]    step_before;
+@@ -466,11 +468,13 @@
+   logic [1:0] result_use;
+   logic       result_target;
+   logic [1:0] result_victim;
++  logic       result_aliased;
  
-   // search result of the last read
-   logic       result_hit;
-@@ -660,6 +665,13 @@
-       step <= step + 4'd1;
-       step_history <= {step_history[46:0], 1'b0};
+   // evaluation of the last read
+   logic       kind_changed;
+   logic       result_match;
+   logic       search_stop;
++  logic [3:0] search_last;
+   logic [3:0] search_least_used;
+   logic [1:0] search_least_used_way;
+   logic [3:0] search_step;
+@@ -481,14 +485,20 @@
+   assign kind_changed = step == 4'd1 && result_hit && !result_indirect;
+   assign result_match = result_hit && result_target;
+   assign search_stop = kind_changed || result_match || !result_hit || step == step_target;
+-  assign {search_least_used, search_least_used_way} = least_used_step(step_uses, step_ways, step_target);
++  assign search_last = result_aliased ? step - 4'd1 : step_target;
++  assign {search_least_used, search_least_used_way} = least_used_step(step_uses, step_ways, search_last);
+ 
+   always_comb begin
+     search_step = step;
+     search_word_valid = 1'b1;
+     search_word_way = result_way;
+     search_word_use = 2'd1;
+-    if (!result_hit) begin
++    // an aliased read ends the search, and the word goes to the least-used
++    // of the steps before it
++    if (result_aliased) begin
++      search_step = search_least_used;
++      search_word_way = search_least_used_way;
++    end else if (!result_hit) begin
+       search_word_way = result_victim;
+     end else if (result_match && !kind_changed) begin
+       search_word_valid = result_use != 2'd3;
+@@ -673,6 +683,12 @@
      end
-+    // An aliased read is evaluated as a read of the step before it that hit
-+    // another target at the search's limit, so the word goes to the
-+    // least-used of the steps before it, with use count 1.
-+    if (read_aliased) begin
-+      step <= step_before;
-+      step_target <= step_before;
-+    end
    end
  
-   always_ff @(posedge clk) begin
-@@ -671,6 +683,10 @@
-       result_target <= search_match;
-       result_victim <= search_victim;
-     end
-+    if (read_aliased) begin
-+      result_hit <= 1'b1;
-+      result_indirect <= 1'b1;
-+    end
-   end
- 
++  // The detect is taken in every cycle without an enable, since only the
++  // evaluation cycle reads it, and that cycle follows the read's decide cycle.
++  always_ff @(posedge clk) begin
++    result_aliased <= search_aliased;
++  end
++
    // search read request
-@@ -699,6 +715,9 @@
+   // The block cycle and each evaluation keep only the step's address and
+   // history, and the index set is hashed from them while the read waits, like
+@@ -699,6 +715,7 @@
    assign search_set = search_index(search_address, search_history);
  
    assign search_slot = step_slot;
 +  assign search_later_step = step != 4'd1;
-+  assign step_before = step - 4'd1;
-+  assign read_aliased = search_presented & search_aliased;
    assign search_target = step_branch_target;
    assign search_bank = search_set.bank;
    assign search_btb_row = search_set.btb_row;
 diff -ruN a/rtl/bpu_walk.sv b/rtl/bpu_walk.sv
---- a/rtl/bpu_walk.sv	2026-12-20 09:33:26.171484910 +0000
-+++ b/rtl/bpu_walk.sv	2026-12-20 09:52:36.666638513 +0000
+--- a/rtl/bpu_walk.sv	2026-12-20 11:13:50.722542151 +0000
++++ b/rtl/bpu_walk.sv	2026-12-20 11:13:50.729874920 +0000
 @@ -19,6 +19,7 @@
    input  logic                      search_request,
    input  logic [2:0]                search_slot,
