@@ -243,13 +243,15 @@ B0_PATCH_OPTIONS := \
   --rebuild-from u_walk.step_aliased \
   --rebuild-from u_update.read_aliased
 
-$(B0_PATCH): $(B0_SYNTH_DIR)/$(DESIGN).v $(STAMP_DIR)/final.done scripts/eco_patch.py
+# B0 starts from A0's final results as they stand, by their dates, so that no
+# B0 target lays out A0 again whatever THREADS it is given.
+$(B0_PATCH): $(B0_SYNTH_DIR)/$(DESIGN).v $(ORFS_RESULTS)/6_final.v scripts/eco_patch.py
 	@mkdir -p $(@D)
 	python3 scripts/eco_patch.py --before $(ORFS_RESULTS)/6_final.v --after $(B0_SYNTH_DIR)/$(DESIGN).v \
 	  --liberty $(B0_LIBERTY) $(B0_PATCH_OPTIONS) --report $(@D)/patch.txt --tcl $@
 
 # the ECO, then the flow's final report, extraction and GDS merge on B0
-$(B0_STAMPS)/eco.done: $(B0_PATCH) flow/eco_b0.tcl
+$(B0_STAMPS)/eco.done: $(B0_PATCH) $(ORFS_RESULTS)/6_final.odb flow/eco_b0.tcl flow/eco_b0_close.tcl
 	$(run_b0_eco)
 	touch $@
 
