@@ -114,8 +114,12 @@ report_checks -path_delay max -scenes slow -from $macros -to $address -group_pat
 report_checks -path_delay max -scenes slow -from $macros -to $address -fields {fanout cap slew} >> $loop
 report_checks -path_delay max -scenes slow -through $valid -to $address -fields {fanout cap slew} >> $loop
 
-# router violations and global route overflow, from the route stage
+# router violations and global route overflow, from the route stage or from
+# the reports that an ECO names
 set drc_file $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[info exists ::env(ROUTE_DRC_REPORT)]} {
+    set drc_file $::env(ROUTE_DRC_REPORT)
+}
 if {![file exists $drc_file]} {
     lappend faults "no router violation report"
 } else {
@@ -126,15 +130,26 @@ if {![file exists $drc_file]} {
         lappend faults "$violations router violations"
     }
 }
-# overflow is the last column of the total line of each congestion table
+# Overflow is the last column of the total line of each congestion table.
+# An incremental route prints no table, so for an ECO it is the sum of the
+# markers of its congestion report, each giving the tracks over capacity.
 set overflow ""
-set table 0
-foreach line [split [exec cat $::env(LOG_DIR)/5_1_grt.log] "\n"] {
-    if {[regexp {Final congestion report} $line]} {
-        set table 1
-    } elseif {$table && [regexp {^Total\s.*\s([0-9]+)\s*$} $line -> total]} {
-        set overflow [expr {$overflow eq "" ? $total : max($overflow, $total)}]
-        set table 0
+if {[info exists ::env(GLOBAL_ROUTE_CONGESTION)]} {
+    set overflow 0
+    foreach line [split [exec cat $::env(GLOBAL_ROUTE_CONGESTION)] "\n"] {
+        if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+            incr overflow $tracks
+        }
+    }
+} else {
+    set table 0
+    foreach line [split [exec cat $::env(LOG_DIR)/5_1_grt.log] "\n"] {
+        if {[regexp {Final congestion report} $line]} {
+            set table 1
+        } elseif {$table && [regexp {^Total\s.*\s([0-9]+)\s*$} $line -> total]} {
+            set overflow [expr {$overflow eq "" ? $total : max($overflow, $total)}]
+            set table 0
+        }
     }
 }
 if {$overflow eq ""} {
