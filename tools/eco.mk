@@ -28,8 +28,12 @@ define run_b0_final
 	$(B0_ORFS) do-gds
 endef
 
+# the router's violations and congestion of B0's own incremental routes
+B0_REPORTS := $(B0_FLOW_DIR)/reports/asap7/$(DESIGN)/base
+
 define run_b0_final_report
-	$(B0_ORFS) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_final
+	ROUTE_DRC_REPORT=$(abspath $(B0_REPORTS))/6_eco_drc.rpt GLOBAL_ROUTE_CONGESTION=$(abspath $(B0_REPORTS))/6_eco_congestion.rpt \
+	  $(B0_ORFS) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_final
 endef
 
 # the routed B0 netlist against the patched RTL, with scan_en held low
