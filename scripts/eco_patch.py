@@ -545,6 +545,7 @@ class Patch:
         self.rewired = []
         self.removed = []
         self.near_loads = set()
+        self.strong = set()
         self.beside_driver = set()
         self.log = []
         self.renamed = dict(spares)
@@ -1002,6 +1003,121 @@ class Patch:
         self.log.append("%s built with %d cells, %d sinks behind it rebuilt" % (net, len(placed), len(keys)))
         return keys
 
+    # Registers that nets of the new netlist stand in for at every reader:
+    # the loads of each routed register output move to a copy of its net, so
+    # that the logic behind it stays as it is routed. The scan path stays on
+    # the register.
+    def views(self, views):
+        bits = []
+        for register, net in views:
+            keys = sorted(key for key in self.second.sinks
+                          if key == "reg:" + register or re.fullmatch(re.escape("reg:" + register) + r"\[\d+\]", key))
+            if not keys:
+                raise SystemExit("the new netlist has no register %s" % register)
+            for key in keys:
+                view_net = net + key[len("reg:" + register):]
+                if view_net not in self.after.driver:
+                    raise SystemExit("the new netlist has no net %s" % view_net)
+                _, instance, _ = self.first.sinks[key]
+                master, pins = self.before.cells[instance]
+                outputs = [pins[pin] for pin in self.before.types[master].outputs if pin in pins]
+                bits.append((register, key, view_net, outputs))
+
+        # the registers' own outputs in the new netlist are read from the routed flops
+        for _, key, _, outputs in bits:
+            _, after_instance, _ = self.second.sinks[key]
+            after_master, after_pins = self.after.cells[after_instance]
+            for pin in self.after.types[after_master].outputs:
+                if pin not in after_pins:
+                    continue
+                value = self.second.values[after_pins[pin]]
+                for routed in outputs:
+                    if signature(self.first.values[routed]) == signature(value):
+                        self.forced[after_pins[pin]] = (routed, False)
+                    elif signature(self.first.values[routed]) == signature(~value):
+                        self.forced[after_pins[pin]] = (routed, True)
+                    if after_pins[pin] in self.forced:
+                        self.found[after_pins[pin]] = self.forced[after_pins[pin]]
+
+        # copies, from nothing that reads the registers, since those loads move
+        cone = self.fanout([routed for _, _, _, outputs in bits for routed in outputs])
+        kept = self.found
+        self.found = {name: match for name, match in kept.items() if match[0] not in cone}
+        placed = []
+        copies = [self.build(view_net, placed, force=True) for _, _, view_net, _ in bits]
+        self.found = {**kept, **self.found}
+        # the views drive every reader of the registers, so their gates take the largest size
+        self.strong |= set(placed)
+
+        moved = defaultdict(int)
+        placed = []
+        for (register, key, _, outputs), copy in zip(bits, copies):
+            state = self.first.source(key)
+            for routed in outputs:
+                inverted = signature(self.first.values[routed]) != signature(state)
+                moved[register] += self.move_loads(routed, copy, inverted, placed)
+        self.strong |= set(placed)
+        for register, net in views:
+            self.log.append("%s read through %s at %d pins" % (register, net, moved[register]))
+        self.log.append("views built with %d cells" % len(self.strong))
+
+    # A repeater that carries the scan path beside other loads stays, and
+    # those loads move behind it.
+    def move_loads(self, net, copy, inverted, placed):
+        moved = 0
+        for load, pin in list(self.before.loads.get(net, ())):
+            if load in self.added or self.scan_load(load, pin):
+                continue
+            master, pins = self.before.cells[load]
+            cell_type = self.before.types[master]
+            repeater = is_buffer(cell_type) or is_inverter(cell_type)
+            output = [pins[out] for out in cell_type.outputs if out in pins]
+            if repeater and self.carries_scan(output[0]):
+                moved += self.move_loads(output[0], copy, inverted != is_inverter(cell_type), placed)
+                continue
+            target = self.invert(copy, placed) if inverted else copy
+            self.before.connect(load, pin, target)
+            self.rewired.append((load, pin, target))
+            moved += 1
+        return moved
+
+    def carries_scan(self, net):
+        for load, pin in self.before.loads.get(net, ()):
+            master, pins = self.before.cells[load]
+            cell_type = self.before.types[master]
+            if pin == "SI" or master.startswith("DLL"):
+                return True
+            if is_buffer(cell_type) or is_inverter(cell_type):
+                if any(self.carries_scan(pins[out]) for out in cell_type.outputs if out in pins):
+                    return True
+        return False
+
+    def fanout(self, nets):
+        cone = set()
+        pending = deque(nets)
+        while pending:
+            net = pending.popleft()
+            for load, _ in self.before.loads.get(net, ()):
+                master, pins = self.before.cells[load]
+                cell_type = self.before.types[master]
+                if not cell_type.combinational():
+                    continue
+                for pin in cell_type.outputs:
+                    if pin in pins and pins[pin] not in cone:
+                        cone.add(pins[pin])
+                        pending.append(pins[pin])
+        return cone
+
+    def scan_load(self, load, pin):
+        master, pins = self.before.cells[load]
+        if pin == "SI" or master.startswith("DLL"):
+            return True
+        cell_type = self.before.types[master]
+        if is_buffer(cell_type) or is_inverter(cell_type):
+            output = [pins[out] for out in cell_type.outputs if out in pins]
+            return all(self.scan_load(other, other_pin) for net in output for other, other_pin in self.before.loads.get(net, ()))
+        return False
+
     # A net of the redirect loop, from macro outputs to macro inputs in one
     # cycle, that new cells read gives them one buffer beside its driver, so
     # the loop net gains one small load and no long wire.
@@ -1043,8 +1159,10 @@ class Patch:
             count += 1
         self.log.append("%d loop nets read by new cells through a buffer beside the driver" % count)
 
-    # New logic gates in their strongest small SLVT form: synthesis sized
-    # them for its own placement, and the change lands beside the loop.
+    # New logic gates in SLVT at x2 where the kind has it: synthesis sized
+    # them for its own placement, and the detects run beside the loop with
+    # long wires. The alias term and the views drive many loads, so their
+    # gates take the largest size.
     def upsize(self):
         types = self.before.types
         count = 0
@@ -1053,7 +1171,9 @@ class Patch:
             match = re.fullmatch(r"([A-Z0-9]+?)(x[0-9p]+)_ASAP7_75t_(L|SL|R)", master)
             if not match or not types[master].combinational():
                 continue
-            for size in ("x1", "x2", "x1p5", "x3"):
+            strong = name in self.near_loads or name in self.strong
+            sizes = ("x4", "x3", "x2", "x1p5", "x1") if strong else ("x2", "x1p5", "x1", "x3")
+            for size in sizes + (match.group(2),):
                 candidate = "%s%s_ASAP7_75t_SL" % (match.group(1), size)
                 if candidate in types and set(types[candidate].inputs) == set(types[master].inputs):
                     if candidate != master:
@@ -1078,7 +1198,7 @@ class Patch:
             pending.extend(self.before.cells[driver][1][pin] for pin in cell_type.inputs if pin in self.before.cells[driver][1])
         return cone
 
-    def solve(self, flop_master, scan_enable, inverter, joins, rebuilds):
+    def solve(self, flop_master, scan_enable, inverter, joins, rebuilds, views):
         self.inverter = inverter
         self.gates = {"or": "OR2x2_ASAP7_75t_L", "and": "AND2x2_ASAP7_75t_L", "select": "AO22x1_ASAP7_75t_L",
                       "tap": "BUFx2_ASAP7_75t_SL"}
@@ -1093,9 +1213,14 @@ class Patch:
         self.simulate()
         self.add_registers(flop_master, scan_enable)
         self.simulate()
+        if views:
+            self.views(views)
+            self.simulate()
         for join in joins:
             self.join(*join)
-        rebuilt = set()
+        # a new register's input is built whatever simulation shows, since
+        # a rare one such as an aliased detect reads zero in every state
+        rebuilt = set(self.new_registers)
         for net in rebuilds:
             self.simulate()
             keys = self.rebuild_from(net)
@@ -1120,6 +1245,13 @@ def informative(value):
     return 16 <= count <= BITS - 16
 
 
+def is_inverter(cell_type):
+    if len(cell_type.inputs) != 1 or len(cell_type.outputs) != 1:
+        return False
+    function = list(cell_type.outputs.values())[0]
+    return isinstance(function, Expression) and function.code == "(~v[%r])" % cell_type.inputs[0]
+
+
 def is_buffer(cell_type):
     if len(cell_type.inputs) != 1 or len(cell_type.outputs) != 1:
         return False
@@ -1138,6 +1270,8 @@ def main():
                         help="one cell a macro giving valid & (kinds | !alias), alias a net of the new netlist")
     parser.add_argument("--rebuild-from", action="append", default=[], metavar="NET",
                         help="a net of the new netlist whose sinks are rebuilt whatever simulation shows")
+    parser.add_argument("--view", action="append", default=[], metavar="REGISTER=NET",
+                        help="a net of the new netlist that every reader of a register takes in its place")
     parser.add_argument("--hold", action="append", default=["scan_en=0"], metavar="PORT=VALUE")
     parser.add_argument("--flop-master", default="SDFHx1_ASAP7_75t_L")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
@@ -1164,7 +1298,8 @@ def main():
     for item in arguments.join:
         pattern, valid, others, alias, master = item.split(":")
         joins.append((pattern, valid, others.split(","), alias, master))
-    patch.solve(arguments.flop_master, arguments.scan_enable, arguments.inverter, joins, arguments.rebuild_from)
+    views = [item.split("=") for item in arguments.view]
+    patch.solve(arguments.flop_master, arguments.scan_enable, arguments.inverter, joins, arguments.rebuild_from, views)
     write_tcl(patch, arguments.tcl)
     with open(arguments.report, "w") as report:
         report.write("cells_added %d\n" % len(patch.added))
