@@ -241,7 +241,10 @@ B0_PATCH_OPTIONS := \
   --spare-flop spare_configuration_flop=u_cfg.alias_check \
   --join 'u_btb.u_bank?_way?.u_macro:rd_out[63]:rd_out[62],rd_out[61]:alias_step:OA31x2_ASAP7_75t_SL' \
   --rebuild-from u_walk.step_aliased \
-  --rebuild-from u_update.read_aliased
+  --view u_update.step=u_update.step_used \
+  --view u_update.step_target=u_update.step_target_used \
+  --view u_update.result_hit=u_update.result_hit_used \
+  --view u_update.result_indirect=u_update.result_indirect_used
 
 # B0 starts from A0's final results as they stand, by their dates, so that no
 # B0 target lays out A0 again whatever THREADS it is given.

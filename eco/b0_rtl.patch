@@ -1,6 +1,6 @@
 diff -ruN a/rtl/asterion_bpu.sv b/rtl/asterion_bpu.sv
 --- a/rtl/asterion_bpu.sv	2026-12-20 11:13:50.721685564 +0000
-+++ b/rtl/asterion_bpu.sv	2026-12-20 11:13:50.728642169 +0000
++++ b/rtl/asterion_bpu.sv	2026-12-20 11:17:12.978282037 +0000
 @@ -216,6 +216,9 @@
    bpu_pkg::slot_record_t search_record;
    logic [1:0]            search_kind;
@@ -95,7 +95,7 @@ diff -ruN a/rtl/asterion_bpu.sv b/rtl/asterion_bpu.sv
    );
 diff -ruN a/rtl/bpu_btb.sv b/rtl/bpu_btb.sv
 --- a/rtl/bpu_btb.sv	2026-12-20 11:13:50.721782536 +0000
-+++ b/rtl/bpu_btb.sv	2026-12-20 11:13:50.728998998 +0000
++++ b/rtl/bpu_btb.sv	2026-12-20 11:17:12.978681927 +0000
 @@ -10,7 +10,9 @@
    // lookup being decided
    input  logic             bank,
@@ -146,7 +146,7 @@ diff -ruN a/rtl/bpu_btb.sv b/rtl/bpu_btb.sv
  
 diff -ruN a/rtl/bpu_cfg.sv b/rtl/bpu_cfg.sv
 --- a/rtl/bpu_cfg.sv	2026-12-20 11:13:50.721831247 +0000
-+++ b/rtl/bpu_cfg.sv	2026-12-20 11:13:50.729235141 +0000
++++ b/rtl/bpu_cfg.sv	2026-12-20 11:17:12.978905857 +0000
 @@ -23,7 +23,7 @@
    output logic        alias_check
  );
@@ -200,7 +200,7 @@ diff -ruN a/rtl/bpu_cfg.sv b/rtl/bpu_cfg.sv
  endmodule
 diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
 --- a/rtl/bpu_update.sv	2026-12-20 11:13:50.722285790 +0000
-+++ b/rtl/bpu_update.sv	2026-12-20 11:13:59.117534672 +0000
++++ b/rtl/bpu_update.sv	2026-12-20 11:33:33.244782677 +0000
 @@ -29,6 +29,7 @@
    input  logic                      btb_write_pop,
    output logic                      search_request,
@@ -217,57 +217,125 @@ diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
    input  logic [1:0]                search_victim
  );
  
-@@ -466,11 +468,13 @@
+@@ -466,6 +468,23 @@
    logic [1:0] result_use;
    logic       result_target;
    logic [1:0] result_victim;
 +  logic       result_aliased;
++
++  // registers as every reader sees them
++  // An aliased read is evaluated as a read of the step before it that hit
++  // another target at the search's limit, so the word goes to the least-used
++  // of the steps before it, with use count 1. The views differ from the
++  // registers only in the evaluation cycle of such a read, and they are kept
++  // as nets for the change on the routed A0.
++  (* keep *) logic [3:0] step_used;
++  (* keep *) logic [3:0] step_target_used;
++  (* keep *) logic       result_hit_used;
++  (* keep *) logic       result_indirect_used;
++
++  assign step_used = result_aliased ? step - 4'd1 : step;
++  assign step_target_used = result_aliased ? step - 4'd1 : step_target;
++  assign result_hit_used = result_hit | result_aliased;
++  assign result_indirect_used = result_indirect | result_aliased;
  
    // evaluation of the last read
    logic       kind_changed;
-   logic       result_match;
-   logic       search_stop;
-+  logic [3:0] search_last;
-   logic [3:0] search_least_used;
-   logic [1:0] search_least_used_way;
-   logic [3:0] search_step;
-@@ -481,14 +485,20 @@
-   assign kind_changed = step == 4'd1 && result_hit && !result_indirect;
-   assign result_match = result_hit && result_target;
-   assign search_stop = kind_changed || result_match || !result_hit || step == step_target;
+@@ -478,17 +497,17 @@
+   logic [1:0] search_word_way;
+   logic [1:0] search_word_use;
+ 
+-  assign kind_changed = step == 4'd1 && result_hit && !result_indirect;
+-  assign result_match = result_hit && result_target;
+-  assign search_stop = kind_changed || result_match || !result_hit || step == step_target;
 -  assign {search_least_used, search_least_used_way} = least_used_step(step_uses, step_ways, step_target);
-+  assign search_last = result_aliased ? step - 4'd1 : step_target;
-+  assign {search_least_used, search_least_used_way} = least_used_step(step_uses, step_ways, search_last);
++  assign kind_changed = step_used == 4'd1 && result_hit_used && !result_indirect_used;
++  assign result_match = result_hit_used && result_target;
++  assign search_stop = kind_changed || result_match || !result_hit_used || step_used == step_target_used;
++  assign {search_least_used, search_least_used_way} = least_used_step(step_uses, step_ways, step_target_used);
  
    always_comb begin
-     search_step = step;
+-    search_step = step;
++    search_step = step_used;
      search_word_valid = 1'b1;
      search_word_way = result_way;
      search_word_use = 2'd1;
 -    if (!result_hit) begin
-+    // an aliased read ends the search, and the word goes to the least-used
-+    // of the steps before it
-+    if (result_aliased) begin
-+      search_step = search_least_used;
-+      search_word_way = search_least_used_way;
-+    end else if (!result_hit) begin
++    if (!result_hit_used) begin
        search_word_way = result_victim;
      end else if (result_match && !kind_changed) begin
        search_word_valid = result_use != 2'd3;
-@@ -673,6 +683,12 @@
+@@ -605,13 +624,16 @@
+           search_request <= !search_stop;
+         end
+       end else begin
+-        busy <= step != step_target;
++        busy <= step_used != step_target_used;
+       end
      end
    end
  
-+  // The detect is taken in every cycle without an enable, since only the
-+  // evaluation cycle reads it, and that cycle follows the read's decide cycle.
+   // loaded in every idle cycle, so that the walk analysis reaches only busy
++  // The step and the target hold their views, like every other reader.
+   always_ff @(posedge clk) begin
++    step <= step_used;
++    step_target <= step_target_used;
+     if (!busy) begin
+       step <= search ? search_first : 4'd2;
+       step_target <= search ? record.walk_limit : target_step;
+@@ -639,7 +661,7 @@
+     end else if (searching) begin
+       // a known step read again keeps the prediction's record
+       for (int i = 1; i <= 12; i++) begin
+-        if (search_presented && step == 4'(i) && 4'(i) > known_steps) begin
++        if (search_presented && step_used == 4'(i) && 4'(i) > known_steps) begin
+           step_records[i] <= '{
+             provider:  search_record.provider,
+             counter:   search_record.counter,
+@@ -651,18 +673,20 @@
+         end
+       end
+       if (search_evaluate) begin
+-        step <= search_stop ? 4'd1 : step + 4'd1;
++        step <= search_stop ? 4'd1 : step_used + 4'd1;
+       end
+       if (search_evaluate && search_stop) begin
+         step_target <= search_step;
+       end
+     end else begin
+-      step <= step + 4'd1;
++      step <= step_used + 4'd1;
+       step_history <= {step_history[46:0], 1'b0};
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
++    result_hit <= result_hit_used;
++    result_indirect <= result_indirect_used;
+     if (search_presented) begin
+       result_hit <= search_record.btb_hit;
+       result_indirect <= search_kind[1];
+@@ -673,6 +697,10 @@
+     end
+   end
+ 
 +  always_ff @(posedge clk) begin
-+    result_aliased <= search_aliased;
++    result_aliased <= search_presented & search_aliased;
 +  end
 +
    // search read request
    // The block cycle and each evaluation keep only the step's address and
    // history, and the index set is hashed from them while the read waits, like
-@@ -699,6 +715,7 @@
+@@ -683,7 +711,7 @@
+   logic [47:0] search_history;
+   search_set_t search_set;
+ 
+-  assign search_next_step = busy ? step + 4'd1 : search_first;
++  assign search_next_step = busy ? step_used + 4'd1 : search_first;
+   assign search_constant = step_constant(search_next_step);
+ 
+   always_ff @(posedge clk) begin
+@@ -699,6 +727,7 @@
    assign search_set = search_index(search_address, search_history);
  
    assign search_slot = step_slot;
@@ -275,9 +343,34 @@ diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
    assign search_target = step_branch_target;
    assign search_bank = search_set.bank;
    assign search_btb_row = search_set.btb_row;
+@@ -721,13 +750,13 @@
+   slot_write_t          slot_not_taken_write [8];
+   slot_write_t          slot_write [8];
+ 
+-  assign step_address_constant = step_constant(step);
++  assign step_address_constant = step_constant(step_used);
+   assign step_address = step_pc[30:5] ^ step_address_constant[30:5];
+ 
+   always_comb begin
+     step_entry = '0;
+     for (int i = 1; i <= 12; i++) begin
+-      if (step == 4'(i)) begin
++      if (step_used == 4'(i)) begin
+         step_entry = step_records[i];
+       end
+     end
+@@ -745,7 +774,7 @@
+     for (int s = 0; s < 8; s++) begin
+       if (training) begin
+         slot_train[s] = step_slot == 3'(s);
+-        slot_outcome[s] = step == step_target;
++        slot_outcome[s] = step_used == step_target_used;
+         slot_entry[s] = step_entry;
+       end else begin
+         slot_train[s] = active && head.not_taken[s];
 diff -ruN a/rtl/bpu_walk.sv b/rtl/bpu_walk.sv
 --- a/rtl/bpu_walk.sv	2026-12-20 11:13:50.722542151 +0000
-+++ b/rtl/bpu_walk.sv	2026-12-20 11:13:50.729874920 +0000
++++ b/rtl/bpu_walk.sv	2026-12-20 11:49:15.951879979 +0000
 @@ -19,6 +19,7 @@
    input  logic                      search_request,
    input  logic [2:0]                search_slot,
@@ -303,7 +396,7 @@ diff -ruN a/rtl/bpu_walk.sv b/rtl/bpu_walk.sv
  
    // prediction and in-flight record
    output logic [111:0]              pred_data,
-@@ -107,10 +111,7 @@
+@@ -107,10 +111,8 @@
    logic       look_presented;
    logic [2:0] walk_slot;
    logic [3:0] walk_limit_used;
@@ -312,10 +405,11 @@ diff -ruN a/rtl/bpu_walk.sv b/rtl/bpu_walk.sv
 -  logic       walk_alias_check;
 -  /* verilator lint_on UNUSEDSIGNAL */
 +  logic       walk_sample;
++  logic       later_search_presented;
    logic       block_lookup;
    logic       walk_step;
    logic       walk_limit_one;
-@@ -168,6 +169,7 @@
+@@ -168,6 +170,7 @@
    // step only the walk slot is enabled, and an entry of any kind ends the walk
    // when its direction is taken.
    logic [3:0]      way_enabled;
@@ -323,7 +417,7 @@ diff -ruN a/rtl/bpu_walk.sv b/rtl/bpu_walk.sv
    logic [3:0]      way_direction;
    logic [3:0]      way_unconditional;
    logic [3:0]      way_direct;
-@@ -182,7 +184,8 @@
+@@ -182,7 +185,8 @@
  
    always_comb begin
      for (int w = 0; w < 4; w++) begin
@@ -333,7 +427,7 @@ diff -ruN a/rtl/bpu_walk.sv b/rtl/bpu_walk.sv
        way_direction[w] = direction[way_slot[w]];
        way_unconditional[w] = walk_step | way_kind[w] != KIND_CONDITIONAL;
        way_direct[w] = block_lookup & way_kind[w] == KIND_DIRECT;
-@@ -240,6 +243,7 @@
+@@ -240,6 +244,7 @@
    // training logic registers the result. The compare is one load on each
    // target bit and drives nothing that the redirect loop reads.
    logic [3:0] search_way;
@@ -341,7 +435,7 @@ diff -ruN a/rtl/bpu_walk.sv b/rtl/bpu_walk.sv
    logic [3:0] way_holds_target;
  
    always_comb begin
-@@ -253,13 +257,40 @@
+@@ -253,13 +258,41 @@
      search_kind = '0;
      search_match = 1'b0;
      for (int w = 0; w < 4; w++) begin
@@ -358,14 +452,15 @@ diff -ruN a/rtl/bpu_walk.sv b/rtl/bpu_walk.sv
 +  // Made from registers alone, so that the join on the valid bits adds one
 +  // gate to the redirect loop: the bit sampled with the walk's block lookup
 +  // at walk steps, and the bit itself in the decide cycle of a search read
-+  // of step 2 or later.
++  // of step 2 or later, which has a register of its own beside
++  // search_presented.
 +  always_ff @(posedge clk) begin
 +    if (block_lookup) begin
 +      walk_sample <= alias_check;
 +    end
 +  end
 +
-+  assign alias_step = (walk_sample & walk_step) | (alias_check & search_presented & search_later_step);
++  assign alias_step = (walk_sample & walk_step) | (alias_check & later_search_presented);
 +
 +  // aliased steps
 +  // A step is aliased when its slot hits nothing and a way holds a valid
@@ -383,7 +478,23 @@ diff -ruN a/rtl/bpu_walk.sv b/rtl/bpu_walk.sv
    // outcome
    logic fall;
    logic stall_miss;
-@@ -420,7 +451,6 @@
+@@ -316,12 +349,15 @@
+       stream_running <= 1'b0;
+       look_presented <= 1'b0;
+       search_presented <= 1'b0;
++      later_search_presented <= 1'b0;
+       look_step <= 4'd1;
+       block_lookup <= 1'b1;
+     end else begin
+       stream_running <= stream_next;
+       look_presented <= stream_next & !write_go & !early_search;
+       search_presented <= early_search;
++      // the step of a waiting read stands still until its evaluation
++      later_search_presented <= early_search & search_later_step;
+       look_step <= walk_continue ? look_step + 4'd1 : 4'd1;
+       block_lookup <= !walk_continue;
+     end
+@@ -420,7 +456,6 @@
      if (walk_start) begin
        walk_slot <= first_slot;
        walk_limit_used <= limit_clamped;
@@ -391,7 +502,7 @@ diff -ruN a/rtl/bpu_walk.sv b/rtl/bpu_walk.sv
        walk_slots <= slot_record;
        walk_victim <= victim;
        walk_signature <= entry_signature;
-@@ -439,9 +469,9 @@
+@@ -439,9 +474,9 @@
      alloc_record.exit_slot = pred_offset;
      alloc_record.exit_kind = pred_kind;
      alloc_record.exit_taken = pred_taken;
