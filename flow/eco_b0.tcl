@@ -14,6 +14,24 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# A0's timing at the slow corner, for the loop nets that new cells read
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    read_spef -corner $scene $base/6_final.spef
+}
+set tap_slack {}
+foreach entry $patch_cells {
+    lassign $entry name master place pins
+    if {![string match b0_tap_* $name]} {
+        continue
+    }
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} [dict get $pins A]]]
+    set path ""
+    if {$net ne ""} {
+        set path [lindex [find_timing_paths -path_delay max -scenes slow -through $net -sort_by_slack] 0]
+    }
+    dict set tap_slack $name [expr {$path eq "" ? 0 : [get_property $path slack]}]
+}
+
 # names as the netlist writes them, with brackets escaped in the database
 proc find_inst {block name} {
     set inst [$block findInst $name]
@@ -187,10 +205,36 @@ while {[llength $waiting] > 0} {
     set waiting $left
 }
 
+# The alias term's gates stand together at the middle of the joins they
+# drive, so that its wires run from the registers once and the repair
+# buffers one net to the joins.
+set join_x 0
+set join_y 0
+set joins 0
+foreach entry $new_cells {
+    lassign $entry inst place
+    if {[string match b0_join_* [$inst getName]]} {
+        lassign [dict get $targets $inst] x y
+        incr join_x $x
+        incr join_y $y
+        incr joins
+    }
+}
+if {$joins > 0} {
+    foreach entry $new_cells {
+        lassign $entry inst place
+        if {$place eq "loads" && ![string match b0_join_* [$inst getName]]} {
+            dict set targets $inst [list [expr {$join_x / $joins}] [expr {$join_y / $joins}]]
+        }
+    }
+}
+
 # loop taps
 # A buffer that shields a loop net from new readers is dropped where all
-# of them stand close to the net's driver anyway.
+# of them stand close to the net's driver anyway, or where the net kept
+# 100 ps more than the loop's 50 ps in A0, which a few loads cannot take.
 set tap_reach [expr {15 * $dbu}]
+set tap_margin 150
 set kept_cells {}
 set taps_dropped 0
 foreach entry $new_cells {
@@ -213,7 +257,7 @@ foreach entry $new_cells {
             set far 1
         }
     }
-    if {$far} {
+    if {$far && [dict get $tap_slack [$inst getName]] < $tap_margin} {
         lappend kept_cells $entry
         continue
     }
