@@ -20,3 +20,4 @@ u1,27592,final and GDS,flow routed report,65.7,0.0,8.4,0,0,14627,52.5,utilizatio
 u2,27592,final and GDS; global route overflow,flow routed report,55.1,0.0,6.5,2,0,14549,52.2,utilization_recovery.rst
 u3,29170,final and GDS; sign-off of slack electrical clocks,sign-off timing,81.9,0.0,6.5,0,0,14348,51.5,utilization_recovery.rst
 u4,29170,final and GDS; sign-off of slack electrical clocks,sign-off timing,109.0,0.0,10.3,0,0,14445,51.9,utilization_recovery.rst
+11,29170,final and GDS; SIGNOFF PASS,sign-off timing,109.0,0.0,10.3,0,0,14445,51.9,a0_final.rst

@@ -1,15 +1,16 @@
 name,figure,value
 asterion_bpu,bench_cycles,20000
+asterion_bpu,bench_search_full_cycles,1366
 asterion_bpu,bench_throughput_pct,100
-asterion_bpu,cell_area_um2,6221.21
+asterion_bpu,cell_area_um2,5888.76
 asterion_bpu,core_area_um2,27856.7
 asterion_bpu,die_area_um2,29348.8
 asterion_bpu,excepted_endpoints,0
 asterion_bpu,exceptions,2
-asterion_bpu,hold_slack_ns,0.006733
+asterion_bpu,hold_slack_ns,0.010257
 asterion_bpu,period_ns,1.111
-asterion_bpu,power_mw,143.15
-asterion_bpu,setup_slack_ns,0.085452
-asterion_bpu,synth_cells,27258
-asterion_bpu,timed_endpoints,43796
-asterion_bpu,wire_length_um,393609
+asterion_bpu,power_mw,141.987
+asterion_bpu,setup_slack_ns,0.108994
+asterion_bpu,synth_cells,29170
+asterion_bpu,timed_endpoints,43272
+asterion_bpu,wire_length_um,390999
