@@ -38,7 +38,11 @@ rtl=()
 for file in $EQUIVALENCE_RTL; do
     rtl+=("$root/$file")
 done
-gatesyn ref --top "$top" "${libraries[@]}" "${parameters[@]}" --remove-port scan_out \
+removed=()
+for port in ${EQUIVALENCE_REMOVE_PORTS-scan_out}; do
+    removed+=(--remove-port "$port")
+done
+gatesyn ref --top "$top" "${libraries[@]}" "${parameters[@]}" "${removed[@]}" \
     --findings "$inputs/findings.txt" -o "$inputs/reference.v" "${rtl[@]}" > reference.log 2>&1 \
     || { tail -20 reference.log; exit 1; }
 
@@ -47,6 +51,11 @@ gatesyn ref --top "$top" "${libraries[@]}" "${parameters[@]}" --remove-port scan
 # With two clocks the control rule is off, so glitches on clocks and resets
 # and the clk to cfg_clk crossings are not judged here but by timing.
 quoted=$(printf "'%s', " $EQUIVALENCE_LIBS)
+constants=${EQUIVALENCE_CONSTANTS:-scan_en: 0}
+reset=""
+if [[ -n ${EQUIVALENCE_RESET:-} ]]; then
+    reset=$(printf 'reset: {%s}\nreset_cycles: 4' "$EQUIVALENCE_RESET")
+fi
 cat > job.yaml <<JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
@@ -58,8 +67,9 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: ['clk']
-constants: {scan_en: 0}
+constants: {$constants}
 control_rule: off
+$reset
 hints: ['inputs/stages']
 threads: ${EQUIVALENCE_THREADS:-4}
 budget_wall_s: 900
