@@ -1049,6 +1049,18 @@ class Patch:
         # the views drive every reader of the registers, so their gates take the largest size
         self.strong |= set(placed)
 
+        # A routed reader moves when it reaches a sink that the new netlist
+        # feeds through a view and not from the register itself.
+        view_nets = {view_net for _, _, view_net, _ in bits}
+        register_nets = set()
+        for _, key, _, _ in bits:
+            _, after_instance, _ = self.second.sinks[key]
+            after_master, after_pins = self.after.cells[after_instance]
+            register_nets |= {after_pins[pin] for pin in self.after.types[after_master].outputs if pin in after_pins}
+        through_views = self.reach_from(self.after, self.second, view_nets, set())
+        from_registers = self.reach_from(self.after, self.second, register_nets, view_nets)
+        self.view_sinks = through_views - from_registers
+
         moved = defaultdict(int)
         placed = []
         for (register, key, _, outputs), copy in zip(bits, copies):
@@ -1067,6 +1079,8 @@ class Patch:
         moved = 0
         for load, pin in list(self.before.loads.get(net, ())):
             if load in self.added or self.scan_load(load, pin):
+                continue
+            if not self.reach(self.before, self.first, [load]) & self.view_sinks:
                 continue
             master, pins = self.before.cells[load]
             cell_type = self.before.types[master]
@@ -1091,6 +1105,35 @@ class Patch:
                 if any(self.carries_scan(pins[out]) for out in cell_type.outputs if out in pins):
                     return True
         return False
+
+    # sinks that nets reach in the same cycle, through no blocked net
+    def reach_from(self, netlist, simulation, nets, blocked):
+        starts = [load for net in nets for load, _ in netlist.loads.get(net, ())]
+        sinks = set()
+        pending = deque(starts)
+        seen = set()
+        while pending:
+            instance = pending.popleft()
+            if instance in seen:
+                continue
+            seen.add(instance)
+            master, pins = netlist.cells[instance]
+            cell_type = netlist.types[master]
+            if cell_type.combinational():
+                for pin in cell_type.outputs:
+                    net = pins.get(pin)
+                    if net is None or net in blocked:
+                        continue
+                    pending.extend(load for load, _ in netlist.loads.get(net, ()))
+                    for port in self.port_names(netlist).get(net, ()):
+                        sinks.add("port:" + port)
+            elif cell_type.black_box():
+                sinks.add("macro:" + instance)
+            elif cell_type.gate:
+                sinks.add("clock:" + instance)
+            else:
+                sinks.add(simulation.register_key(instance))
+        return sinks
 
     def fanout(self, nets):
         cone = set()
