@@ -232,11 +232,14 @@ $(B0_SYNTH_DIR)/$(DESIGN).v: $(B0_STAMPS)/synth.sum
 	$(run_b0_synthesis)
 
 # The patch: what the routed A0 netlist must gain to compute what B0's
-# synthesis computes. The spare flops take the walk sample and the bit, the
-# valid bit of each BTB macro is joined in one cell, and the sinks behind
-# the two aliased detects are switched by them, since simulation sees those
-# terms too rarely to tell.
+# synthesis computes. The spare flops take the walk sample and the bit, and
+# new flops are x2, since the aliased result drives the views. The valid bit
+# of each BTB macro is joined in one cell, and the sinks behind the walk's
+# aliased detect are switched by it, since simulation sees that term too
+# rarely to tell. The registers that an aliased search read changes in its
+# evaluation cycle are read through their views.
 B0_PATCH_OPTIONS := \
+  --flop-master SDFHx2_ASAP7_75t_L \
   --spare-flop spare_decision_flop=u_walk.walk_sample \
   --spare-flop spare_configuration_flop=u_cfg.alias_check \
   --join 'u_btb.u_bank?_way?.u_macro:rd_out[63]:rd_out[62],rd_out[61]:alias_step:OA31x2_ASAP7_75t_SL' \
@@ -279,6 +282,11 @@ b0_scan_sim: $(B0_STAMPS)/final.done
 # the routed B0 netlist against the patched RTL, with scan_en held low
 b0_equivalence: $(B0_STAMPS)/final.done
 	$(run_b0_equivalence)
+
+# the routed B0 netlist with CTRL.alias_check clear against the routed A0
+.PHONY: b0_a0_equivalence
+b0_a0_equivalence: $(B0_STAMPS)/final.done
+	$(run_b0_a0_equivalence)
 
 # the project's checks and the hand-off views on the routed B0, by the A0
 # targets pointed at B0's folder; -o keeps make from laying B0 out as A0

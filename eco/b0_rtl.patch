@@ -200,7 +200,7 @@ diff -ruN a/rtl/bpu_cfg.sv b/rtl/bpu_cfg.sv
  endmodule
 diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
 --- a/rtl/bpu_update.sv	2026-12-20 11:13:50.722285790 +0000
-+++ b/rtl/bpu_update.sv	2026-12-20 11:33:33.244782677 +0000
++++ b/rtl/bpu_update.sv	2026-12-20 11:53:40.729994736 +0000
 @@ -29,6 +29,7 @@
    input  logic                      btb_write_pop,
    output logic                      search_request,
@@ -217,7 +217,7 @@ diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
    input  logic [1:0]                search_victim
  );
  
-@@ -466,6 +468,23 @@
+@@ -466,6 +468,25 @@
    logic [1:0] result_use;
    logic       result_target;
    logic [1:0] result_victim;
@@ -233,15 +233,17 @@ diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
 +  (* keep *) logic [3:0] step_target_used;
 +  (* keep *) logic       result_hit_used;
 +  (* keep *) logic       result_indirect_used;
++  (* keep *) logic [3:0] step_before;
 +
-+  assign step_used = result_aliased ? step - 4'd1 : step;
-+  assign step_target_used = result_aliased ? step - 4'd1 : step_target;
++  assign step_before = step - 4'd1;
++  assign step_used = result_aliased ? step_before : step;
++  assign step_target_used = result_aliased ? step_before : step_target;
 +  assign result_hit_used = result_hit | result_aliased;
 +  assign result_indirect_used = result_indirect | result_aliased;
  
    // evaluation of the last read
    logic       kind_changed;
-@@ -478,17 +497,17 @@
+@@ -478,17 +499,17 @@
    logic [1:0] search_word_way;
    logic [1:0] search_word_use;
  
@@ -265,7 +267,7 @@ diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
        search_word_way = result_victim;
      end else if (result_match && !kind_changed) begin
        search_word_valid = result_use != 2'd3;
-@@ -605,13 +624,16 @@
+@@ -605,13 +626,16 @@
            search_request <= !search_stop;
          end
        end else begin
@@ -283,7 +285,7 @@ diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
      if (!busy) begin
        step <= search ? search_first : 4'd2;
        step_target <= search ? record.walk_limit : target_step;
-@@ -639,7 +661,7 @@
+@@ -639,7 +663,7 @@
      end else if (searching) begin
        // a known step read again keeps the prediction's record
        for (int i = 1; i <= 12; i++) begin
@@ -292,7 +294,7 @@ diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
            step_records[i] <= '{
              provider:  search_record.provider,
              counter:   search_record.counter,
-@@ -651,18 +673,20 @@
+@@ -651,18 +675,20 @@
          end
        end
        if (search_evaluate) begin
@@ -315,7 +317,7 @@ diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
      if (search_presented) begin
        result_hit <= search_record.btb_hit;
        result_indirect <= search_kind[1];
-@@ -673,6 +697,10 @@
+@@ -673,6 +699,10 @@
      end
    end
  
@@ -326,7 +328,7 @@ diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
    // search read request
    // The block cycle and each evaluation keep only the step's address and
    // history, and the index set is hashed from them while the read waits, like
-@@ -683,7 +711,7 @@
+@@ -683,7 +713,7 @@
    logic [47:0] search_history;
    search_set_t search_set;
  
@@ -335,7 +337,7 @@ diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
    assign search_constant = step_constant(search_next_step);
  
    always_ff @(posedge clk) begin
-@@ -699,6 +727,7 @@
+@@ -699,6 +729,7 @@
    assign search_set = search_index(search_address, search_history);
  
    assign search_slot = step_slot;
@@ -343,7 +345,7 @@ diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
    assign search_target = step_branch_target;
    assign search_bank = search_set.bank;
    assign search_btb_row = search_set.btb_row;
-@@ -721,13 +750,13 @@
+@@ -721,13 +752,13 @@
    slot_write_t          slot_not_taken_write [8];
    slot_write_t          slot_write [8];
  
@@ -359,7 +361,7 @@ diff -ruN a/rtl/bpu_update.sv b/rtl/bpu_update.sv
          step_entry = step_records[i];
        end
      end
-@@ -745,7 +774,7 @@
+@@ -745,7 +776,7 @@
      for (int s = 0; s < 8; s++) begin
        if (training) begin
          slot_train[s] = step_slot == 3'(s);
