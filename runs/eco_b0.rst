@@ -2,139 +2,223 @@ Revision B0 on the routed A0 database
 =====================================
 
 B0 is made by ``make b0``: the RTL patch ``eco/b0_rtl.patch`` is applied to
-a copy in ``build/b0/rtl`` and synthesized with A0's script and settings,
+a copy in ``build/b0/rtl``, beside copies of the model and the testbench
+with their own patches, and synthesized with A0's script and settings.
 ``scripts/eco_patch.py`` finds what the routed A0 netlist must gain, and
 ``flow/eco_b0.tcl`` makes that change on a copy of A0's final database. The
 flow's own final report and GDS merge then write B0's ``6_final`` files in
-``build/b0/flow``. The run recorded here used ``THREADS=3`` on an A0 built
-from commit 85007c7 with the flow settings of the working tree at that
-time, because the final A0 was not built yet. Its figures are estimates in
-the sense of the other runs: the macros have typical-only views.
+``build/b0/flow``. The runs recorded here start from the final A0 in
+``build/flow`` (setup 103.1 ps, hold 19.3 and 12.3 ps at SS and FF, loop
+112.4 ps, B0 join 175.5 ps) with ``THREADS=4`` and, while the equivalence
+checks ran beside them, ``THREADS=1``. B0 targets now read A0's final
+results by their dates, so that another thread count never lays A0 out
+again. The figures are estimates in the sense of the other runs, because
+the macros have typical-only views.
 
-The patch
----------
+The first run, on a development A0, missed setup at SS by 167 ps on the
+training registers behind the aliased detect of a search read, which the
+patch took straight into ``step``, ``step_target`` and the result registers
+in the read's decide cycle.
 
-Synthesis of B0 restructures much of the design that the change does not
-touch, so the patch is not taken from a netlist difference. Both netlists
-are simulated on the same random states of their registers, macro outputs
-and input ports, and every B0 net that a routed net already carries is
-taken from there. Three parts of the change are seen too rarely by random
-states, because they sit behind a tag compare, and are made by rule:
+Search reads
+------------
 
-- Each BTB macro's valid bit is joined with its two kind bits and the alias
-  term in one OA31 beside the loads that reach a macro input, as in the
-  trial of the join. The alias term is built from register outputs alone.
-- The sinks behind the aliased detect of a walk step and of a search read
-  are switched by that detect, one select for each routed data net.
-- The detect reads the stored compare through copies of the joined way-hit
-  gates on the stored valid bit.
+The detect of an aliased search read is now registered in its decide cycle
+(``u_update.result_aliased``, beside ``result_hit``), as the Asterion-BPU
+specification (section Revision B0) describes. In the evaluation cycle the
+read is then evaluated as a read of the step before it that hit another
+indirect target at the search's limit. The evaluation reads ``step``,
+``step_target``, ``result_hit`` and ``result_indirect`` through views that
+differ from the registers only in that cycle (``step`` and the limit become
+``step - 1``, the hit and kind bits become 1), so A0's evaluation logic
+serves unchanged. The search stops, and the word goes to the least-used of
+steps 1 to ``i - 1`` with use count 1. Synthesis restructures the whole
+evaluation when the limit is muxed inside it, which cost 937 cells in a
+first attempt, so the patch script gained a ``--view`` option that moves
+the routed readers of a register onto a copy of its view and leaves the
+scan path on the register. The B0 testbench passes on the patched RTL
+(all twelve runs), and the ``search`` and ``walks`` runs fail with the
+register tied low.
 
-The RTL writes the training side so that A0's rules serve: an aliased
-stall is recorded as a stall at the limit one step earlier, and an aliased
-search read is evaluated as a limit read of the step before it. The
-Asterion-BPU specification (section Revision B0) describes the record as a
-stall on a miss with the hit bit of step ``k`` set, and lists a fourth
-register for the search. Both give the same training and the same ports,
-but the text must follow the RTL before sign-off. B0 needs three registers here: the walk sample and
-``CTRL.alias_check`` on the two spares, and the held write bit
-``u_cfg.w_alias_check`` as the one added flop.
+The alias term, ``(walk_sample & walk_step) | (alias_check & search_presented
+& step != 1)``, arrived at the joins 300 ps after the macros' valid bits,
+through an OAI32xp33 and gates placed beside their loads at both ends of
+the die:
 
 .. code-block:: text
 
-   alias term alias_step from 14 cells
-   u_walk.step_aliased built with 76 cells, 80 sinks behind it rebuilt
-   u_walk.step_aliased switches 80 sinks through 5 selects, with 9 cells
-   u_update.read_aliased built with 53 cells, 10 sinks behind it rebuilt
-   u_update.read_aliased switches 10 sinks through 10 selects, with 13 cells
-   95 loop nets read by new cells through a buffer beside the driver
+   u_walk.block_lookup$_SDFF_PP1_/QN (SDFHx1_ASAP7_75t_L)   411.53
+   b0_cell_82/Y (OAI32xp33_ASAP7_75t_SL)                     578.72  slew 229.56
+   b0_cell_84/Y (INVx4_ASAP7_75t_SL)                          677.70  fanout 8
+   b0_join_92/Y (OA31x2_ASAP7_75t_SL)                         738.21
+   u_update.step_ways[8]$_DFFE_PP_/D                         1380.43  slack -106.91
 
-The first placements put the detect logic at the middle of its pins, and
-its loads on loop nets cost the redirect loop 80 ps. Loop nets that new
-cells read now feed them through a buffer beside the driver, unless every
-reader stands within 15 um of it (22 such buffers were dropped). The router's
-setup repair, even held to sizing and buffering, resized and moved up to 767
-of A0's cells, so it is not used; hold buffers are placed at the data pins
-that the change drives.
+A search read of a later step now has a register of its own,
+``u_walk.later_search_presented``, set beside ``search_presented`` (the step
+of a waiting read stands still until its evaluation), so the term is one
+gate from registers. Its gates stand together at the middle of the joins,
+and they and the views take the largest size of their kind.
 
 Layout
 ------
 
-The new ``cfg_clk`` flop ``u_cfg.w_alias_check$_DFFE_PP_`` hangs on the leaf
-net ``clknet_0__10925_`` and stands in chain 0 behind
-``u_cfg.walk_limit[3]``. Chain 0 then held two flops more than chain 7, so
-six clk flops each moved one chain east by their scan inputs alone, behind
-a flop of their own leaf, and the chains hold 1,220 flops, one chain 1,219.
-The spare flops are renamed to the registers they become,
-``u_walk.walk_sample$_DFFE_PP_`` and ``u_cfg.alias_check$_SDFFE_PP0P_``.
+A loop tap, the buffer that shields a loop net from the new readers, now
+stays only where a reader stands more than 15 um from the driver and A0 left
+the net under 150 ps at SS. That drops 76 of the 101 taps, and the loop
+keeps 54.0 ps. New flops are SDFHx2, since the aliased result drives the
+views.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - A0
-     - B0
+     - B0, first run (development A0)
+     - B0, last run
    * - setup WNS at SS, ps
      - 103.1
      - -167.2
+     - -53.5
    * - setup TNS at SS, ps
      - 0
-     - -2,167.8 (68 endpoints)
+     - -2,167.8
+     - -4,847.3
    * - hold WNS at SS and FF, ps
      - 19.3, 12.3
      - 19.8, 12.1
+     - 20.1, 12.0
    * - redirect loop at SS, ps
      - 112.4
      - 81.4
+     - 54.0
    * - worst path through a way-valid join at SS, ps
      - 175.5
      - 146.4
+     - 130.6
    * - slew, capacitance and fanout violations
+     - 0
      - 0
      - 0
    * - router violations
      - 0
      - 0
+     - 0
+   * - global route overflow, tracks
+     - 0
+     -
+     - 1
    * - cells added, moved (``make b0_budget``, limit 300)
      -
      - 276, 5
+     - 245, 0
    * - cells removed, renamed, resized
      -
+     - 13, 2, 0
      - 13, 2, 0
    * - spare gates used, repair buffers, hold buffers
      -
      - 22, 16, 2
-   * - fill and taps added, removed
+     - 22, 13, 2
+   * - fill and taps added, removed (apart from the limit)
      -
      - 379, 248
+     - 276, 217
 
-The B0 path costs 29 ps on the join, as the trial measured. The loop keeps
-its 50 ps. Setup misses on the sinks that the detects switch, whose paths
-run from the macros through the stored compare, the detect and a select:
+Setup still misses on the paths from the aliased result through the views,
+into the BTB write queue (``btb_write``, ``queue_second``) and into the
+write pins of the direction tables:
 
 .. code-block:: text
 
-   u_update.step_target[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1272.99 1440.22 -167.23 (VIOLATED)
-   u_update.step[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1273.78 1424.94 -151.16 (VIOLATED)
+   u_direction.u_t2_hi.u_macro/wen_in (fakeregfile_128x64)    -53.54
+   u_update.btb_write[72]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)     -51.33
+   u_direction.u_t3_hi.u_macro/wdata_in[30] (fakeregfile_128x64) -45.93
 
-The scan shift simulation of the routed B0 netlist passes
-(``make b0_scan_sim``: 9,897 scan_out bits and 322,047 flop states). The
-budget check fails on ``tests/cases/eco_moved_cells.py``, which moves 301
-logic cells by one site (``added_and_moved 301 of 300``).
+The in-flight record bits behind the walk's aliased detect, which failed by
+146 ps while the detect's gates were A0's LVT sizes of synthesis, now meet.
+The global route overflow is one gcell edge on M2 or M3 near (99, 76) um
+over its adjusted capacity by one track, which detailed routing cleared.
+``make b0_report`` now reads B0's own router violation and congestion
+reports and fails on the setup miss and on that overflow.
+
+Registers and names for the frozen table
+----------------------------------------
+
+B0 ends with five registers, not the four of the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - cell, leaf net, chain
+   * - walk sample
+     - ``clk``
+     - spare ``spare_decision_flop``, renamed ``u_walk.walk_sample$_DFFE_PP_``
+   * - ``CTRL.alias_check``
+     - ``cfg_clk``
+     - spare ``spare_configuration_flop``, renamed ``u_cfg.alias_check$_SDFFE_PP0P_``
+   * - bit 8 of the held write data
+     - ``cfg_clk``
+     - new ``u_cfg.w_alias_check$_DFFE_PP_`` on ``clknet_0__10925_``, chain 0 behind ``u_cfg.walk_limit[3]$_SDFFE_PP1P_``
+   * - search read aliased, for its evaluation cycle
+     - ``clk``
+     - new ``u_update.result_aliased$_SDFF_PP0_`` on ``clknet_leaf_2_clk``, chain 6 behind ``u_update.search_address[40]$_DFFE_PP_``
+   * - search read of step 2 or later presented
+     - ``clk``
+     - new ``u_walk.later_search_presented$_SDFF_PP0_`` on ``clknet_leaf_5_clk``, chain 7 behind ``u_update.step_history[10]$_DFFE_PP_``
+
+The three new flops are the added clock sinks. Their scan inputs come from
+the flops named above, and the flops behind them take their scan inputs
+from the new flops: ``u_cfg.walk_limit[2]$_SDFFE_PP1P_``,
+``u_update.search_address[30]$_DFFE_PP_`` and
+``u_update.step_history[12]$_DFFE_PP_``. No other scan input moves, since
+the two ``clk`` flops fill the two short chains (1,221 flops in chain 0,
+1,220 in the others). The leaf nets and chain places are those of the last
+run and follow the placement of each run.
+
+The A0 cells that the change removes are ``_45991_``, ``_45992_``,
+``_48580_``, ``hold13405``, ``rebuffer3084``, ``rebuffer3160``,
+``rebuffer3248``, ``rebuffer3310``, ``_45042_``, ``_45044_``, ``_48570_``,
+``_48568_`` and ``rebuffer781``. The spare gates that it connects are
+``spare_decision_aoi21x1_1``, ``spare_decision_aoi22x1_0`` to ``_2``,
+``spare_decision_invx2_0`` to ``_3``, ``spare_decision_nand2x1_0`` to
+``_3``, ``spare_decision_nor2x1_0`` to ``_3``,
+``spare_configuration_invx2_0`` and ``_3``,
+``spare_configuration_nand2x1_3`` and ``spare_configuration_nor2x1_0``,
+``_2`` and ``_3``.
+
+An aliased stall is recorded as a stall at the walk's limit one step
+earlier: the in-flight entry of a walk that stalls on an aliased step ``k``
+holds ``steps`` ``k - 1`` and ``stall_on_miss`` clear, with ``stall`` set
+and the ports unchanged, so training puts the target at the least-used of
+steps 1 to ``k - 1`` by A0's rule for a walk that reached its limit. No hit
+bit of the step record is set. An aliased search read is recorded in
+``u_update.result_aliased`` and evaluated as described above.
 
 What failed or went unchecked
 -----------------------------
 
-- Setup at SS misses by 167 ps on 68 endpoints. The detect paths need
-  their cells sized and placed for time, or a register before the switch.
-- The equivalence check of the routed B0 netlist with the patched RTL
-  (``make b0_equivalence``) ends INCONCLUSIVE after 8 minutes. With every
-  register paired by name, it reports 11,008 points that differ from free
-  register states, the first at ``u_btb.u_bank0_way0.u_macro/we_in``, and
-  no trace at a port. The testbench's ``training``, ``axi``, ``walk_limit``
-  (64 aliased steps), ``resets`` and ``workload`` runs pass on the routed
-  netlist against the B0 model. ``walks`` and ``search`` fail with the A0
-  RTL as well, at the same cycles, so they say nothing of B0.
-- ``make b0_report`` stops after the timing part, because the final report
-  reads the global routing log of the A0 flow, which B0's folder lacks.
-- The run is on a development build of A0. The ECO must run again on the
-  final A0, and the sign-off of B0 has not been run.
+- Setup at SS misses by 53.5 ps (TNS -4,847 ps). The views add about 150 ps
+  ahead of A0's evaluation logic. The direction write paths need no view,
+  since training reads the registers in the RTL, but A0 shares gates of the
+  step decode between training and evaluation, so the script moves them
+  too. The next run should copy such shared gates for the evaluation side,
+  and take ``step - 1`` from a register loaded with ``step``.
+- The loop keeps 54.0 ps, 4 ps above its limit, after the taps were thinned.
+- ``make b0_equivalence`` ends INCONCLUSIVE (exit 2) after 12 minutes with
+  the reset named and A0's synthesis stages as hints, as it did with B0's
+  stages: "no relation between the registers was found", 11,009 points
+  differ from free register states, the first at
+  ``u_btb.u_bank0_way0.u_macro.we_in``, and no trace reaches a port. The
+  same job proves the routed A0 against A0's RTL in 20 seconds, so the cause
+  lies in the patched netlist and was not found.
+- ``make b0_a0_equivalence`` fails with ``s_axi_wdata[8]`` alone held low:
+  the designs differ at ``s_axi_rdata[8]`` in frame 12, since the resets do
+  not reach the ``cfg_clk`` flops while ``cfg_clk_en`` is free, and the ID
+  register's revision field differs by design. With ``cfg_clk_en`` held high
+  and ``s_axi_araddr[2]`` held high, which leaves ID and STATUS unread, it
+  ends INCONCLUSIVE after 700 s with the same message. It has not been seen
+  to fail on ``tests/cases/change_gate.py``.
+- The scan shift simulation, the cycle match and the shift-mode timing of
+  the last B0 layout were not run, nor was the B0 sign-off.
