@@ -124,8 +124,8 @@ run named here that does not exist yet is listed as open in the README.
    * - D14
      - B0's new flop against the frozen clock tree.
      - minor
-     - B0 needs four registers (B2). The two spare scan flops placed in A0
-       serve as the walk sample and ``CTRL.alias_check``, and the two new
+     - B0 needs five registers (B2). The two spare scan flops placed in A0
+       serve as the walk sample and ``CTRL.alias_check``, and the three new
        flops join existing leaf nets of ``clk`` and ``cfg_clk`` and existing
        chains, each listed as an added sink with its reason.
      - B0 sign-off, check ``frozen``
@@ -316,8 +316,8 @@ review of walk retraining's search.
        data register holds only the bits A0 uses, and training must keep
        the aliased result of a search read for its evaluation cycle.
      - minor
-     - The specification lists four registers with their clocks and
-       chains. Two are new flops on existing leaf nets, listed as added
+     - The specification lists five registers with their clocks and
+       chains. Three are new flops on existing leaf nets, listed as added
        sinks.
      - B0 sign-off, check ``frozen``; scan shift simulation of the B0
        netlist

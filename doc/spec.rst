@@ -800,11 +800,11 @@ new register inputs, and the B0 run reports it.
 
 Walk. A walk stalls at an aliased step ``k`` as at a BTB miss (section
 Prediction), and the ports show the same prediction. Its in-flight entry
-records the stall on a miss, and the record of step ``k`` has its BTB hit bit
-set, with way, use count and signature zero. A0 never records a hit at a step
-that stalled on a miss, so this pair marks an aliased stall, and the
-in-flight table needs no new field. Training counts that step neither as a
-hit nor as a miss.
+records the walk as one that stalled at its limit one step earlier: steps
+``k - 1``, the stall set and the stall on a miss clear. Training then puts the
+target at the least-used of steps 1 to ``k - 1`` by the rule for a walk that
+stalled at its limit, after a search when a candidate comes first, and the
+in-flight table needs no new field. Step ``k`` itself is never trained.
 
 Training. An aliased step is unusable for training: no BTB word is written
 into its set, and its direction rows are not trained. A miss there would put
@@ -820,9 +820,10 @@ aliased one, into that step's way with use count 1:
   signature (section Training).
 * When a search read finds step ``i`` aliased, the search stops there, and
   ``m`` is the least-used of steps 1 to ``i - 1``, from the prediction's
-  records for known steps and the search reads' for the others. The read
-  tells the training logic, beside the record of section Training, whether
-  the step is aliased.
+  records for known steps and the search reads' for the others. The read's
+  aliased result is registered in its decide cycle and acts in the cycle that
+  evaluates the read, where the read counts as a read of step ``i - 1`` that
+  hit another target at the search's limit.
 
 The guarantee that no walk retraining replaces a live conditional entry holds
 when a prediction and its training see the same value of the bit. A step
@@ -850,7 +851,7 @@ Implementation. Spare cells (inverters, NAND, NOR, AOI and XOR gates, and a
 spare scan flop) are placed in A0 beside the decision logic and beside the
 configuration registers. The spare flop beside the decision logic is clocked
 by ``clk`` and the one beside the configuration registers by ``cfg_clk``. Both
-stand in scan chains with their data input tied low in A0. B0 needs four
+stand in scan chains with their data input tied low in A0. B0 needs five
 registers:
 
 .. list-table::
@@ -869,6 +870,10 @@ registers:
      - ``cfg_clk``
      - new, on a ``cfg_clk`` leaf net, at the tail of chain 0
    * - search read aliased, for the cycle that evaluates the read
+     - ``clk``
+     - new, on a ``clk`` leaf net, in the shortest chain
+   * - search read of step 2 or later presented, which gates the bit into
+       the alias step in the read's decide cycle
      - ``clk``
      - new, on a ``clk`` leaf net, in the shortest chain
 
