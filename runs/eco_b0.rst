@@ -203,8 +203,10 @@ What failed or went unchecked
   ahead of A0's evaluation logic. The direction write paths need no view,
   since training reads the registers in the RTL, but A0 shares gates of the
   step decode between training and evaluation, so the script moves them
-  too. The next run should copy such shared gates for the evaluation side,
-  and take ``step - 1`` from a register loaded with ``step``.
+  too. The next run should copy such shared gates for the evaluation side.
+  A register for ``step - 1``, which would make each view one gate, was
+  tried and not kept: the patch script then rebuilt the direction tables'
+  write logic, 2,636 cells, and setup fell to -664.8 ps.
 - The loop keeps 54.0 ps, 4 ps above its limit, after the taps were thinned.
 - ``make b0_equivalence`` ends INCONCLUSIVE (exit 2) after 12 minutes with
   the reset named and A0's synthesis stages as hints, as it did with B0's
@@ -220,5 +222,7 @@ What failed or went unchecked
   and ``s_axi_araddr[2]`` held high, which leaves ID and STATUS unread, it
   ends INCONCLUSIVE after 700 s with the same message. It has not been seen
   to fail on ``tests/cases/change_gate.py``.
-- The scan shift simulation, the cycle match and the shift-mode timing of
-  the last B0 layout were not run, nor was the B0 sign-off.
+- The scan shift simulation of the last B0 layout passes (``make
+  b0_scan_sim``: chains of 1,221 and 1,220 flops, 9,911 scan_out bits and
+  322,113 flop states). The cycle match, the testbench on the routed B0
+  netlist and the shift-mode timing were not run, nor was the B0 sign-off.
