@@ -1,11 +1,10 @@
 #!/bin/bash
-# the whole sign-off of A0 from a clean checkout: make signoff
+# the whole sign-off of A0 and B0 from a clean checkout: make signoff
 
 set -u
 cd "$(dirname "$0")/.."
 root=$PWD
 logs=build/signoff_steps
-config=signoff/asterion_bpu.toml
 threads=${THREADS:-8}
 start=$SECONDS
 
@@ -16,52 +15,80 @@ mkdir -p "$logs"
 
 source scripts/steps.sh
 
-# RTL to GDS
+# one whole sign-off run; $(1) step name, $(2) configuration
+signoff_step() {
+    local name=$1 config=$2 code=0
+    signoff run "$config" -j "$threads" > "$logs/$name.log" 2>&1 || code=$?
+    judge_verdict "$name" "$logs/$name.log" "$code"
+}
+
+# make steps that need a layout, or fail as not run
+layout_steps() {
+    local layout=$1
+    shift
+    for step in "$@"; do
+        if [[ $layout != 0 ]]; then
+            result "$step" fail "not run, the layout did not reach GDS"
+        else
+            run_step "$step" make "$step" THREADS="$threads"
+            report_step "$step"
+        fi
+    done
+}
+
+# A0: RTL to GDS, hand-off views afresh, the sign-off command
 run_step final make final THREADS="$threads"
 report_step final
-layout=$(cat "$logs/final.code")
-
-# hand-off views, written afresh, and the sign-off command
-verdict="SIGNOFF (not run)"
-if [[ $layout == 0 ]]; then
+a0=$(cat "$logs/final.code")
+if [[ $a0 == 0 ]]; then
     rm -rf build/handoff
     run_step handoff make handoff THREADS="$threads"
     report_step handoff
-
-    code=0
-    signoff run "$config" -j "$threads" > "$logs/signoff.log" 2>&1 || code=$?
-    judge_verdict signoff "$logs/signoff.log" "$code"
-    verdict=$(grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -1)
-    verdict=${verdict:-"SIGNOFF (no verdict, exit $code)"}
+    signoff_step signoff signoff/asterion_bpu.toml
 else
-    for step in handoff signoff; do
-        result "$step" fail "not run, the layout did not reach GDS"
-    done
+    result handoff fail "not run, the layout did not reach GDS"
+    result signoff fail "not run, the layout did not reach GDS"
 fi
 
-# simulator runs of the RTL
-for step in sim sim-x; do
+# simulator runs of the RTL, the bench with three seeds
+for step in sim-seeds sim-x; do
     run_step "$step" make "$step"
     report_step "$step"
 done
 
-# The project's checks of the layout, the trial of the B0 join included,
+# The project's checks of the A0 layout, the trial of the B0 join included,
 # since A0 is accepted only when that trial keeps the loop's margin
-for step in floorplan_check cell_count slvt_share clock_report equivalence_routed scan_sim eco_trial; do
-    if [[ $layout != 0 ]]; then
-        result "$step" fail "not run, the layout did not reach GDS"
-    elif ! grep -qE "^$step:" Makefile tools/*.mk; then
-        result "$step" fail "not run, no make target $step"
-    else
-        run_step "$step" make "$step" THREADS="$threads"
-        report_step "$step"
-    fi
-done
+layout_steps "$a0" floorplan_check cell_count slvt_share clock_report equivalence_routed scan_sim eco_trial
+
+# B0: the change on A0's routed database, its views and its sign-off
+if [[ $a0 == 0 ]]; then
+    run_step b0 make b0 THREADS="$threads"
+    report_step b0
+    b0=$(cat "$logs/b0.code")
+else
+    result b0 fail "not run, the A0 layout did not reach GDS"
+    b0=1
+fi
+if [[ $b0 == 0 ]]; then
+    rm -rf build/handoff_b0
+    run_step b0_handoff make b0_handoff THREADS="$threads"
+    report_step b0_handoff
+    signoff_step b0_signoff signoff/asterion_bpu_b0.toml
+else
+    result b0_handoff fail "not run, B0 was not made"
+    result b0_signoff fail "not run, B0 was not made"
+fi
+layout_steps "$b0" b0_report b0_budget b0_floorplan_check b0_slvt_share b0_clock_report b0_scan_sim \
+    b0_equivalence b0_a0_equivalence
+
+# the workload on the RTL and the routed netlists, against the model
+run_step cycle_match make cycle_match
+report_step cycle_match
 
 echo
 echo "summary, logs in $root/$logs"
 printf '%s\n' "${summary[@]}"
-echo "$verdict"
+grep -h -E '^SIGNOFF ' "$logs/signoff.log" "$logs/b0_signoff.log" 2>/dev/null | sed 's/^/verdict /'
 echo "time $(( (SECONDS - start) / 60 )) min $(( (SECONDS - start) % 60 )) s"
 if [[ ${#open[@]} -gt 0 ]]; then
     echo "open items among the passed: ${open[*]}"
