@@ -31,7 +31,9 @@ indirect target at the search's limit. The evaluation reads ``step``,
 ``step_target``, ``result_hit`` and ``result_indirect`` through views that
 differ from the registers only in that cycle (``step`` and the limit become
 ``step - 1``, the hit and kind bits become 1), so A0's evaluation logic
-serves unchanged. The search stops, and the word goes to the least-used of
+serves unchanged. Every reader takes the views, the registers' holds
+included, because A0's logic shares the step decode between the
+evaluation and training. The search stops, and the word goes to the least-used of
 steps 1 to ``i - 1`` with use count 1. Synthesis restructures the whole
 evaluation when the limit is muxed inside it, which cost 937 cells in a
 first attempt, so the patch script gained a ``--view`` option that moves
@@ -199,14 +201,17 @@ bit of the step record is set. An aliased search read is recorded in
 What failed or went unchecked
 -----------------------------
 
-- Setup at SS misses by 53.5 ps (TNS -4,847 ps). The views add about 150 ps
-  ahead of A0's evaluation logic. The direction write paths need no view,
-  since training reads the registers in the RTL, but A0 shares gates of the
-  step decode between training and evaluation, so the script moves them
-  too. The next run should copy such shared gates for the evaluation side.
-  A register for ``step - 1``, which would make each view one gate, was
-  tried and not kept: the patch script then rebuilt the direction tables'
-  write logic, 2,636 cells, and setup fell to -664.8 ps.
+- Setup at SS misses by 53.5 ps (TNS -4,847 ps). Every reader of the four
+  registers takes the views, their holds included, and the decrement and
+  select of the step's view add about 150 ps ahead of A0's logic, on the
+  training paths to the direction tables as well as on the evaluation. A
+  patch in which training and the holds read the registers was tried and
+  not kept: A0 shares gates of the step decode between training and
+  evaluation, so the script rebuilt the direction tables' write logic
+  (2,812 cells) and setup fell to -627.8 ps. The same happened with a
+  register for ``step - 1`` (2,636 cells, -664.8 ps). The next run should
+  copy the shared decode gates for the evaluation side, so that training
+  can read the registers.
 - The loop keeps 54.0 ps, 4 ps above its limit, after the taps were thinned.
 - ``make b0_equivalence`` ends INCONCLUSIVE (exit 2) after 12 minutes with
   the reset named and A0's synthesis stages as hints, as it did with B0's
