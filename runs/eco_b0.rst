@@ -33,8 +33,8 @@ differ from the registers only in that cycle (``step`` and the limit become
 ``step - 1``, the hit and kind bits become 1), so A0's evaluation logic
 serves unchanged. Every reader takes the views, the registers' holds
 included, because A0's logic shares the step decode between the
-evaluation and training. The search stops, and the word goes to the least-used of
-steps 1 to ``i - 1`` with use count 1. Synthesis restructures the whole
+evaluation and training. The search stops, and the word goes to the
+least-used of steps 1 to ``i - 1`` with use count 1. Synthesis restructures the whole
 evaluation when the limit is muxed inside it, which cost 937 cells in a
 first attempt, so the patch script gained a ``--view`` option that moves
 the routed readers of a register onto a copy of its view and leaves the
