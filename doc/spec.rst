@@ -823,7 +823,10 @@ aliased one, into that step's way with use count 1:
   records for known steps and the search reads' for the others. The read's
   aliased result is registered in its decide cycle and acts in the cycle that
   evaluates the read, where the read counts as a read of step ``i - 1`` that
-  hit another target at the search's limit.
+  hit another target at the search's limit. Every reader of the search's step,
+  its limit and the result's hit and kind bits, the registers' own holds
+  included, takes them through views that differ from the registers only in
+  that cycle.
 
 The guarantee that no walk retraining replaces a live conditional entry holds
 when a prediction and its training see the same value of the bit. A step
