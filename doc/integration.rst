@@ -75,8 +75,33 @@ manual. Three of them shape their design:
   full, so a fetch unit that stops taking predictions while the branch unit
   waits for ``resolve_ready`` does not stall the two for good.
 
+Revision B0
+-----------
+
+B0 differs from A0 in its function alone. Its pins, their order and shapes,
+the outline, the macros, the clock tree and the power grid are A0's, so its
+LEF abstract equals A0's and a floorplan made for A0 takes B0 unchanged.
+``make b0_handoff`` writes B0's views into ``build/handoff_b0/`` in the same
+way as A0's, from the database that ``make b0`` leaves in ``build/b0/flow``.
+Its netlists, Liberty and SPEF differ from A0's where the change added
+cells, and its timing model is written from the same constraints.
+
+For software and the clock controller, B0 differs in two register fields:
+
+* ``ID[7:0]`` reads 0x01 in B0 and 0x00 in A0.
+* ``CTRL.alias_check`` (bit 8) is writable in B0 and reads zero in A0.
+
+The alias rule holds only for a prediction and its training that see the
+same value of the bit. Set the bit once after ``s_axi_aresetn`` and before
+the first fetch request, and read ``ID[7:0]`` first to tell the revisions
+apart. After scan shift the bit holds whatever was shifted in, and
+``rst_n`` alone leaves it there, so assert both resets after scan.
+
 Checks
 ------
 
 ``make equivalence_routed`` proves the logical netlist equal to the RTL with
 ``scan_en`` held low and ``scan_out`` taken off both sides.
+``make b0_equivalence`` does the same for B0 against the patched RTL, and
+``make b0_a0_equivalence`` compares the routed B0, with the bit held clear,
+against the routed A0.
