@@ -68,7 +68,7 @@ A loop tap, the buffer that shields a loop net from the new readers, now
 stays only where a reader stands more than 15 um from the driver and A0 left
 the net under 150 ps at SS. That drops 76 of the 101 taps, and the loop
 keeps 54.0 ps. New flops are SDFHx2, since the aliased result drives the
-views.
+views; the swaps below make ``u_update.result_aliased`` an SLVT SDFHx2.
 
 .. list-table::
    :header-rows: 1
@@ -76,28 +76,35 @@ views.
    * - figure
      - A0
      - B0, first run (development A0)
+     - B0, before the swaps
      - B0, last run
    * - setup WNS at SS, ps
      - 103.1
      - -167.2
      - -53.5
+     - 1.5
    * - setup TNS at SS, ps
      - 0
      - -2,167.8
      - -4,847.3
+     - 0
    * - hold WNS at SS and FF, ps
      - 19.3, 12.3
      - 19.8, 12.1
+     - 20.1, 12.0
      - 20.1, 12.0
    * - redirect loop at SS, ps
      - 112.4
      - 81.4
      - 54.0
+     - 54.0
    * - worst path through a way-valid join at SS, ps
      - 175.5
      - 146.4
      - 130.6
+     - 130.6
    * - slew, capacitance and fanout violations
+     - 0
      - 0
      - 0
      - 0
@@ -105,30 +112,48 @@ views.
      - 0
      - 0
      - 0
+     - 0
    * - global route overflow, tracks
      - 0
      -
      - 1
+     - 1
+   * - SLVT share of cells, % (limit 32)
+     - 8.3
+     -
+     - 8.8
+     - 8.9
    * - cells added, moved (``make b0_budget``, limit 300)
      -
      - 276, 5
+     - 245, 0
      - 245, 0
    * - cells removed, renamed, resized
      -
      - 13, 2, 0
      - 13, 2, 0
+     - 13, 2, 23
+   * - added, moved and resized together
+     -
+     - 281
+     - 245
+     - 268
    * - spare gates used, repair buffers, hold buffers
      -
      - 22, 16, 2
+     - 22, 13, 2
      - 22, 13, 2
    * - fill and taps added, removed (apart from the limit)
      -
      - 379, 248
      - 276, 217
+     - 276, 217
 
-Setup still misses on the paths from the aliased result through the views,
-into the BTB write queue (``btb_write``, ``queue_second``) and into the
-write pins of the direction tables:
+Before the swaps below, setup missed on the paths from the step register
+through the views (247 of the 284 failing endpoints start at
+``u_update.step[0]``, 36 at ``u_walk.block_lookup`` through the alias term),
+into the BTB write queue (``btb_write``, ``queue_second``, ``step_ways``)
+and into the write pins of the direction tables:
 
 .. code-block:: text
 
@@ -136,12 +161,53 @@ write pins of the direction tables:
    u_update.btb_write[72]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)     -51.33
    u_direction.u_t3_hi.u_macro/wdata_in[30] (fakeregfile_128x64) -45.93
 
+Threshold voltage swaps
+-----------------------
+
+The closing script now swaps cells of the failing paths from LVT to the SLVT
+twin of the same size (``swapMaster``), on the timing of the ECO's own
+extraction at SS after the hold buffers. The twin has the same footprint and
+pins, so no cell moves and no wire changes. Each round takes the two cells in
+which the failing paths spend the most time, each path weighted by its miss;
+a start flop counts from its clock pin, since A0's x1 step flop alone takes
+112 ps from its clock on the worst path. A swap stays only where hold through
+the cell keeps 5 ps at SS and FF. Twelve rounds swapped 24 cells and none was
+refused:
+
+.. code-block:: text
+
+   [INFO FLW-0053] swap round 1: 2 cells, setup -35.2 ps at slow
+   [INFO FLW-0053] swap round 6: 12 cells, setup -16.2 ps at slow
+   [INFO FLW-0053] swap round 12: 24 cells, setup 1.5 ps at slow
+   [INFO FLW-0054] vt swaps: 24 cells, setup 1.5 ps at slow, hold 19.8 and
+     12.5 ps at slow and fast, loop 54.0 ps from 54.0, slew, capacitance and
+     fanout violations 0 from 0
+
+The 24 are A0's flops ``u_update.step[0]``, ``step[1]`` and
+``u_walk.block_lookup``, the new flop ``u_update.result_aliased`` (counted
+as added), the buffers ``rebuffer1276``, ``1277``, ``1271``, ``738``,
+``8009`` and ``10488``, and the gates ``_31416_``, ``_34452_``,
+``_34471_``, ``_34491_``, ``_34493_``, ``_34522_``, ``_34596_``,
+``_36020_``, ``_36554_``, ``_38155_``, ``_38193_``, ``_43549_``,
+``remap11733`` and ``remap12150``. ``make b0_budget`` counts 23 resized,
+so added, moved and resized come to 268. A first trial that left flops out
+swapped 94 cells and stuck at -8.0 ps: both remaining paths were SLVT but
+for their start flops, ``step[0]`` into ``u_t2_hi`` ``wen_in`` and
+``block_lookup`` (175 ps from its clock into 20.8 fF) into
+``result_aliased``. The final report of the last run:
+
+.. code-block:: text
+
+   u_direction.u_t2_hi.u_macro/wen_in (fakeregfile_128x64)      1.52 (MET)
+   u_update.step_ways[22]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)       2.31 (MET)
+   u_direction.u_t3_hi.u_macro/wen_in (fakeregfile_128x64)      2.66 (MET)
+
 The in-flight record bits behind the walk's aliased detect, which failed by
 146 ps while the detect's gates were A0's LVT sizes of synthesis, now meet.
 The global route overflow is one gcell edge on M2 or M3 near (99, 76) um
 over its adjusted capacity by one track, which detailed routing cleared.
 ``make b0_report`` now reads B0's own router violation and congestion
-reports and fails on the setup miss and on that overflow.
+reports and fails on that overflow.
 
 Registers and names for the frozen table
 ----------------------------------------
@@ -201,17 +267,24 @@ bit of the step record is set. An aliased search read is recorded in
 What failed or went unchecked
 -----------------------------
 
-- Setup at SS misses by 53.5 ps (TNS -4,847 ps). Every reader of the four
-  registers takes the views, their holds included, and the decrement and
-  select of the step's view add about 150 ps ahead of A0's logic, on the
-  training paths to the direction tables as well as on the evaluation. A
-  patch in which training and the holds read the registers was tried and
-  not kept: A0 shares gates of the step decode between training and
-  evaluation, so the script rebuilt the direction tables' write logic
-  (2,812 cells) and setup fell to -627.8 ps. The same happened with a
-  register for ``step - 1`` (2,636 cells, -664.8 ps). The next run should
-  copy the shared decode gates for the evaluation side, so that training
-  can read the registers.
+- Setup at SS meets by 1.5 ps only through the Vt swaps. Every reader of
+  the four registers takes the views, their holds included, and the
+  decrement and select of the step's view add about 150 ps ahead of A0's
+  logic. The worst path, ``step[0]`` into ``u_t2_hi`` ``wen_in``, is now
+  SLVT from end to end, so no further swap can gain on it. A patch in which
+  training and the holds read the registers was tried and not kept: A0
+  shares gates of the step decode between training and evaluation, so the
+  script rebuilt the direction tables' write logic (2,812 cells) and setup
+  fell to -627.8 ps. The same happened with a register for ``step - 1``
+  (2,636 cells, -664.8 ps). Copying the shared decode gates for the
+  evaluation side, so that training can read the registers, would give
+  real margin.
+- Three of A0's clock sinks (``step[0]``, ``step[1]``, ``block_lookup``)
+  change master. Sign-off's frozen ``clock_tree`` check keeps sinks by name
+  and place, which they keep, but B0's sign-off has not run, so that is
+  unchecked.
+- ``make b0_report`` still fails on the global route overflow of one track,
+  which the swaps do not touch.
 - The loop keeps 54.0 ps, 4 ps above its limit, after the taps were thinned.
 - ``make b0_equivalence`` ends INCONCLUSIVE (exit 2) after 12 minutes with
   the reset named and A0's synthesis stages as hints, as it did with B0's
