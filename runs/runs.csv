@@ -21,3 +21,6 @@ u2,27592,final and GDS; global route overflow,flow routed report,55.1,0.0,6.5,2,
 u3,29170,final and GDS; sign-off of slack electrical clocks,sign-off timing,81.9,0.0,6.5,0,0,14348,51.5,utilization_recovery.rst
 u4,29170,final and GDS; sign-off of slack electrical clocks,sign-off timing,109.0,0.0,10.3,0,0,14445,51.9,utilization_recovery.rst
 11,29170,final and GDS; SIGNOFF PASS,sign-off timing,109.0,0.0,10.3,0,0,14445,51.9,a0_final.rst
+b0_1,,B0 ECO on a development A0: routed and extracted,flow routed report,-167.2,-2167.8,12.1,0,0,,,eco_b0.rst
+b0_2,28960,B0 ECO on run 11: routed and extracted,flow routed report,-53.5,-4847.3,12.0,1,0,14473,52.0,eco_b0.rst
+b0_3,28960,B0 ECO on run 11 with Vt swaps on the failing paths,flow routed report,1.5,0.0,12.0,1,0,14473,52.0,eco_b0.rst
