@@ -291,15 +291,52 @@ What failed or went unchecked
   stages: "no relation between the registers was found", 11,009 points
   differ from free register states, the first at
   ``u_btb.u_bank0_way0.u_macro.we_in``, and no trace reaches a port. The
-  same job proves the routed A0 against A0's RTL in 20 seconds, so the cause
-  lies in the patched netlist and was not found.
+  same job proves the routed A0 against A0's RTL in 20 seconds. The cause is
+  in the change, not the job. On copies in ``build/b0x`` (the B0 of 12:39),
+  the B0 synthesized netlist proves against the patched RTL in 10 seconds
+  with A0's job (no reset, B0's stages), while the routed B0 against that
+  synthesized netlist is INCONCLUSIVE in 2 minutes with the same message.
+  Held to registers paired by name (``mode: strict``, ``registers:
+  paired``), the routed B0 against the synthesized netlist differs at two
+  points only, the data inputs of ``u_walk.walk_victim[0]`` and ``[1]``
+  (beside the A0 lockup latch, which has no partner in either check). The
+  renamed spare flops, the three new flops, the macro pins of
+  ``u_btb.u_bank0_way0.u_macro`` (all 144 on A0's nets) and the polarity of
+  the new registers agree.
+
+  A0's logic takes each macro's valid bit through one gate into both the
+  way hit and the victim. The join moves that load, so the victim logic in
+  the routed B0 reads the joined valid bit: at an alias step a conditional
+  entry counts as invalid for the victim too, which the RTL does not do
+  (``victim`` reads ``entry[w][63]``). The patch script rebuilt the victim
+  for ``u_update.result_victim`` and the in-flight record bits 0, 1, 290 and
+  291 on stored copies of the valid bits, but simulation did not see
+  ``walk_victim`` differ: it takes the victim only at a walk start
+  (``decided``, so ``look_presented``), while the alias term is high there
+  only through ``alias_check & later_search_presented``. The RTL sets
+  ``look_presented`` and ``later_search_presented`` from exclusive terms
+  (``!early_search`` and ``early_search``), so from reset the two are never
+  high together and, on that reading of the RTL, the difference is not
+  reachable; no trace from reset was made. From a free power-up state it is
+  real (the walk's victim goes into the in-flight record and then into
+  training), which is why the checker finds no relation. Forcing the two
+  sinks to be rebuilt (a trial ``--rebuild-sink`` option, not kept) changes
+  nothing, because the build takes the routed net of equal simulated value.
+  The fix is in ``scripts/eco_patch.py``: a net of the new netlist that
+  depends on no new register must not be taken from a routed net behind the
+  joins, but copied with the stored valid bits (``unjoined``), so that
+  ``walk_victim`` reads the stored victim that ``result_victim`` already
+  has. That was not done, nor the layout and the checks after it.
 - ``make b0_a0_equivalence`` fails with ``s_axi_wdata[8]`` alone held low:
   the designs differ at ``s_axi_rdata[8]`` in frame 12, since the resets do
   not reach the ``cfg_clk`` flops while ``cfg_clk_en`` is free, and the ID
   register's revision field differs by design. With ``cfg_clk_en`` held high
   and ``s_axi_araddr[2]`` held high, which leaves ID and STATUS unread, it
   ends INCONCLUSIVE after 700 s with the same message. It has not been seen
-  to fail on ``tests/cases/change_gate.py``.
+  to fail on ``tests/cases/change_gate.py``. The same ``walk_victim`` difference
+  lies in it wherever ``alias_check`` or ``walk_sample`` powers up set, as
+  A0 has the victim on the plain valid bits, and may stand in the way of
+  its proof too; it was not run again.
 - The scan shift simulation of the last B0 layout passes (``make
   b0_scan_sim``: chains of 1,221 and 1,220 flops, 9,911 scan_out bits and
   322,113 flop states). The cycle match, the testbench on the routed B0
