@@ -140,6 +140,22 @@ proc target {block inst place placed} {
     set x 0
     set y 0
     set count 0
+    if {$place eq "port"} {
+        # beside the pin of its port, inside the core
+        set core [$block getCoreArea]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach bterm [[$iterm getNet] getBTerms] {
+                set box [$bterm getBBox]
+                set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+                set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+                return [list $x $y]
+            }
+        }
+        return ""
+    }
     if {$place eq "driver"} {
         # beside the driving pin of its input
         foreach iterm [$inst getITerms] {
@@ -277,7 +293,8 @@ utl::info FLW 47 "loop taps dropped beside their readers: $taps_dropped"
 # spare gates
 # A new gate of a kind that a spare has takes the spare where one stands
 # within reach, unless it is a join, part of the alias term or a loop tap,
-# whose places the loop's timing decides.
+# whose places the loop's timing decides, or a port buffer, which stays
+# beside its pin.
 set spare_reach [expr {25 * $dbu}]
 proc kind_of {master} {
     if {[regexp {^([A-Z0-9]+?)x[0-9p]+_ASAP7_75t_} $master -> kind]} {
@@ -306,7 +323,7 @@ foreach entry $new_cells {
     lassign $entry inst place
     set kind [kind_of [[$inst getMaster] getName]]
     set best ""
-    if {$place ne "loads"} {
+    if {$place ni {loads port}} {
         lassign [dict get $targets $inst] x y
         foreach spare $spares {
             if {[kind_of [[$spare getMaster] getName]] ne $kind} {

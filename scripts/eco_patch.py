@@ -547,6 +547,7 @@ class Patch:
         self.near_loads = set()
         self.strong = set()
         self.beside_driver = set()
+        self.at_port = set()
         self.log = []
         self.renamed = dict(spares)
         self.forced = {}
@@ -650,7 +651,7 @@ class Patch:
     # a routed net with the value of a net of the new netlist, rebuilt from
     # the new netlist's cells where the routed netlist has none
     def build(self, net, placed, force=False, registers=False):
-        if net in self.found and not force:
+        if net in self.found and not force and not self.behind_joins(net):
             match, inverted = self.found[net]
             boundary = match in self.before.inputs or (match in self.before.driver and
                                                          not self.before.type_of(self.before.driver[match][0]).combinational())
@@ -716,6 +717,49 @@ class Patch:
             return None
         copy = self.copy_unjoined(match, placed)
         return self.invert(copy, placed) if inverted else copy
+
+    # A routed net behind the joins is no counterpart of a new net whose
+    # cell reads a net that depends on no new register, has no routed
+    # counterpart and has the value of a routed net of its cone as it was
+    # before the joins: that net reads the stored valid bits, so the new net
+    # is built and that net copied unjoined.
+    def behind_joins(self, net):
+        match = self.found[net][0]
+        if not getattr(self, "joined", None) or match not in self.join_fanout:
+            return False
+        if (net, match) not in self.stored_readers:
+            self.stored_readers[(net, match)] = self.reads_stored(net, self.fanin(match))
+        return self.stored_readers[(net, match)]
+
+    # the routed nets behind the joins that a routed net reads in the same cycle
+    def fanin(self, net):
+        cone = set()
+        pending = deque([net])
+        while pending:
+            current = pending.popleft()
+            if current in cone or current not in self.join_fanout:
+                continue
+            cone.add(current)
+            driver, _ = self.before.driver[current]
+            master, pins = self.before.cells[driver]
+            pending.extend(pins[pin] for pin in self.before.types[master].inputs if pin in pins)
+        return cone
+
+    def reads_stored(self, net, cone):
+        instance, _ = self.after.driver.get(net, (None, None))
+        if instance is None or not self.after.type_of(instance).combinational():
+            return False
+        master, pins = self.after.cells[instance]
+        for pin in self.after.types[master].inputs:
+            other = pins.get(pin)
+            if other is None or other in self.found or self.second_masks.get(other, 0):
+                continue
+            value = self.second.values.get(other)
+            if value is None or not informative(value):
+                continue
+            if self.before_join.get(signature(value)) in cone or self.before_join.get(signature(~value)) in cone:
+                return True
+        return False
 
     def copy_unjoined(self, net, placed):
         if net in self.joined:
@@ -859,6 +903,7 @@ class Patch:
                         self.join_fanout.add(out)
                         pending.append(out)
         self.before_join = {key: net for key, net in self.before_join.items() if net in self.join_fanout}
+        self.stored_readers = {}
 
     def reaching_macros(self):
         # combinational cells from which a macro input is reached in the same cycle
@@ -900,9 +945,11 @@ class Patch:
     # may differ from the routed logic too rarely for simulation to tell
     def connect_sinks(self, rebuilt):
         for key, (value, instance, pin) in sorted(self.second.sinks.items()):
-            if signature(self.first.sinks[key][0]) == signature(value) and key not in rebuilt:
-                continue
             after_net = self.after.cells[instance][1][pin] if instance is not None else self.after.resolve(pin)
+            # a register behind the joins that should read the stored valid bits
+            stored = key.startswith("reg:") and after_net in self.found and self.behind_joins(after_net)
+            if signature(self.first.sinks[key][0]) == signature(value) and key not in rebuilt and not stored:
+                continue
             target, target_pin = self.sink_pin(key)
             placed = []
             net = self.build(after_net, placed)
@@ -1202,6 +1249,24 @@ class Patch:
             count += 1
         self.log.append("%d loop nets read by new cells through a buffer beside the driver" % count)
 
+    # An input port that the routed netlist left unread and new cells read
+    # gets a buffer beside its pin, as the flow gives the other ports.
+    def buffer_ports(self, unread):
+        for port in sorted(unread):
+            loads = list(self.before.loads.get(port, ()))
+            if not loads:
+                continue
+            result = self.fresh("net")
+            name = self.fresh("input")
+            self.before.add_cell(name, self.gates["port"], {"A": port, "Y": result})
+            self.added.append(name)
+            self.at_port.add(name)
+            for load, pin in loads:
+                self.before.connect(load, pin, result)
+                if load not in self.added:
+                    self.rewired.append((load, pin, result))
+            self.log.append("port %s buffered by %s for %d loads" % (port, name, len(loads)))
+
     # New logic gates in SLVT at x2 where the kind has it: synthesis sized
     # them for its own placement, and the detects run beside the loop with
     # long wires. The alias term and the views drive many loads, so their
@@ -1244,7 +1309,7 @@ class Patch:
     def solve(self, flop_master, scan_enable, inverter, joins, rebuilds, views):
         self.inverter = inverter
         self.gates = {"or": "OR2x2_ASAP7_75t_L", "and": "AND2x2_ASAP7_75t_L", "select": "AO22x1_ASAP7_75t_L",
-                      "tap": "BUFx2_ASAP7_75t_SL"}
+                      "tap": "BUFx2_ASAP7_75t_SL", "port": "BUFx2_ASAP7_75t_L"}
         # cells that had no load to begin with, the spare gates among them, stay
         self.keep = set()
         for name, (master, pins) in self.before.cells.items():
@@ -1253,6 +1318,7 @@ class Patch:
             if not any(self.before.loads.get(net) for net in outputs):
                 self.keep.add(name)
         self.port_nets = self.port_names(self.before)
+        unread = {port for port in self.before.inputs if not self.before.loads.get(port)}
         self.simulate()
         self.add_registers(flop_master, scan_enable)
         self.simulate()
@@ -1276,6 +1342,7 @@ class Patch:
         self.sweep()
         self.upsize()
         self.isolate()
+        self.buffer_ports(unread)
         self.simulate()
         print("patch: %d cells added, %d routed pins moved, %d routed cells removed, %d new flops"
               % (len(self.added), len(self.rewired), len(self.removed), len(self.flops)))
@@ -1364,7 +1431,8 @@ def write_tcl(patch, path):
     lines = ["set patch_cells {"]
     for name in patch.added:
         master, pins = netlist.cells[name]
-        place = "driver" if name in patch.beside_driver else "loads" if name in patch.near_loads else "pins"
+        place = "port" if name in patch.at_port else "driver" if name in patch.beside_driver else \
+            "loads" if name in patch.near_loads else "pins"
         connections = " ".join("%s %s" % (pin, tcl_word(net)) for pin, net in sorted(pins.items()))
         lines.append("  {%s %s %s {%s}}" % (tcl_word(name), master, place, connections))
     lines.append("}")
