@@ -264,6 +264,101 @@ steps 1 to ``k - 1`` by A0's rule for a walk that reached its limit. No hit
 bit of the step record is set. An aliased search read is recorded in
 ``u_update.result_aliased`` and evaluated as described above.
 
+Port buffers and the victim on the stored valid bits
+----------------------------------------------------
+
+B0's sign-off failed its ``electrical`` check: "port_buffers: 2 ports meet
+logic with no buffer or pad between: s_axi_wdata[8], s_axi_wstrb[1]". A0
+left these inputs unread, so the flow gave them no port buffer, and the
+patch connected B0's write of ``CTRL.alias_check`` to the port nets
+themselves. The patch script now gives each input port that A0 left unread
+and new cells read a ``BUFx2_ASAP7_75t_L``, as A0's other input ports have,
+and moves those loads behind it. ``flow/eco_b0.tcl`` places such a buffer
+beside the port's pin, inside the core, and never on a spare gate. In the
+layout of ``build/b0x`` the two buffers, ``b0_input_679`` and
+``b0_input_681``, stand at x 2.27 um beside their pins (A0's input
+buffers stand at 2.4 to 3.2 um), and each port net reaches its buffer
+alone. The two count as added cells.
+
+The victim on the stored valid bits
+-----------------------------------
+
+The data input of ``u_walk.walk_victim[0]`` in B0's synthesis is one
+``OAI22`` of the walk's decide term, which depends on the alias registers,
+and the victim, which depends on no new register. The patch script matched
+the whole input, by value and by the new registers it depends on, to A0's
+routed input net, which since the joins depends on the alias registers
+too, through the joined valid bits. The victim net of the new netlist has
+no routed counterpart after the joins, but its value is that of a routed
+net of that cone as it was before them.
+
+The script now refuses such a match: a routed net behind the joins is no
+counterpart of a new net whose cell reads a net that depends on no new
+register, has no routed counterpart, and has the value of a routed net of
+the matched net's own cone as it was before the joins. The new net is then
+built from its cell, and the victim net is copied from the stored valid
+bits by the ``unjoined`` mechanism, sharing the copies that
+``u_update.result_victim`` already had (the patch's ``b0_stored`` cells stay
+34). A register sink behind the joins that simulation finds equal is
+checked by the same rule, since the difference lies in states that
+simulation hardly draws; macro input sinks are not, since the joins serve
+them. The two ``walk_victim`` sinks take 10 cells, and 18 more cells of
+A0's old victim input logic go. A first form of the rule that also looked
+through matched nets, and at macro pins, rebuilt BTB address and enable
+pins as well (699 and then 503 cells added by the patch) and was not kept.
+
+The patch now adds 339 cells (from 325), moves 243 pins (from 241) and
+removes 31 cells (from 13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - B0, last run before (``build/b0``, 12:33)
+     - B0 with port buffers and stored victim (``build/b0x``)
+   * - setup WNS at SS after the swaps, ps
+     - 1.5
+     - 1.2
+   * - setup WNS at SS before the swaps, ps
+     - -53.5
+     - -51.7
+   * - hold WNS at SS and FF, ps (final report)
+     - 20.1, 12.0
+     - 19.3, 12.1
+   * - redirect loop at SS, ps
+     - 54.0
+     - 51.5
+   * - worst path through a way-valid join at SS, ps
+     - 130.6
+     - 112.3
+   * - router violations
+     - 0
+     - 0
+   * - SLVT share of cells, %
+     - 8.9
+     - 8.9
+   * - cells swapped to SLVT
+     - 24
+     - 24
+   * - cells added, moved (``make b0_budget``, limit 300)
+     - 245, 0
+     - 256, 0
+   * - cells removed, resized
+     - 13, 23
+     - 31, 23
+   * - spare gates used, repair buffers, hold buffers
+     - 22, 13, 2
+     - 22, 13, 1
+   * - loop taps dropped
+     - 76
+     - 78
+   * - ``make b0_equivalence``
+     - INCONCLUSIVE, 12 min
+     - INCONCLUSIVE, 711 s
+   * - ``make b0_report``
+     - fails: global route overflow of one track
+     - fails: no congestion report (see below)
+
 What failed or went unchecked
 -----------------------------
 
@@ -322,11 +417,8 @@ What failed or went unchecked
   training), which is why the checker finds no relation. Forcing the two
   sinks to be rebuilt (a trial ``--rebuild-sink`` option, not kept) changes
   nothing, because the build takes the routed net of equal simulated value.
-  The fix is in ``scripts/eco_patch.py``: a net of the new netlist that
-  depends on no new register must not be taken from a routed net behind the
-  joins, but copied with the stored valid bits (``unjoined``), so that
-  ``walk_victim`` reads the stored victim that ``result_victim`` already
-  has. That was not done, nor the layout and the checks after it.
+  The fix is in ``scripts/eco_patch.py`` and is described under "The
+  victim on the stored valid bits" below.
 - ``make b0_a0_equivalence`` fails with ``s_axi_wdata[8]`` alone held low:
   the designs differ at ``s_axi_rdata[8]`` in frame 12, since the resets do
   not reach the ``cfg_clk`` flops while ``cfg_clk_en`` is free, and the ID
@@ -341,3 +433,33 @@ What failed or went unchecked
   b0_scan_sim``: chains of 1,221 and 1,220 flops, 9,911 scan_out bits and
   322,113 flop states). The cycle match, the testbench on the routed B0
   netlist and the shift-mode timing were not run, nor was the B0 sign-off.
+- The port buffers and the stored victim were laid out and checked only in
+  ``build/b0x`` (``make b0 B0_DIR=build/b0x``), since a B0 sign-off read
+  ``build/b0`` for the whole session; ``build/b0`` still holds the layout of
+  12:33, without them, and the final ``make b0 THREADS=4`` into it is still
+  to run. The sign-off's ``electrical`` check was not run on the new
+  layout.
+- ``make b0_report`` on ``build/b0x`` ends with an error before its
+  faults: the ECO's global route wrote no congestion report. Its
+  incremental route left an overflow of 33 and rerouted the nets around it
+  (``GRT-0752``), and in the run of 12:33, which kept one track of
+  overflow, the report was written. Whether the router writes the report
+  only where overflow is left, so that its absence means none, was not
+  found; until then the report is taken as missing, not as clear. Timing,
+  loop, join and router violations were written before the error and are
+  those in the table above.
+- The loop keeps 51.5 ps, 1.5 ps above its limit (54.0 before), and setup at
+  SS 1.2 ps after the same 24 swaps, so the margins are thinner still.
+- The rule that sends a sink to the stored valid bits looks only at the
+  inputs of the new net's own cell, and only at register sinks. It finds
+  the two ``walk_victim`` inputs and nothing else on this change; a deeper
+  form of it rebuilt hundreds of cells that the joins should serve.
+- ``make b0_equivalence`` on ``build/b0x`` still ends INCONCLUSIVE (exit
+  2), after 711 s of its 900 s budget: "no relation between the registers
+  was found; the reset leaves registers unset, so it may hold with
+  unset_registers: chosen_after_reset". The message now names the
+  registers that the reset leaves unset (``walk_victim`` is one, an
+  enabled flop with no reset), where before it named none. Neither the
+  check with that setting in ``tools/equivalence.sh`` nor the check held
+  to registers paired by name, which found the ``walk_victim`` difference,
+  was run on the new layout, so the fix is not yet proved.
