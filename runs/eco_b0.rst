@@ -463,3 +463,57 @@ What failed or went unchecked
   check with that setting in ``tools/equivalence.sh`` nor the check held
   to registers paired by name, which found the ``walk_victim`` difference,
   was run on the new layout, so the fix is not yet proved.
+
+Sign-off of B0
+--------------
+
+``make b0`` on run 11 with the scripts of commit c2da76c rebuilt B0 in
+``build/b0``, and the whole B0 sign-off ran on it with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS asterion_bpu_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: synth_cells=28960 cell_area_um2=5916.5 power_mw=142.08 setup_slack_ns=0.018655
+     hold_slack_ns=0.010039 timed_endpoints=43288 b0_changed_cells=258
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off
+     - A0, run 11
+     - B0
+   * - setup at SS, functional mode
+     - +109.0 ps
+     - +18.7 ps
+   * - hold at SS and FF, functional mode
+     - +20.7, +10.7 ps
+     - +20.0, +10.3 ps
+   * - hold at FF, scan shift
+     - +10.3 ps
+     - +10.0 ps
+   * - cells added, moved, resized, removed
+     -
+     - 258, 0, 23, 33
+   * - routed utilization
+     - 51.9%
+     - 52.0%
+   * - static IR drop
+     - 1.71%
+     - 1.71%
+
+The frozen check held the ports, pins and their order, the outline, the
+clock tree (with the three new flops and the two renamed spares listed) and
+M8 and M9 to A0's final DEF. The sign-off's own ``equiv`` and ``rtl`` checks
+prove the routed B0 against B0's synthesis and against the patched RTL
+register by register with ``scan_en`` held at 0, where the project's ``make b0_equivalence`` ends
+inconclusive. Mutants caught 29 of 30 and 19 of 20 in control logic on the
+patched RTL, with the same survivor as A0 (the lost reset of the resolution
+buffer's second entry), and coverage is 99.6% of lines and 99.1% of
+branches.
+
+The project's floorplan check on the B0 DEF fails on scan chain 0, which
+still ends on the A0 spare flop that became ``CTRL.alias_check``. In A0 that
+flop had its data input tied low, and in B0 ``s_axi_aresetn`` resets it, so
+the chain ends on a register that a port budget names. Ending the chain on
+another register needs a ``cfg_clk`` flop with no port on its paths, which
+B0 does not have, so the miss stands open.
