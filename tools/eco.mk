@@ -32,7 +32,7 @@ endef
 B0_REPORTS := $(B0_FLOW_DIR)/reports/asap7/$(DESIGN)/base
 
 define run_b0_final_report
-	ROUTE_DRC_REPORT=$(abspath $(B0_REPORTS))/6_eco_drc.rpt GLOBAL_ROUTE_CONGESTION=$(abspath $(B0_REPORTS))/6_eco_congestion.rpt \
+	ROUTE_DRC_REPORT=$(abspath $(B0_REPORTS))/6_eco_drc.rpt GLOBAL_ROUTE_SUMMARY=$(abspath $(B0_REPORTS))/6_eco_summary.txt \
 	  $(B0_ORFS) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_final
 endef
 
