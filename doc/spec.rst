@@ -881,11 +881,20 @@ registers:
      - new, on a ``clk`` leaf net, in the shortest chain
 
 Each new flop is placed on an existing leaf net of its clock, and the B0
-sign-off configuration lists each added clock sink with its reason. The
-``cfg_clk`` registers stand at the tail of chain 0, so the new ``cfg_clk`` flop
-lengthens that chain. One ``clk`` flop of chain 0 is then moved into a shorter
-chain by its scan input alone, with no cell moved, so the chains still hold
-the same number of flops to within one.
+sign-off configuration lists each added clock sink with its reason. The new
+``cfg_clk`` flop joins the ``cfg_clk`` registers at the tail of chain 0, and a
+new ``clk`` flop joins the chain of fewest flops nearest to it. Where the
+chains would then differ by more than one flop, a ``clk`` flop of the longest
+chain moves into the next chain by its scan input alone, with no cell moved.
+
+In A0 chain 0 ends on the spare ``cfg_clk`` flop, whose data input is tied
+low. In B0 that flop is ``CTRL.alias_check``, and every ``cfg_clk`` register
+lies on a path of the ``s_axi_*`` ports, so no ``cfg_clk`` register may end the
+chain. The ``clk`` flop of chain 0 nearest to the chain's end that no port
+budget names leaves its place by its scan input and ends the chain, behind a
+second lockup latch that is open while ``cfg_clk`` is low. The latch is an
+added clock sink on the leaf net of ``CTRL.alias_check`` and counts against
+the 300 cells.
 
 The change is made by a script on the routed A0 database, adds or moves at
 most 300 cells, and leaves the macros, the clock tree and the power grid as

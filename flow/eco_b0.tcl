@@ -702,6 +702,187 @@ while {1} {
 }
 utl::info FLW 44 "chains of [join [lmap order $chains { flop_count $order }] {, }] flops"
 
+# chain 0's tail
+# A chain must not end on a register of a budgeted port, because the long
+# wire to scan_out would then load it. In A0 chain 0 ended on the spare
+# cfg_clk flop, which B0 takes for CTRL.alias_check, and every other
+# cfg_clk register lies on an s_axi_* path too. The nearest clk flop of
+# chain 0 that no port budget names therefore leaves its place and ends the
+# chain, behind a second lockup latch on the last cfg_clk flop's leaf net,
+# open while cfg_clk is low.
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}
+}
+
+proc port_registers {block patterns} {
+    set registers [dict create]
+    set inputs {}
+    set outputs {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    lappend inputs $net
+                } elseif {[$bterm getIoType] eq "OUTPUT"} {
+                    lappend outputs $net
+                }
+                break
+            }
+        }
+    }
+
+    # forward from the inputs
+    set seen [dict create]
+    while {[llength $inputs] > 0} {
+        set inputs [lassign $inputs net]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_sequential $inst]} {
+                dict set registers [$inst getName] 1
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend inputs [$output getNet]
+                }
+            }
+        }
+    }
+
+    # backward from the outputs
+    set seen [dict create]
+    while {[llength $outputs] > 0} {
+        set outputs [lassign $outputs net]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_sequential $inst]} {
+                dict set registers [$inst getName] 1
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend outputs [$input getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# the input that carries a chain to its scan_out gate: back from the port
+# through the output buffer, then from the gate's chain input through
+# repeaters to the input on the last chain cell's net
+proc scan_exit {block chain} {
+    set driver [driver_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    while {$driver ne "" && [is_repeater [$driver getInst]]} {
+        set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver eq ""} {
+        error "no gate ahead of scan_out\[$chain\]"
+    }
+    set load [[$driver getInst] findITerm A]
+    while {1} {
+        set driver [driver_of [$load getNet]]
+        if {$driver eq ""} {
+            error "no chain cell ahead of scan_out\[$chain\]"
+        }
+        set inst [$driver getInst]
+        if {[is_chain_cell $inst]} {
+            return $load
+        }
+        if {![is_repeater $inst]} {
+            error "[$inst getName] stands between chain $chain and its scan_out gate"
+        }
+        set load [$inst findITerm A]
+    }
+}
+
+set port_register_names [port_registers $block {fetch_req_* pred_* resolve_* redirect_* s_axi_*}]
+set order [lindex $chains 0]
+set last [lindex $order end]
+set tail_latch ""
+if {[dict exists $port_register_names [$last getName]]} {
+    lassign [centre $last] x y
+    set best ""
+    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+        set cell [lindex $order $index]
+        if {![string match SDFH* [[$cell getMaster] getName]] || [dict exists $port_register_names [$cell getName]]
+            || [string match gate:*cfg_clock_gate* [clock_source [[$cell findITerm CLK] getNet]]]} {
+            continue
+        }
+        lassign [centre $cell] cx cy
+        set reach [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $reach < [lindex $best 0]} {
+            set best [list $reach $cell]
+        }
+    }
+    if {$best eq ""} {
+        error "no clk flop of chain 0 is free of port budgets"
+    }
+    lassign $best reach tail
+
+    # out of its place, its neighbours joined
+    set input [$tail findITerm SI]
+    set from [$input getNet]
+    $input disconnect
+    set output [[$tail findITerm QN] getNet]
+    foreach iterm [scan_loads $output] {
+        $iterm disconnect
+        $iterm connect $from
+    }
+
+    # the path to scan_out[0] leaves from the tail flop
+    set exit [scan_exit $block 0]
+    set last_output [$exit getNet]
+    $exit disconnect
+    $exit connect $output
+
+    # the latch between the last cfg_clk flop and the tail flop
+    set latch_master [[find_inst $block scan_lockup_latch] getMaster]
+    set tail_latch [odb::dbInst_create $block $latch_master scan_lockup_latch_tail]
+    set leaf [[$last findITerm CLK] getNet]
+    [$tail_latch findITerm CLK] connect $leaf
+    [$tail_latch findITerm D] connect $last_output
+    set latch_output [odb::dbNet_create $block scan_lockup_latch_tail_q]
+    [$tail_latch findITerm Q] connect $latch_output
+    $input connect $latch_output
+    lappend touched $from $output $last_output $latch_output $leaf
+    dict set targets $tail_latch [list $x $y]
+    incr fillers_removed [place_in_fill $block $tail_latch $x $y]
+    lappend new_cells [list $tail_latch pins]
+    utl::info FLW 48 "[$tail getName] ends chain 0, [format %.1f [expr {$reach / double($dbu)}]] um from\
+ [$last getName], behind [$tail_latch getName] on [$leaf getName]"
+    set chains [trace_chains $block]
+}
+
 # detailed placement of the new cells only
 proc legalize {block movable} {
     set held {}
@@ -791,7 +972,86 @@ foreach net [$block getNets] {
         odb::dbNet_destroy $net
     }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+# An incremental route moves only the nets that it was given, so an edge
+# that they crowd may keep overflow. The router stores a marker for each
+# crowded gcell and writes them to the congestion report. Markers of an
+# earlier route stay in the database and would be written again, so they
+# go before each route. The routed nets of the cells around a crowded gcell
+# lose their wires and are routed again with the changed ones, from a wider
+# square each round.
+proc route_markers {block} {
+    set category [$block findMarkerCategory "Global route"]
+    expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}
+}
+
+proc route_incremental {block report} {
+    set category [$block findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    file delete $report
+    global_route -end_incremental -congestion_report_file $report
+}
+
+proc route_changes {block report} {
+    set dbu [$block getDbUnitsPerMicron]
+    route_incremental $block $report
+    for {set round 1} {$round <= 4 && [route_markers $block] > 0} {incr round} {
+        set boxes {}
+        set reach [expr {2.0 * $round}]
+        foreach line [split [exec cat $report] "\n"] {
+            if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+                lappend boxes [lmap value [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] {
+                    expr {round($value * $dbu)}
+                }]
+            }
+        }
+        set nets {}
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            foreach area $boxes {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 64} {
+                        lappend nets $net
+                    }
+                }
+            }
+        }
+        global_route -start_incremental
+        set count 0
+        foreach net [lsort -unique $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+        file rename -force $report $report.$round
+        utl::info FLW 49 "overflow left, round $round: $count nets of the cells within $reach um of the crowded gcells routed again"
+        route_incremental $block $report
+    }
+
+    # the overflow left, from the markers that the last route stored
+    set ::route_overflow 0
+    if {[route_markers $block] > 0} {
+        if {![file exists $report]} {
+            error "[route_markers $block] global route markers but no congestion report"
+        }
+        foreach line [split [exec cat $report] "\n"] {
+            if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+                incr ::route_overflow $tracks
+            }
+        }
+    }
+    utl::info FLW 57 "global route overflow after the incremental route: $::route_overflow"
+}
+
+route_changes $block $::env(REPORTS_DIR)/6_eco_congestion.rpt
 set drc_file $::env(REPORTS_DIR)/6_eco_drc.rpt
 detailed_route -output_drc $drc_file -verbose 1
 
@@ -828,6 +1088,7 @@ puts $report "repair_buffers [llength $repair_cells]"
 puts $report "scan_inputs_moved [llength $scan_moves] [join $scan_moves]"
 puts $report "fillers_removed $fillers_removed"
 puts $report "fillers_added $fillers_added"
+puts $report "global_route_overflow $::route_overflow"
 puts $report "nets_rerouted [llength $edited]"
 foreach entry $new_flops {
     set flop [lindex $entry 0]

@@ -73,7 +73,7 @@ if {$hold < 0} {
     }
     legalize $block $changed
     global_connect
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_repair_congestion.rpt
+    route_changes $block $::env(REPORTS_DIR)/6_eco_repair_congestion.rpt
     detailed_route -output_drc $drc_file -verbose 1
     utl::info FLW 51 "hold buffers: [llength $changed]"
 

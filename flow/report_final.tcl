@@ -131,15 +131,12 @@ if {![file exists $drc_file]} {
     }
 }
 # Overflow is the last column of the total line of each congestion table.
-# An incremental route prints no table, so for an ECO it is the sum of the
-# markers of its congestion report, each giving the tracks over capacity.
+# An incremental route prints no table, so for an ECO it is the figure that
+# the ECO's summary takes from the congestion report of its last route.
 set overflow ""
-if {[info exists ::env(GLOBAL_ROUTE_CONGESTION)]} {
-    set overflow 0
-    foreach line [split [exec cat $::env(GLOBAL_ROUTE_CONGESTION)] "\n"] {
-        if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
-            incr overflow $tracks
-        }
+if {[info exists ::env(GLOBAL_ROUTE_SUMMARY)]} {
+    foreach line [split [exec cat $::env(GLOBAL_ROUTE_SUMMARY)] "\n"] {
+        regexp {^global_route_overflow ([0-9]+)$} $line -> overflow
     }
 } else {
     set table 0

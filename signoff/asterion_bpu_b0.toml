@@ -41,8 +41,8 @@ reason = "scan flops are swapped and stitched by the layout flow; the RTL holds 
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_latch"]
-reason = "lockup latch where scan chain 0 passes from the clk tree to the cfg_clk tree. It is open while clk is low, so the chain keeps half a cycle of hold between the two trees in shift"
+names = ["scan_lockup_latch", "scan_lockup_latch_tail"]
+reason = "lockup latches where scan chain 0 passes from the clk tree to the cfg_clk tree and, in B0, back to the clk flop that ends it. Each is open while the clock of the flop ahead of it is low, so the chain keeps half a cycle of hold between the two trees in shift"
 
 [[allow]]
 what = "constant_output"
@@ -75,8 +75,9 @@ start = "build/flow/results/asap7/asterion_bpu/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
 except = ["u_cfg.w_alias_check*", "u_update.result_aliased*", "u_walk.later_search_presented*",
-          "spare_decision_flop", "spare_configuration_flop", "u_walk.walk_sample*", "u_cfg.alias_check*"]
-reason = "B0 is made on A0's routed database with the macros, the clock tree and the power grid frozen, and M8 and M9 carry only the grid. The three new flops of B0 are added sinks on existing clock leaf nets: the held write bit of CTRL.alias_check on cfg_clk, and the registered aliased result of a search read and the presented search read of step 2 or later on clk. The two spare scan flops of A0 keep their places and leaf nets and are renamed to the registers they become, the walk sample on clk and CTRL.alias_check on cfg_clk, which the check sees as one sink removed and one added each"
+          "spare_decision_flop", "spare_configuration_flop", "u_walk.walk_sample*", "u_cfg.alias_check*",
+          "scan_lockup_latch_tail"]
+reason = "B0 is made on A0's routed database with the macros, the clock tree and the power grid frozen, and M8 and M9 carry only the grid. The three new flops of B0 are added sinks on existing clock leaf nets: the held write bit of CTRL.alias_check on cfg_clk, and the registered aliased result of a search read and the presented search read of step 2 or later on clk. The two spare scan flops of A0 keep their places and leaf nets and are renamed to the registers they become, the walk sample on clk and CTRL.alias_check on cfg_clk, which the check sees as one sink removed and one added each. Every cfg_clk register of B0 lies on an s_axi_* path, so a clk flop of chain 0 ends the chain behind a second lockup latch, an added sink on the leaf net of CTRL.alias_check"
 
 # B0's own targets: the cells of the change, within the 300 that the ECO may add or move
 [[goal]]
