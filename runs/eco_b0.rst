@@ -517,3 +517,97 @@ flop had its data input tied low, and in B0 ``s_axi_aresetn`` resets it, so
 the chain ends on a register that a port budget names. Ending the chain on
 another register needs a ``cfg_clk`` flop with no port on its paths, which
 B0 does not have, so the miss stands open.
+
+Chain 0's end and the incremental route's overflow
+--------------------------------------------------
+
+Two of the project's checks still failed on that B0. The floorplan check
+found scan chain 0 ending on ``u_cfg.alias_check$_SDFFE_PP0P_``, and ``make
+b0_report`` found one track of global route overflow.
+
+Every ``cfg_clk`` register of B0 lies on an ``s_axi_*`` path (54 of them, the
+former spare included), so no reordering of the chain's ``cfg_clk`` tail can
+end it on a register that no port budget names. ``flow/eco_b0.tcl`` now
+takes the ``clk`` flop of chain 0 nearest to the chain's last flop that no
+port budget names, ``u_inflight.g_record[6].record[272]$_DFF_P_`` at
+31.3 um, out of its place by its scan input, and ends the chain on it
+behind a second lockup latch, ``scan_lockup_latch_tail``. The latch stands
+on ``clknet_0__10925_``, the leaf net of ``CTRL.alias_check``, and is open
+while ``cfg_clk`` is low, so the crossing back to the ``clk`` tree keeps half
+a cycle of hold in shift, as the first latch does the other way. The path
+to ``scan_out[0]`` keeps its two repeaters and leaves from the new tail
+flop. The chains keep 1,221 and 1,220 flops, and the latch is one more
+added cell and clock sink, listed in the B0 configuration.
+
+The overflow came from the router's markers. The first incremental route
+reported "1 gcell edges exceed the adjusted capacity by 1 tracks". A
+second route of the nets around that gcell then stored no marker, but the
+router wrote the first route's marker into the new congestion report again,
+with a warning that it came from an earlier route. So the report that
+``make b0_report`` read could not tell whether overflow was left. Each
+incremental route of the ECO now removes the earlier markers first, and
+where markers are left the routed nets of the cells within 2 um of each
+crowded gcell (within 4, 6 and 8 um in later rounds) lose their wires and
+are routed again. The ECO's summary gives the overflow from the markers of
+its last route (``global_route_overflow`` in ``6_eco_summary.txt``), and
+``make b0_report`` reads it there. In the run below one round of 120 nets
+cleared the first route's overflow, and the hold repair's route left none.
+
+B0 was made again by ``make b0 THREADS=4 B0_DIR=build/b0z`` on run 11, and by
+``THREADS=8`` into another folder with an identical DEF and netlist. The
+whole B0 sign-off on it (``signoff run signoff/asterion_bpu_b0.toml
+--record``, 28 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS asterion_bpu_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=28960 cell_area_um2=5916.7 power_mw=142.08 setup_slack_ns=0.01821
+     hold_slack_ns=0.009909 timed_endpoints=43290 b0_changed_cells=259
+
+The lock check was not applicable only because that run's copy of the
+project had no lock beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - B0 before (run ``b0``)
+     - B0 with the chain's end and the markers (run ``b0_4``)
+   * - sign-off setup at SS, functional mode
+     - +18.7 ps
+     - +18.2 ps
+   * - sign-off hold at FF, scan shift and functional mode
+     - +10.0, +10.3 ps
+     - +9.9, +10.5 ps
+   * - sign-off output setup to ``scan_out[0]`` at SS, shift
+     -
+     - +4.62 ns, from the new tail flop
+   * - flow setup at SS after the swaps, cells swapped
+     - +1.2 ps, 24
+     - +0.5 ps, 26
+   * - redirect loop at SS (flow)
+     - 51.5 ps
+     - 62.9 ps
+   * - worst path through a way-valid join at SS (flow)
+     - 112.3 ps
+     - 116.0 ps
+   * - global route overflow, router violations
+     - 1, 0
+     - 0, 0
+   * - cells added and moved (``make b0_budget``), sign-off's count
+     - 256 and 0, 258
+     - 257 and 0, 259
+   * - scan chains (``make b0_floorplan_check``)
+     - fails: chain 0 ends on a port register
+     - passes
+   * - scan shift (``make b0_scan_sim``)
+     - passes
+     - passes, 9,911 ``scan_out`` bits and 322,113 flop states
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20 (the same survivor, the lost reset of the
+       resolution buffer's second entry; one more mutant proved equivalent)
+
+Insertion and skew by group on this B0 (``make b0_clock_report``) are those
+of A0 within 0.1 ps: 234.3 to 278.5 ps and 44.2 ps for the ``clk`` registers
+at SS, 3.1 ps for the 54 ``cfg_clk`` registers. The SLVT share is 8.9%.

@@ -25,3 +25,4 @@ b0_1,,B0 ECO on a development A0: routed and extracted,flow routed report,-167.2
 b0_2,28960,B0 ECO on run 11: routed and extracted,flow routed report,-53.5,-4847.3,12.0,1,0,14473,52.0,eco_b0.rst
 b0_3,28960,B0 ECO on run 11 with Vt swaps on the failing paths,flow routed report,1.5,0.0,12.0,1,0,14473,52.0,eco_b0.rst
 b0,28960,B0 ECO on run 11 with port buffers and the stored victim; SIGNOFF PASS,sign-off timing,18.7,0.0,10.0,1,0,14473,52.0,eco_b0.rst
+b0_4,28960,B0 ECO on run 11 with chain 0 ended behind a second lockup latch and the route markers cleared; SIGNOFF PASS,sign-off timing,18.2,0.0,9.9,0,0,14473,52.0,eco_b0.rst

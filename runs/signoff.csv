@@ -14,19 +14,19 @@ asterion_bpu,setup_slack_ns,0.108994
 asterion_bpu,synth_cells,29170
 asterion_bpu,timed_endpoints,43272
 asterion_bpu,wire_length_um,390999
-asterion_bpu_b0,b0_changed_cells,258
+asterion_bpu_b0,b0_changed_cells,259
 asterion_bpu_b0,bench_cycles,20000
 asterion_bpu_b0,bench_search_full_cycles,1366
 asterion_bpu_b0,bench_throughput_pct,100
-asterion_bpu_b0,cell_area_um2,5916.51
+asterion_bpu_b0,cell_area_um2,5916.74
 asterion_bpu_b0,core_area_um2,27856.7
 asterion_bpu_b0,die_area_um2,29348.8
 asterion_bpu_b0,excepted_endpoints,0
 asterion_bpu_b0,exceptions,2
-asterion_bpu_b0,hold_slack_ns,0.010039
+asterion_bpu_b0,hold_slack_ns,0.009909
 asterion_bpu_b0,period_ns,1.111
-asterion_bpu_b0,power_mw,142.08
-asterion_bpu_b0,setup_slack_ns,0.018655
+asterion_bpu_b0,power_mw,142.081
+asterion_bpu_b0,setup_slack_ns,0.01821
 asterion_bpu_b0,synth_cells,28960
-asterion_bpu_b0,timed_endpoints,43288
-asterion_bpu_b0,wire_length_um,398710
+asterion_bpu_b0,timed_endpoints,43290
+asterion_bpu_b0,wire_length_um,398772
