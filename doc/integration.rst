@@ -86,6 +86,12 @@ way as A0's, from the database that ``make b0`` leaves in ``build/b0/flow``.
 Its netlists, Liberty and SPEF differ from A0's where the change added
 cells, and its timing model is written from the same constraints.
 
+The scan ports are A0's. The three new flops join chains 0, 6 and 7, so the
+chains hold 1,221 and 1,220 flops (1,220 and 1,219 in A0), and
+chain 0 ends on a ``clk`` flop behind a second lockup latch, because every
+``cfg_clk`` register of B0 lies on an AXI4-Lite port path. Test patterns are
+therefore made for each revision from its own final netlist.
+
 For software and the clock controller, B0 differs in two register fields:
 
 * ``ID[7:0]`` reads 0x01 in B0 and 0x00 in A0.
