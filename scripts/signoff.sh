@@ -15,11 +15,26 @@ mkdir -p "$logs"
 
 source scripts/steps.sh
 
-# one whole sign-off run; $(1) step name, $(2) configuration
-signoff_step() {
-    local name=$1 config=$2 code=0
-    signoff run "$config" -j "$threads" > "$logs/$name.log" 2>&1 || code=$?
-    judge_verdict "$name" "$logs/$name.log" "$code"
+# A whole sign-off run goes on in the background beside the make steps that
+# follow it, which only read the layout it judges; $(1) step name, $(2)
+# configuration. signoff_wait judges it.
+signoff_jobs=${SIGNOFF_JOBS:-6}
+signoff_start() {
+    local name=$1 config=$2
+    ( code=0
+      signoff run "$config" -j "$signoff_jobs" > "$logs/$name.log" 2>&1 || code=$?
+      echo "$code" > "$logs/$name.code" ) &
+    eval "${name}_job=$!"
+}
+
+signoff_wait() {
+    local name=$1 job
+    job=$(eval echo "\${${name}_job:-}")
+    if [[ -z $job ]]; then
+        return
+    fi
+    wait "$job"
+    judge_verdict "$name" "$logs/$name.log" "$(cat "$logs/$name.code" 2>/dev/null || echo missing)"
 }
 
 # make steps that need a layout, or fail as not run
@@ -44,7 +59,7 @@ if [[ $a0 == 0 ]]; then
     rm -rf build/handoff
     run_step handoff make handoff THREADS="$threads"
     report_step handoff
-    signoff_step signoff signoff/asterion_bpu.toml
+    signoff_start signoff signoff/asterion_bpu.toml
 else
     result handoff fail "not run, the layout did not reach GDS"
     result signoff fail "not run, the layout did not reach GDS"
@@ -73,7 +88,7 @@ if [[ $b0 == 0 ]]; then
     rm -rf build/handoff_b0
     run_step b0_handoff make b0_handoff THREADS="$threads"
     report_step b0_handoff
-    signoff_step b0_signoff signoff/asterion_bpu_b0.toml
+    signoff_start b0_signoff signoff/asterion_bpu_b0.toml
 else
     result b0_handoff fail "not run, B0 was not made"
     result b0_signoff fail "not run, B0 was not made"
@@ -84,6 +99,9 @@ layout_steps "$b0" b0_report b0_budget b0_floorplan_check b0_slvt_share b0_clock
 # the workload on the RTL and the routed netlists, against the model
 run_step cycle_match make cycle_match
 report_step cycle_match
+
+signoff_wait signoff
+signoff_wait b0_signoff
 
 echo
 echo "summary, logs in $root/$logs"
