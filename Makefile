@@ -279,6 +279,18 @@ b0_scan_sim: $(B0_STAMPS)/final.done
 	$(MAKE) --no-print-directory scan_sim SCAN_SIM_DEF=$(B0_RESULTS)/6_final.def \
 	  SCAN_SIM_NETLIST=$(B0_RESULTS)/6_final.v SCAN_SIM_DIR=$(B0_DIR)/scan_sim
 
+# four-state check after each reset on the patched RTL, whose bench sets
+# CTRL.alias_check
+.PHONY: b0_sim_x b0_cell_count
+b0_sim_x: $(B0_STAMPS)/rtl.done
+	$(MAKE) --no-print-directory sim-x SIM_DESIGN="$(SIM_MODELS) $(B0_RTL_FILES)" \
+	  SIM_X_BENCH=$(B0_DIR)/tb/asterion_bpu_x_tb.sv SIM_DIR=$(B0_DIR)/sim_x
+
+# B0's synthesized count against the plan, and the in-flight depth of its layout
+b0_cell_count: $(B0_STAMPS)/final.done
+	python3 scripts/cell_count.py --def $(B0_RESULTS)/6_final.def --lef $(CHECK_LEFS) --inflight $(INFLIGHT_ENTRIES) \
+	  --counts $(B0_SYNTH_DIR)/counts.txt --spec doc/spec.rst
+
 # the routed B0 netlist against the patched RTL, with scan_en held low
 b0_equivalence: $(B0_STAMPS)/final.done
 	$(run_b0_equivalence)

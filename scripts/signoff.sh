@@ -93,8 +93,10 @@ else
     result b0_handoff fail "not run, B0 was not made"
     result b0_signoff fail "not run, B0 was not made"
 fi
-layout_steps "$b0" b0_report b0_budget b0_floorplan_check b0_slvt_share b0_clock_report b0_scan_sim \
+layout_steps "$b0" b0_report b0_budget b0_floorplan_check b0_cell_count b0_slvt_share b0_clock_report b0_scan_sim \
     b0_equivalence b0_a0_equivalence
+run_step b0_sim_x make b0_sim_x
+report_step b0_sim_x
 
 # the workload on the RTL and the routed netlists, against the model
 run_step cycle_match make cycle_match
