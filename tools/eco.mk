@@ -36,9 +36,12 @@ define run_b0_final_report
 	  $(B0_ORFS) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_final
 endef
 
-# The routed B0 netlist against the patched RTL, with scan_en held low and
-# both resets named. The hints are A0's synthesis stages, since the B0
-# netlist is A0's with the change patched in.
+# The routed B0 netlist against the patched RTL, in two proofs that meet at
+# B0's synthesized netlist: the RTL against that netlist with B0's synthesis
+# stages as hints, then that netlist against the routed one. The routed B0
+# is A0's netlist with the change patched in, so no stages lead from the RTL
+# to it, and one job from end to end found no relation in its budget. Both
+# jobs are A0's own, with scan_en held low and no reset.
 define run_b0_equivalence
 	@rm -rf $(B0_DIR)/equivalence
 	@mkdir -p $(B0_DIR)/equivalence/inputs
@@ -46,16 +49,28 @@ define run_b0_equivalence
 	@NETLIST_STAGE=6_final NETLIST_FILE=$(abspath $(B0_DIR))/equivalence/inputs/6_final.v $(B0_ORFS) \
 	  LOG_DIR=$(abspath $(B0_DIR))/equivalence run RUN_SCRIPT=$(abspath flow/equivalence_netlist.tcl) \
 	  RUN_LOG_NAME_STEM=netlist > /dev/null 2>&1 || { tail -20 $(B0_DIR)/equivalence/netlist.log; exit 1; }
-	@echo "tools/equivalence.sh $(DESIGN) $(B0_DIR)/equivalence $(B0_DIR)/equivalence/inputs/6_final.v $(SYNTH_DIR)/stages"
+	@echo "tools/equivalence.sh $(DESIGN) $(B0_DIR)/equivalence/synthesis $(B0_SYNTH_DIR)/$(DESIGN).v $(B0_SYNTH_DIR)/stages"
 	@EQUIVALENCE_LIBS='$(EQUIVALENCE_LIBS)' EQUIVALENCE_RTL='$(B0_RTL_FILES)' EQUIVALENCE_THREADS=$(THREADS) \
-	  EQUIVALENCE_RESET='rst_n: 0, s_axi_aresetn: 0' \
-	  EQUIVALENCE_PARAMETERS='INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES)' \
-	  tools/equivalence.sh $(DESIGN) $(B0_DIR)/equivalence $(B0_DIR)/equivalence/inputs/6_final.v $(SYNTH_DIR)/stages
+	  EQUIVALENCE_PARAMETERS='INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES)' EQUIVALENCE_REMOVE_PORTS= \
+	  tools/equivalence.sh $(DESIGN) $(B0_DIR)/equivalence/synthesis $(B0_SYNTH_DIR)/$(DESIGN).v $(B0_SYNTH_DIR)/stages
+	@echo "tools/equivalence.sh $(DESIGN) $(B0_DIR)/equivalence $(B0_DIR)/equivalence/inputs/6_final.v"
+	@EQUIVALENCE_LIBS='$(EQUIVALENCE_LIBS)' EQUIVALENCE_RTL='$(B0_SYNTH_DIR)/$(DESIGN).v' EQUIVALENCE_THREADS=$(THREADS) \
+	  EQUIVALENCE_PARAMETERS= \
+	  tools/equivalence.sh $(DESIGN) $(B0_DIR)/equivalence $(B0_DIR)/equivalence/inputs/6_final.v
 endef
 
-# The routed B0 netlist against the routed A0 netlist, with s_axi_wdata[8]
-# held low so that CTRL.alias_check stays clear. B0_A0_CHANGE=1 changes one
-# gate of the B0 copy first, on which the check must fail.
+# The routed B0 netlist against the routed A0 netlist, both from their
+# reset. s_axi_wdata[8] is held low so that CTRL.alias_check stays clear,
+# and the A0 copy reads B0's revision in the ID register, the one
+# difference by design, so that every address can be read. alias_check can
+# power up set, which A0 has no state for, so neither design is compared
+# before its reset. That is still the claim the change needs: from reset,
+# with the bit never written set, B0 shows at every port what A0 shows.
+# cfg_clk_en is held high through the reset, since the configuration
+# registers reset only on a cfg_clk edge, and is free after it. Registers
+# that the reset leaves unset power up alike in both by name. scan_en is
+# held low as in A0's own check. B0_A0_CHANGE=1 changes one gate of the B0
+# copy first, on which the check must fail.
 define run_b0_a0_equivalence
 	@rm -rf $(B0_DIR)/a0_equivalence
 	@mkdir -p $(B0_DIR)/a0_equivalence/inputs
@@ -69,11 +84,12 @@ define run_b0_a0_equivalence
 	  LOG_DIR=$(abspath $(B0_DIR))/a0_equivalence \
 	  run RUN_SCRIPT=$(abspath flow/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=b0_netlist > /dev/null 2>&1 \
 	  || { tail -20 $(B0_DIR)/a0_equivalence/b0_netlist.log; exit 1; }
+	python3 scripts/id_revision.py $(B0_DIR)/a0_equivalence/a0.v $(B0_DIR)/a0_equivalence/a0_revision.v
 	$(if $(filter 1,$(B0_A0_CHANGE)),python3 tests/cases/change_gate.py $(B0_DIR)/a0_equivalence/inputs/6_final.v $(B0_DIR)/a0_equivalence/changed.v \
 	  && mv $(B0_DIR)/a0_equivalence/changed.v $(B0_DIR)/a0_equivalence/inputs/6_final.v)
 	@echo "tools/equivalence.sh $(DESIGN) $(B0_DIR)/a0_equivalence $(B0_DIR)/a0_equivalence/inputs/6_final.v $(SYNTH_DIR)/stages"
-	@EQUIVALENCE_LIBS='$(EQUIVALENCE_LIBS)' EQUIVALENCE_RTL='$(B0_DIR)/a0_equivalence/a0.v' EQUIVALENCE_THREADS=$(THREADS) \
-	  EQUIVALENCE_PARAMETERS= EQUIVALENCE_REMOVE_PORTS= EQUIVALENCE_CONSTANTS="scan_en: 0, 's_axi_wdata[8]': 0, cfg_clk_en: 1, 's_axi_araddr[2]': 1" \
-	  EQUIVALENCE_RESET='rst_n: 0, s_axi_aresetn: 0' \
+	@EQUIVALENCE_LIBS='$(EQUIVALENCE_LIBS)' EQUIVALENCE_RTL='$(B0_DIR)/a0_equivalence/a0_revision.v' EQUIVALENCE_THREADS=$(THREADS) \
+	  EQUIVALENCE_PARAMETERS= EQUIVALENCE_REMOVE_PORTS= EQUIVALENCE_CONSTANTS="scan_en: 0, 's_axi_wdata[8]': 0" \
+	  EQUIVALENCE_RESET='rst_n: 0, s_axi_aresetn: 0, cfg_clk_en: 1' EQUIVALENCE_MODE=reset EQUIVALENCE_UNSET_REGISTERS=coupled \
 	  tools/equivalence.sh $(DESIGN) $(B0_DIR)/a0_equivalence $(B0_DIR)/a0_equivalence/inputs/6_final.v $(SYNTH_DIR)/stages
 endef

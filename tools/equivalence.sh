@@ -1,5 +1,5 @@
 #!/bin/bash
-# tools/equivalence.sh TOP WORK NETLIST STAGES
+# tools/equivalence.sh TOP WORK NETLIST [STAGES]
 #
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real WORK folder with every input one folder
@@ -12,7 +12,7 @@ top=$1
 root=$PWD
 work=$(realpath "$2")
 netlist=$(realpath "$3")
-stages=$(realpath "$4")
+stages=${4:+$(realpath "$4")}
 inputs=$work/inputs
 mkdir -p "$inputs"
 cd "$work"
@@ -23,9 +23,14 @@ if [[ $netlist != $inputs/* ]]; then
     netlist=$inputs/netlist.v
 fi
 rm -rf "$inputs/stages"
-cp -r "$stages" "$inputs/stages"
+hints=""
+if [[ -n $stages ]]; then
+    cp -r "$stages" "$inputs/stages"
+    hints="hints: ['inputs/stages']"
+fi
 
-# reference from the RTL, without the scan outputs that the netlist lost
+# reference from the RTL or a netlist, without the scan outputs that the
+# routed netlist lost
 libraries=()
 for library in $EQUIVALENCE_LIBS; do
     libraries+=(--lib "$library")
@@ -56,6 +61,10 @@ reset=""
 if [[ -n ${EQUIVALENCE_RESET:-} ]]; then
     reset=$(printf 'reset: {%s}\nreset_cycles: 4' "$EQUIVALENCE_RESET")
 fi
+unset_registers=""
+if [[ -n ${EQUIVALENCE_UNSET_REGISTERS:-} ]]; then
+    unset_registers="unset_registers: $EQUIVALENCE_UNSET_REGISTERS"
+fi
 cat > job.yaml <<JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
@@ -63,14 +72,15 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${quoted%, }]
-mode: replace
+mode: ${EQUIVALENCE_MODE:-replace}
+$unset_registers
 golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {$constants}
 control_rule: off
 $reset
-hints: ['inputs/stages']
+$hints
 threads: ${EQUIVALENCE_THREADS:-4}
 budget_wall_s: 900
 report_json: report.json
