@@ -611,3 +611,58 @@ project had no lock beside it.
 Insertion and skew by group on this B0 (``make b0_clock_report``) are those
 of A0 within 0.1 ps: 234.3 to 278.5 ps and 44.2 ps for the ``clk`` registers
 at SS, 3.1 ps for the 54 ``cfg_clk`` registers. The SLVT share is 8.9%.
+
+The two equivalence checks of B0
+--------------------------------
+
+``make b0_equivalence`` now proves the routed B0 against the patched RTL in
+two jobs that meet at B0's synthesized netlist. The RTL is proved against
+that netlist with B0's synthesis stages as hints, and that netlist against
+the routed one without hints. Both end EQUIVALENT (exit 0), in 25 s
+together with the netlist write. Both jobs are A0's own (the routed netlist
+from any power-up state acting as one of the reference, ``scan_en`` held
+low, no reset), so the proofs chain: each power-up of the routed netlist
+acts as one of the synthesized netlist, which acts as one of the RTL. A
+single job from the RTL to the routed netlist found no relation in 477 s,
+because the routed B0 is A0's netlist with the change patched in and no
+synthesis stages lead to it. One gate changed in the routed copy makes the
+second job NOT-EQUIVALENT in 33 s.
+
+``make b0_a0_equivalence`` now compares B0 with A0 from their reset, with
+``cfg_clk_en`` held high through the four reset cycles so that the
+configuration registers take their synchronous reset. Registers that the
+reset leaves unset power up alike by name, and only ``s_axi_wdata[8]`` and
+``scan_en`` are held. A copy of the A0 netlist reads B0's ID revision
+(``scripts/id_revision.py``, one OR on the data input of
+``s_axi_rdata[0]`` for a read of ID), so no read address is held any more.
+With ``B0_A0_CHANGE=1`` the check is NOT-EQUIVALENT in 36 s at the changed
+gate. Without the change it still ends INCONCLUSIVE (exit 2) after 607 s,
+and after 1,104 s with a larger budget. The new registers have no partner
+in A0, and ``alias_check`` stays clear only because ``w_alias_check``, which
+no reset sets, is reloaded with every write-data transfer before a write
+uses it. The converse direction, A0 against B0 from the same reset, proves
+in 32 s, which shows that every run of A0 after reset is a run of B0 with
+the bit clear, but not the direction that the check needs. A stand-in by
+an open tool's sequential equivalence (every register started at zero) was
+tried and dropped, since starting ``w_alias_check`` at zero assumes away
+the very state in question, and it ran 29 minutes without an answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - after
+   * - ``make b0_equivalence``
+     - INCONCLUSIVE, 734 s
+     - EQUIVALENT, 25 s
+   * - ``make b0_a0_equivalence``
+     - INCONCLUSIVE, 700 s, ``s_axi_araddr[2]`` held
+     - INCONCLUSIVE, 607 s, every address read
+   * - ``make b0_a0_equivalence B0_A0_CHANGE=1``
+     - not run
+     - NOT-EQUIVALENT, 36 s
+
+``b0_a0_equivalence`` stays in ``signoff/pending``. The sign-off's own
+``equiv`` and ``rtl`` checks of B0 pass, and the cycle match with the bit
+clear shows the routed B0 equal to A0's stream on the sustained workload.
