@@ -325,8 +325,9 @@ review of walk retraining's search.
      - The new ``cfg_clk`` flop can only join chain 0, which then holds two
        flops more than another chain.
      - minor
-     - One ``clk`` flop of chain 0 moves to a shorter chain by its scan
-       input alone, and the new ``clk`` flop joins the shortest chain.
+     - The new ``clk`` flops join the chains of fewest flops. Where the
+       chains would still differ by more than one flop, a ``clk`` flop of
+       the longest chain moves to the next chain by its scan input alone.
      - floorplan and scan check on the B0 layout; scan shift simulation of
        the B0 netlist
    * - B4
@@ -371,3 +372,15 @@ review of walk retraining's search.
        after scan.
      - B0 testbench: the bit written between a walk and its resolution,
        compared with the reference model
+   * - B8
+     - In A0 scan chain 0 ends on the spare ``cfg_clk`` flop, which B0 takes
+       for ``CTRL.alias_check``. Every ``cfg_clk`` register of B0 lies on an
+       ``s_axi_*`` path, so the chain would end on a register of a budgeted
+       port whichever ``cfg_clk`` flop came last.
+     - minor
+     - The ``clk`` flop of chain 0 nearest to the chain's end that no port
+       budget names leaves its place by its scan input and ends the chain,
+       behind a second lockup latch on the leaf net of
+       ``CTRL.alias_check``, open while ``cfg_clk`` is low.
+     - floorplan and scan check on the B0 layout; scan shift simulation of
+       the B0 netlist; shift-mode timing in the B0 sign-off
