@@ -59,6 +59,36 @@ define run_b0_equivalence
 	  tools/equivalence.sh $(DESIGN) $(B0_DIR)/equivalence $(B0_DIR)/equivalence/inputs/6_final.v
 endef
 
+# $(1) work folder: the routed A0 netlist with B0's ID revision, and the
+# routed B0 netlist in $(1)/inputs/6_final.v, with one gate changed under
+# B0_A0_CHANGE=1
+define b0_a0_netlists
+	@rm -rf $(1)
+	@mkdir -p $(1)/inputs
+	@echo "laypnr flow/equivalence_netlist.tcl > $(1)/a0_netlist.log"
+	@NETLIST_STAGE=6_final NETLIST_FILE=$(abspath $(1))/a0.v $(B0_ORFS) \
+	  RESULTS_DIR=$(abspath $(ORFS_RESULTS)) LOG_DIR=$(abspath $(1)) \
+	  run RUN_SCRIPT=$(abspath flow/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=a0_netlist > /dev/null 2>&1 \
+	  || { tail -20 $(1)/a0_netlist.log; exit 1; }
+	@echo "laypnr flow/equivalence_netlist.tcl > $(1)/b0_netlist.log"
+	@NETLIST_STAGE=6_final NETLIST_FILE=$(abspath $(1))/inputs/6_final.v $(B0_ORFS) \
+	  LOG_DIR=$(abspath $(1)) \
+	  run RUN_SCRIPT=$(abspath flow/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=b0_netlist > /dev/null 2>&1 \
+	  || { tail -20 $(1)/b0_netlist.log; exit 1; }
+	python3 scripts/id_revision.py $(1)/a0.v $(1)/a0_revision.v
+	$(if $(filter 1,$(B0_A0_CHANGE)),python3 tests/cases/change_gate.py $(1)/inputs/6_final.v $(1)/changed.v \
+	  && mv $(1)/changed.v $(1)/inputs/6_final.v)
+endef
+
+# the job of both B0 against A0 checks: $(1) work folder, $(2) candidate
+define b0_a0_job
+	@echo "tools/equivalence.sh $(DESIGN) $(1) $(2) $(SYNTH_DIR)/stages"
+	@EQUIVALENCE_LIBS='$(EQUIVALENCE_LIBS)' EQUIVALENCE_RTL='$(1)/a0_revision.v' EQUIVALENCE_THREADS=$(THREADS) \
+	  EQUIVALENCE_PARAMETERS= EQUIVALENCE_REMOVE_PORTS= EQUIVALENCE_CONSTANTS="scan_en: 0, 's_axi_wdata[8]': 0" \
+	  EQUIVALENCE_RESET='rst_n: 0, s_axi_aresetn: 0, cfg_clk_en: 1' EQUIVALENCE_MODE=reset EQUIVALENCE_UNSET_REGISTERS=coupled \
+	  tools/equivalence.sh $(DESIGN) $(1) $(2) $(SYNTH_DIR)/stages
+endef
+
 # The routed B0 netlist against the routed A0 netlist, both from their
 # reset. s_axi_wdata[8] is held low so that CTRL.alias_check stays clear,
 # and the A0 copy reads B0's revision in the ID register, the one
@@ -72,24 +102,32 @@ endef
 # held low as in A0's own check. B0_A0_CHANGE=1 changes one gate of the B0
 # copy first, on which the check must fail.
 define run_b0_a0_equivalence
-	@rm -rf $(B0_DIR)/a0_equivalence
-	@mkdir -p $(B0_DIR)/a0_equivalence/inputs
-	@echo "laypnr flow/equivalence_netlist.tcl > $(B0_DIR)/a0_equivalence/a0_netlist.log"
-	@NETLIST_STAGE=6_final NETLIST_FILE=$(abspath $(B0_DIR))/a0_equivalence/a0.v $(B0_ORFS) \
-	  RESULTS_DIR=$(abspath $(ORFS_RESULTS)) LOG_DIR=$(abspath $(B0_DIR))/a0_equivalence \
-	  run RUN_SCRIPT=$(abspath flow/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=a0_netlist > /dev/null 2>&1 \
-	  || { tail -20 $(B0_DIR)/a0_equivalence/a0_netlist.log; exit 1; }
-	@echo "laypnr flow/equivalence_netlist.tcl > $(B0_DIR)/a0_equivalence/b0_netlist.log"
-	@NETLIST_STAGE=6_final NETLIST_FILE=$(abspath $(B0_DIR))/a0_equivalence/inputs/6_final.v $(B0_ORFS) \
-	  LOG_DIR=$(abspath $(B0_DIR))/a0_equivalence \
-	  run RUN_SCRIPT=$(abspath flow/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=b0_netlist > /dev/null 2>&1 \
-	  || { tail -20 $(B0_DIR)/a0_equivalence/b0_netlist.log; exit 1; }
-	python3 scripts/id_revision.py $(B0_DIR)/a0_equivalence/a0.v $(B0_DIR)/a0_equivalence/a0_revision.v
-	$(if $(filter 1,$(B0_A0_CHANGE)),python3 tests/cases/change_gate.py $(B0_DIR)/a0_equivalence/inputs/6_final.v $(B0_DIR)/a0_equivalence/changed.v \
-	  && mv $(B0_DIR)/a0_equivalence/changed.v $(B0_DIR)/a0_equivalence/inputs/6_final.v)
-	@echo "tools/equivalence.sh $(DESIGN) $(B0_DIR)/a0_equivalence $(B0_DIR)/a0_equivalence/inputs/6_final.v $(SYNTH_DIR)/stages"
-	@EQUIVALENCE_LIBS='$(EQUIVALENCE_LIBS)' EQUIVALENCE_RTL='$(B0_DIR)/a0_equivalence/a0_revision.v' EQUIVALENCE_THREADS=$(THREADS) \
-	  EQUIVALENCE_PARAMETERS= EQUIVALENCE_REMOVE_PORTS= EQUIVALENCE_CONSTANTS="scan_en: 0, 's_axi_wdata[8]': 0" \
-	  EQUIVALENCE_RESET='rst_n: 0, s_axi_aresetn: 0, cfg_clk_en: 1' EQUIVALENCE_MODE=reset EQUIVALENCE_UNSET_REGISTERS=coupled \
-	  tools/equivalence.sh $(DESIGN) $(B0_DIR)/a0_equivalence $(B0_DIR)/a0_equivalence/inputs/6_final.v $(SYNTH_DIR)/stages
+	$(call b0_a0_netlists,$(B0_DIR)/a0_equivalence)
+	$(call b0_a0_job,$(B0_DIR)/a0_equivalence,$(B0_DIR)/a0_equivalence/inputs/6_final.v)
+endef
+
+# The same comparison in three parts, each decided. (1) The registers that
+# B0 adds keep their reset values from one clock to the next while
+# s_axi_wdata[8] and scan_en are low: an inductive step on the routed B0
+# netlist (scripts/b0_invariant.py). (2) The job's reset sets them to those
+# values from any power-up (tools/reset_values.sh, with block_lookup, which
+# resets to 1, as the witness of the list's polarity). (3) A copy of the
+# routed B0 in which alias_check, walk_sample and result_aliased read as 0 at
+# every reader proves against the routed A0 from the reset. So B0 acts as A0
+# from every power-up in which its added registers hold those values, and
+# from any power-up it reaches them by the reset. Not decided here: from a
+# power-up with an added register elsewhere, the first reset cycles can
+# load registers that no reset sets otherwise than A0 does, and that such a
+# load never reaches a port. B0_A0_BREAK_HOLD=1 gives the step a B0 copy
+# whose held alias bit loads s_axi_wdata[9], on which it must fail.
+define run_b0_a0_equivalence_tied
+	$(call b0_a0_netlists,$(B0_DIR)/a0_tied)
+	$(if $(filter 1,$(B0_A0_BREAK_HOLD)),python3 tests/cases/break_alias_hold.py $(B0_DIR)/a0_tied/inputs/6_final.v $(B0_DIR)/a0_tied/broken.v \
+	  && mv $(B0_DIR)/a0_tied/broken.v $(B0_DIR)/a0_tied/inputs/6_final.v)
+	python3 scripts/b0_invariant.py $(B0_DIR)/a0_tied/inputs/6_final.v $(B0_DIR)/a0_tied/invariant $(EQUIVALENCE_LIBS)
+	python3 scripts/tie_registers.py $(B0_DIR)/a0_tied/inputs/6_final.v $(B0_DIR)/a0_tied/inputs/tied.v \
+	  u_cfg.alias_check=0 u_walk.walk_sample=0 u_update.result_aliased=0
+	$(call b0_a0_job,$(B0_DIR)/a0_tied,$(B0_DIR)/a0_tied/inputs/tied.v)
+	tools/reset_values.sh $(B0_DIR)/a0_tied inputs/6_final.v \
+	  u_cfg.alias_check=0 u_cfg.w_held=0 u_walk.walk_sample=0 u_update.result_aliased=0 u_walk.block_lookup=1
 endef
