@@ -296,9 +296,14 @@ b0_equivalence: $(B0_STAMPS)/final.done
 	$(run_b0_equivalence)
 
 # the routed B0 netlist with CTRL.alias_check clear against the routed A0
-.PHONY: b0_a0_equivalence
+.PHONY: b0_a0_equivalence b0_a0_equivalence_tied
 b0_a0_equivalence: $(B0_STAMPS)/final.done
 	$(run_b0_a0_equivalence)
+
+# the same, in three decided parts: B0's added registers keep their reset
+# values, the reset sets them, and B0 with them tied proves against A0
+b0_a0_equivalence_tied: $(B0_STAMPS)/final.done
+	$(run_b0_a0_equivalence_tied)
 
 # the project's checks and the hand-off views on the routed B0, by the A0
 # targets pointed at B0's folder; -o keeps make from laying B0 out as A0

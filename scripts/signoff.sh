@@ -94,7 +94,7 @@ else
     result b0_signoff fail "not run, B0 was not made"
 fi
 layout_steps "$b0" b0_report b0_budget b0_floorplan_check b0_cell_count b0_slvt_share b0_clock_report b0_scan_sim \
-    b0_equivalence b0_a0_equivalence
+    b0_equivalence b0_a0_equivalence b0_a0_equivalence_tied
 run_step b0_sim_x make b0_sim_x
 report_step b0_sim_x
 
