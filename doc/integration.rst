@@ -110,4 +110,7 @@ Checks
 ``scan_en`` held low and ``scan_out`` taken off both sides.
 ``make b0_equivalence`` does the same for B0 against the patched RTL, and
 ``make b0_a0_equivalence`` compares the routed B0, with the bit held clear,
-against the routed A0.
+against the routed A0; the equivalence checker gives no answer on it.
+``make b0_a0_equivalence_tied`` decides the same comparison for every
+power-up in which B0's added registers hold their reset values, which the
+reset gives them from any power-up.

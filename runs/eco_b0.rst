@@ -666,3 +666,82 @@ the very state in question, and it ran 29 minutes without an answer.
 ``b0_a0_equivalence`` stays in ``signoff/pending``. The sign-off's own
 ``equiv`` and ``rtl`` checks of B0 pass, and the cycle match with the bit
 clear shows the routed B0 equal to A0's stream on the sustained workload.
+
+B0 against A0 in three decided parts
+------------------------------------
+
+``make b0_a0_equivalence`` asks the equivalence checker for the whole claim:
+from any power-up and both resets, with ``s_axi_wdata[8]`` held low, the
+routed B0 shows at every port what the routed A0 shows. It stays
+INCONCLUSIVE. ``make b0_a0_equivalence_tied`` splits the claim into three
+parts that are each decided, on the same two netlists and the same job.
+
+1. The registers that B0 adds keep their reset values: ``alias_check``,
+   ``walk_sample`` and ``result_aliased`` stay 0, and ``w_alias_check`` is 0
+   whenever ``w_held`` is set. ``scripts/b0_invariant.py`` proves this as an
+   inductive step of one clock on the routed B0 netlist with the SAT solver
+   of Yosys, every other register, every input but ``s_axi_wdata[8]`` and
+   ``scan_en``, and the macros' outputs left free. The three configuration
+   registers take their step only when the clock gate of ``cfg_clk`` passes
+   the edge, a free input of the step, so cycles with ``cfg_clk`` stopped
+   are covered. The step holds (21 s).
+2. The job's reset sets those values from any power-up, and clears
+   ``w_held``. ``tools/reset_values.sh`` reads the checker's list of what
+   the reset sets. The list gives the kit's scan flops in their model's
+   state, the complement of the register; ``block_lookup``, which resets to
+   1, stands in the list as the witness of that polarity.
+3. A copy of the routed B0 in which every reader of ``alias_check``,
+   ``walk_sample`` and ``result_aliased`` sees 0 (``scripts/tie_registers.py``
+   ties their QN nets) proves against the routed A0 copy with B0's ID
+   revision, in the job of ``make b0_a0_equivalence``: EQUIVALENT in 43 s.
+
+From every power-up in which the added registers already hold those values,
+B0 and the tied copy take the same states cycle by cycle, since the tie
+changes nothing while part 1 holds, so B0 acts as A0. From any other
+power-up, the reset sets them. What is not decided is the reset cycles of
+such a power-up before they are set: B0 then reads an
+added register at another value and may load registers that no reset sets
+otherwise than A0 does. A comparison of B0 with its tied copy, register by
+register with the reset inputs held, found 5,812 compare points that differ
+in such a cycle, the BTB macros' address pins among them, and the
+checker's own runs of the whole claim end with paired registers that differ
+after the reset while no port shows it. Whether such a load ever reaches a
+port after the reset is what stays open.
+
+Each part was seen to fail on a bad input. With ``B0_A0_CHANGE=1`` (one AND
+of the B0 copy made an OR, outside the cone of part 1) the step holds and
+the checker finds the tied copy NOT-EQUIVALENT. With ``B0_A0_BREAK_HOLD=1``
+(``tests/cases/break_alias_hold.py``: the held alias bit loads
+``s_axi_wdata[9]``) the step fails with a counterexample. The list check
+fails when a register is named with the wrong value or is one that no reset
+sets.
+
+Three more attempts at the whole claim were made and ended INCONCLUSIVE
+after about nine minutes each: the relation of part 1 given to the checker
+as hints (the checker's own evaluation of the step under that relation held
+at all 41,289 of its goals, but its search did not take it); registers that
+no reset sets chosen after the reset, in place of powering up alike by
+name; and B0 against its tied copy in place of A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make b0_a0_equivalence_tied``
+     - step holds, reset list as stated, tied copy EQUIVALENT; 71 s in all
+   * - ``make b0_a0_equivalence_tied B0_A0_CHANGE=1``
+     - step holds, tied copy NOT-EQUIVALENT
+   * - ``make b0_a0_equivalence_tied B0_A0_BREAK_HOLD=1``
+     - step fails
+   * - ``make b0_a0_equivalence`` with the relation as hints
+     - INCONCLUSIVE, 535 s
+   * - the same with unset registers chosen after the reset
+     - INCONCLUSIVE, 590 s
+   * - B0 against its tied copy, from the reset
+     - INCONCLUSIVE, 536 s
+
+These ran on a clean rebuild of commit 75749dc, whose A0 and B0 are those
+of release 1.0 (the flow repeats exactly with the thread count pinned).
+``b0_a0_equivalence`` stays in ``signoff/pending`` for the first reset
+cycles from such a power-up.
