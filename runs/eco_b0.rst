@@ -743,5 +743,8 @@ name; and B0 against its tied copy in place of A0.
 
 These ran on a clean rebuild of commit 75749dc, whose A0 and B0 are those
 of release 1.0 (the flow repeats exactly with the thread count pinned).
+``make signoff`` on a clean clone of commit e72a08a then ran the three-part
+check among its steps: SIGNOFF PASS for A0 (29 checks) and B0 (30 checks),
+27 passed, 0 failed, 40 min 39 s, with ``b0_a0_equivalence`` shown open.
 ``b0_a0_equivalence`` stays in ``signoff/pending`` for the first reset
 cycles from such a power-up.
