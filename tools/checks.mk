@@ -33,4 +33,4 @@ run_equivalence = $(call equivalence_of,3_place,$(EQUIVALENCE_DIR))
 
 # the routed netlist, scan chains stitched and reordered, clock tree and
 # repair buffers in
-run_equivalence_routed = $(call equivalence_of,6_final,build/equivalence_routed)
+run_equivalence_routed = $(call equivalence_of,6_final,$(EQUIVALENCE_DIR)_routed)

@@ -14,7 +14,7 @@ CYCLE_MATCH_SIMULATOR = $(shell poppy --version | cut -d ' ' -f 2-)
 # and plusargs. The design rtl is the RTL of that folder, and any other is a
 # netlist. Later rows run once their files exist.
 CYCLE_MATCH_ROWS ?= rtl a0
-CYCLE_MATCH_LATER_ROWS ?= b0_clear b0_set
+CYCLE_MATCH_LATER_ROWS ?= b0_clear b0_set grade_clear grade_set
 
 CYCLE_MATCH_TITLE_rtl := RTL
 CYCLE_MATCH_DESIGN_rtl := rtl
@@ -38,6 +38,22 @@ CYCLE_MATCH_TITLE_b0_set := B0, routed, CTRL.alias_check set
 CYCLE_MATCH_DESIGN_b0_set ?= $(CYCLE_MATCH_B0_DIR)/flow/results/asap7/$(DESIGN)/base/6_final.v
 CYCLE_MATCH_BENCH_b0_set := $(CYCLE_MATCH_B0_DIR)
 CYCLE_MATCH_PLUSARGS_b0_set ?= +test=workload +alias_check=1
+
+# the 1,000 MHz speed grade runs B0's bench at its own period
+CYCLE_MATCH_GRADE_DIR ?= build/1ghz
+CYCLE_MATCH_TITLE_grade_clear := 1,000 MHz grade, routed, CTRL.alias_check clear
+CYCLE_MATCH_DESIGN_grade_clear ?= $(CYCLE_MATCH_GRADE_DIR)/flow/results/asap7/$(DESIGN)/base/6_final.v
+CYCLE_MATCH_BENCH_grade_clear := $(CYCLE_MATCH_GRADE_DIR)
+CYCLE_MATCH_PLUSARGS_grade_clear ?= +test=workload +alias_check=0
+CYCLE_MATCH_PERIOD_NS_grade_clear := 1
+
+CYCLE_MATCH_TITLE_grade_set := 1,000 MHz grade, routed, CTRL.alias_check set
+CYCLE_MATCH_DESIGN_grade_set ?= $(CYCLE_MATCH_GRADE_DIR)/flow/results/asap7/$(DESIGN)/base/6_final.v
+CYCLE_MATCH_BENCH_grade_set := $(CYCLE_MATCH_GRADE_DIR)
+CYCLE_MATCH_PLUSARGS_grade_set ?= +test=workload +alias_check=1
+CYCLE_MATCH_PERIOD_NS_grade_set := 1
+
+cycle_match_period = $(or $(CYCLE_MATCH_PERIOD_NS_$(1)),$(SIM_PERIOD_NS))
 
 cycle_match_inputs = $(if $(filter rtl,$(CYCLE_MATCH_DESIGN_$(1))),,$(CYCLE_MATCH_DESIGN_$(1))) \
   $(addprefix $(CYCLE_MATCH_BENCH_$(1))/,$(SIM_BENCH_FILES))
@@ -85,7 +101,7 @@ $(CYCLE_MATCH_DIR)/%.row: cycle_match_source cycle_match_cells FORCE
 	if $(if $(call cycle_match_rtl,$*),true,cp $(CYCLE_MATCH_DESIGN_$*) $(CYCLE_MATCH_DIR)/$*.v); then \
 	  timeout $(CYCLE_MATCH_TIMEOUT_S) poppy sim --cache $(CYCLE_MATCH_DIR)/cache/$* $(CYCLE_MATCH_OPTIONS) \
 	    $(if $(call cycle_match_rtl,$*),,-nospecify) $(call cycle_match_files,$*) \
-	    $(addprefix $(CYCLE_MATCH_BENCH_$*)/,$(SIM_BENCH_FILES)) $(CYCLE_MATCH_PLUSARGS_$*) +period_ns=$(SIM_PERIOD_NS) \
+	    $(addprefix $(CYCLE_MATCH_BENCH_$*)/,$(SIM_BENCH_FILES)) $(CYCLE_MATCH_PLUSARGS_$*) +period_ns=$(call cycle_match_period,$*) \
 	    > $(CYCLE_MATCH_DIR)/$*.log 2>&1; \
 	  status=$$?; \
 	else \
@@ -95,7 +111,7 @@ $(CYCLE_MATCH_DIR)/%.row: cycle_match_source cycle_match_cells FORCE
 	  echo "design=$(CYCLE_MATCH_DESIGN_$*)"; \
 	  echo "copy=$(if $(call cycle_match_rtl,$*),,$(CYCLE_MATCH_DIR)/$*.v)"; \
 	  echo "bench=$(CYCLE_MATCH_BENCH_$*)"; \
-	  echo "plusargs=$(CYCLE_MATCH_PLUSARGS_$*)"; \
+	  echo "plusargs=$(CYCLE_MATCH_PLUSARGS_$*) +period_ns=$(call cycle_match_period,$*)"; \
 	  echo "models=$(strip $(call cycle_match_models,$*))"; \
 	  echo "fingerprint=$(CYCLE_MATCH_FINGERPRINT_$*)"; \
 	  echo "log=$(CYCLE_MATCH_DIR)/$*.log"; \

@@ -24,7 +24,8 @@ SYNTH_ENV := \
   SYNTH_LEFS='$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef' \
   SYNTH_PARAMETERS='INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES)' \
   SYNTH_RTL='$(RTL_FILES)' \
-  SYNTH_SDC=constraints/func.sdc
+  SYNTH_SDC=$(FUNC_SDC) \
+  SYNTH_EFFORT=$(SYNTH_EFFORT)
 
 define run_synthesis
 	@mkdir -p $(SYNTH_DIR)
@@ -47,7 +48,7 @@ endef
 # the ORFS flow with laypnr in place of openroad
 ORFS_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(abspath $(FLOW_DIR)) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(THREADS)
@@ -72,7 +73,7 @@ endef
 define run_floorplan
 	@mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_DIR)/$(DESIGN).v $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	$(call write_def,2_floorplan)
 endef
@@ -126,4 +127,9 @@ ECO_TRIAL_DIR := build/eco_trial
 define run_eco_trial
 	ECO_BASE=$(abspath $(ORFS_RESULTS)) $(ORFS) WORK_HOME=$(abspath $(ECO_TRIAL_DIR)) \
 	  run RUN_SCRIPT=$(abspath flow/eco_trial.tcl) RUN_LOG_NAME_STEM=eco_trial
+endef
+
+# worst path of each path class, at a placed or routed stage
+define run_class_report
+	CLASS_STAGE=$(1) $(ORFS) run RUN_SCRIPT=$(abspath flow/report_classes.tcl) RUN_LOG_NAME_STEM=$(1)_classes
 endef

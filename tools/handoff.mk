@@ -23,7 +23,7 @@ endef
 # $(1) mode, read after the tree with all three corners loaded
 define run_handoff_sdc
 	$(call handoff_session,flow/handoff_sdc.tcl,sdc_$(1),slow typical fast, \
-	  HANDOFF_CONSTRAINTS=$(abspath constraints/$(1).sdc) HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/$(DESIGN).$(1).sdc))
+	  HANDOFF_CONSTRAINTS=$(abspath $(MODE_SDC_$(1))) HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/$(DESIGN).$(1).sdc))
 endef
 
 # $(1) corner, alone in its session

@@ -28,7 +28,11 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out/stages {*}$effort
 
 # results
 write_netlist $out/$top.v
