@@ -49,6 +49,7 @@ endef
 ORFS_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+  FUNC_SDC=$(abspath $(FUNC_SDC)) \
   WORK_HOME=$(abspath $(FLOW_DIR)) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(THREADS)
