@@ -6,6 +6,14 @@ THREADS ?= 8
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
+FLOW_CONFIG := flow/config.mk
+FUNC_SDC := constraints/func.sdc
+SYNTH_EFFORT :=
+FLOW_SETTINGS = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+
+# constraints by mode
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = constraints/shift.sdc
 STAMP_DIR := $(FLOW_DIR)/stamps
 
 # the RTL as the sign-off design file lists it; the SRAMs are black boxes
@@ -37,7 +45,7 @@ endef
 
 # synthesis
 $(STAMP_DIR)/synth.sum: FORCE
-	$(call fingerprint,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk,$(RTL_FILES) INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES) $(SYNTH_VERSION))
+	$(call fingerprint,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk,$(RTL_FILES) INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES) $(SYNTH_VERSION)$(if $(SYNTH_EFFORT), effort=$(SYNTH_EFFORT)))
 
 $(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth.sum
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
@@ -59,37 +67,45 @@ endef
 
 # floorplan: outline, pin windows, scan flops, macros, taps and power grid
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/$(DESIGN).v, \
-  $(SYNTH_DIR)/$(DESIGN).v constraints/func.sdc flow/config.mk flow/scan_enable_free.tcl flow/floorplan.tcl flow/pins.tcl \
+  $(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(FLOW_SETTINGS) flow/scan_enable_free.tcl flow/floorplan.tcl flow/pins.tcl flow/pins_a0.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl tools/flow.mk))
 
 # placement: global placement, pins, spare cells, scan chains, repair,
 # detailed placement and setup repair
 $(eval $(call layout_stage,place,$(STAMP_DIR)/floorplan.done, \
-  $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk flow/global_place_hook.tcl \
-  flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl tools/flow.mk))
+  $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) flow/global_place_hook.tcl \
+  flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/recover_power.tcl tools/flow.mk))
 
 # clock tree: macro clock pins on the register tree, constraints read again
 # with the built tree, setup and hold repair at both corners
 $(eval $(call layout_stage,cts,$(STAMP_DIR)/place.done, \
-  $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc constraints/func.sdc flow/config.mk \
-  flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl flow/scan_reorder.tcl flow/scan_enable_free.tcl tools/flow.mk))
+  $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(FUNC_SDC) $(FLOW_SETTINGS) \
+  flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl flow/recover_power.tcl flow/scan_reorder.tcl flow/scan_enable_free.tcl tools/flow.mk))
 
 # global route with repair on its parasitics
 $(eval $(call layout_stage,grt,$(STAMP_DIR)/cts.done, \
-  $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk flow/route_setup.tcl flow/route_repair.tcl tools/flow.mk))
+  $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc $(FLOW_SETTINGS) flow/route_setup.tcl flow/route_repair.tcl flow/recover_power.tcl tools/flow.mk))
 
 # detailed route and fill cells
 $(eval $(call layout_stage,route,$(STAMP_DIR)/grt.done, \
-  $(ORFS_RESULTS)/5_1_grt.odb $(ORFS_RESULTS)/5_1_grt.sdc flow/config.mk tools/flow.mk))
+  $(ORFS_RESULTS)/5_1_grt.odb $(ORFS_RESULTS)/5_1_grt.sdc $(FLOW_SETTINGS) tools/flow.mk))
 
 # extraction, final database and DEF, merged GDS
 $(eval $(call layout_stage,final,$(STAMP_DIR)/route.done, \
-  $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk flow/final_setup.tcl tools/flow.mk))
+  $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(FLOW_SETTINGS) flow/final_setup.tcl tools/flow.mk))
 
 # routed timing at both corners, the redirect loop and the B0 join; fails on
 # a miss, a router violation or global route overflow
 final_report: $(STAMP_DIR)/final.done
 	$(run_final_report)
+
+# worst path of each class at placement and after routing
+.PHONY: place_classes final_classes
+place_classes: $(STAMP_DIR)/place.done
+	$(call run_class_report,3_place)
+
+final_classes: $(STAMP_DIR)/final.done
+	$(call run_class_report,6_final)
 
 # clock insertion and skew of registers and macro pins by corner
 clock_report: $(STAMP_DIR)/final.done
@@ -103,10 +119,12 @@ eco_trial: $(STAMP_DIR)/final.done
 
 # layout picture of the final DEF for the records, drawn by OpenROAD and
 # cut to 16 colours
+LAYOUT_PICTURE := runs/layout.png
+
 layout_image: $(STAMP_DIR)/final.done
 	LAYOUT_DEF=$(ORFS_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/layout_image.tcl
-	convert $(FLOW_DIR)/layout.png -colors 16 PNG8:runs/layout.png
+	convert $(FLOW_DIR)/layout.png -colors 16 PNG8:$(LAYOUT_PICTURE)
 
 # placed timing at the slow corner; fails on a constraint that matches nothing
 # or an endpoint that no constraint reaches, in either mode, on an illegal
@@ -128,11 +146,20 @@ equivalence: $(STAMP_DIR)/place.done
 	$(run_equivalence)
 
 floorplan_check: $(STAMP_DIR)/place.done
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk --lef $(CHECK_LEFS)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --lef $(CHECK_LEFS) $(PLACED_CHECK_OPTIONS)
+
+# the same on the routed design, with the routed utilization against 52%
+.PHONY: routed_check
+routed_check: $(STAMP_DIR)/final.done
+	python3 scripts/check_floorplan.py --def $(ORFS_RESULTS)/6_final.def --routed --settings $(FLOW_SETTINGS) \
+	  --lef $(CHECK_LEFS) $(ROUTED_CHECK_OPTIONS)
+
+# the row of the specification's size table that holds the plan
+CELL_PLAN_ROW := standard cells
 
 cell_count: $(STAMP_DIR)/place.done
 	python3 scripts/cell_count.py --def $(PLACED_DEF) --lef $(CHECK_LEFS) --inflight $(INFLIGHT_ENTRIES) \
-	  --counts $(SYNTH_DIR)/counts.txt --spec doc/spec.rst
+	  --counts $(SYNTH_DIR)/counts.txt --spec doc/spec.rst --row '$(CELL_PLAN_ROW)'
 
 # cells and registers by unit, for the specification's table
 .PHONY: cell_units
@@ -142,6 +169,10 @@ cell_units: $(SYNTH_DIR)/$(DESIGN).v
 
 slvt_share: $(STAMP_DIR)/place.done
 	python3 scripts/slvt_share.py --def $(PLACED_DEF) --lef $(CHECK_LEFS)
+
+.PHONY: routed_slvt_share
+routed_slvt_share: $(STAMP_DIR)/final.done
+	python3 scripts/slvt_share.py --def $(ORFS_RESULTS)/6_final.def --lef $(CHECK_LEFS)
 
 # the routed netlist against the RTL, with scan_en held low
 .PHONY: equivalence_routed
@@ -169,7 +200,8 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(STAMP_DIR)/final.done
 $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .v .physical.v) &: $(STAMP_DIR)/final.done flow/handoff_netlist.tcl
 	$(run_handoff_netlist)
 
-$(HANDOFF_DIR)/$(DESIGN).%.sdc: $(STAMP_DIR)/final.done constraints/%.sdc flow/handoff_sdc.tcl
+.SECONDEXPANSION:
+$(HANDOFF_DIR)/$(DESIGN).%.sdc: $(STAMP_DIR)/final.done $$(MODE_SDC_$$*) flow/handoff_sdc.tcl
 	$(call run_handoff_sdc,$*)
 
 # The timing views are written without the input drivers, which the model
@@ -311,8 +343,8 @@ B0_AS_FLOW := FLOW_DIR=$(B0_FLOW_DIR) -o $(B0_FLOW_DIR)/stamps/final.done
 
 .PHONY: b0_floorplan_check b0_slvt_share b0_clock_report b0_handoff
 b0_floorplan_check: $(B0_STAMPS)/final.done
-	python3 scripts/check_floorplan.py --def $(B0_RESULTS)/6_final.def --settings flow/config.mk --lef $(CHECK_LEFS) \
-	  --start $(ORFS_RESULTS)/6_final.def
+	python3 scripts/check_floorplan.py --def $(B0_RESULTS)/6_final.def --routed --settings flow/config.mk --lef $(CHECK_LEFS) \
+	  --start $(ORFS_RESULTS)/6_final.def --pins-from $(ORFS_RESULTS)/6_final.def
 
 b0_slvt_share: $(B0_STAMPS)/final.done
 	python3 scripts/slvt_share.py --def $(B0_RESULTS)/6_final.def --lef $(CHECK_LEFS)
@@ -322,5 +354,58 @@ b0_clock_report: $(B0_STAMPS)/final.done
 
 b0_handoff: $(B0_STAMPS)/final.done
 	$(MAKE) --no-print-directory handoff $(B0_AS_FLOW) HANDOFF_DIR=build/handoff_b0
+
+# the 1,000 MHz speed grade: B0's function built from its RTL, the patch of
+# eco/ applied to a copy, and laid out anew into A0's outline and pins by the
+# same flow with its own constraints and settings, in build/1ghz
+GRADE_DIR := build/1ghz
+GRADE_RTL_DIR := $(GRADE_DIR)/rtl
+GRADE_STAMPS := $(GRADE_DIR)/stamps
+GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_RTL_DIR)/%,$(RTL_FILES))
+GRADE_RESULTS := $(GRADE_DIR)/flow/results/asap7/$(DESIGN)/base
+GRADE_AS_FLOW := SYNTH_DIR=$(GRADE_DIR)/synth FLOW_DIR=$(GRADE_DIR)/flow RTL_FILES='$(GRADE_RTL_FILES)' \
+  FLOW_CONFIG=flow/config_1ghz.mk FUNC_SDC=constraints/func_1ghz.sdc SYNTH_EFFORT=high HANDOFF_DIR=build/handoff_1ghz \
+  EQUIVALENCE_DIR=$(GRADE_DIR)/equivalence SCAN_SIM_DIR=$(GRADE_DIR)/scan_sim \
+  CELL_PLAN_ROW='standard cells, 1,000 MHz grade' \
+  PLACED_CHECK_OPTIONS='--pins-from $(ORFS_RESULTS)/3_place.def' \
+  ROUTED_CHECK_OPTIONS='--bound 53.0 --pins-from $(ORFS_RESULTS)/6_final.def' \
+  LAYOUT_PICTURE=runs/layout_1ghz.png
+
+# patched copies of the RTL, the model and the testbench, as for B0
+$(GRADE_STAMPS)/rtl.sum: FORCE
+	$(call fingerprint,$(B0_SOURCES),$(RTL_FILES))
+
+$(GRADE_STAMPS)/rtl.done: $(GRADE_STAMPS)/rtl.sum
+	rm -rf $(GRADE_RTL_DIR) $(GRADE_DIR)/model $(GRADE_DIR)/tb
+	mkdir -p $(GRADE_RTL_DIR)
+	cp -r rtl/. $(GRADE_RTL_DIR)/
+	cp -r model tb $(GRADE_DIR)/
+	patch -p1 -s -d $(GRADE_DIR) < eco/b0_rtl.patch
+	patch -p1 -s -d $(GRADE_DIR) < eco/b0_model.patch
+	patch -p1 -s -d $(GRADE_DIR) < eco/b0_tb.patch
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(DESIGN) $(SIM_MODELS) $(GRADE_RTL_FILES)
+	touch $@
+
+# A0's signal pins as pin placement commands, which the grade's floorplan
+# takes so that it keeps A0's pins and their order
+.PHONY: pin_positions
+pin_positions: $(STAMP_DIR)/final.done
+	python3 scripts/pin_positions.py --def $(ORFS_RESULTS)/6_final.def --name "A0's routed layout (release 1.0)" \
+	  --out flow/pins_a0.tcl
+
+# Any target of A0's flow and checks, run on the speed grade: make 1ghz_final,
+# make 1ghz_final_report, make 1ghz_handoff and so on.
+.PHONY: 1ghz_rtl
+1ghz_rtl: $(GRADE_STAMPS)/rtl.done
+
+1ghz_%: $(GRADE_STAMPS)/rtl.done FORCE
+	$(MAKE) --no-print-directory $(EXTRA_MAKE_OPTIONS) $* $(GRADE_AS_FLOW)
+
+# four-state check after each reset on the grade's RTL, whose bench sets
+# CTRL.alias_check, at the grade's period
+.PHONY: 1ghz_sim_x
+1ghz_sim_x: $(GRADE_STAMPS)/rtl.done
+	$(MAKE) --no-print-directory sim-x SIM_DESIGN="$(SIM_MODELS) $(GRADE_RTL_FILES)" \
+	  SIM_X_BENCH=$(GRADE_DIR)/tb/asterion_bpu_x_tb.sv SIM_DIR=$(GRADE_DIR)/sim_x SIM_PERIOD_NS=1
 
 FORCE:

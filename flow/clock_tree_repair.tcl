@@ -150,7 +150,7 @@ detailed_placement
 # Port budgets count from the mean clock arrival at the registers, which
 # the constraints can measure only now.
 set ::clock_tree_built 1
-source [file join $flow_dir .. constraints func.sdc]
+source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source [file join $flow_dir scan_enable_free.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -158,6 +158,7 @@ estimate_parasitics -placement
 
 # setup, then hold, at both corners
 repair_timing_helper -setup
+source [file join $flow_dir recover_power.tcl]
 
 # The kit's hold buffers give up to twice the delay of a plain buffer of the
 # same area, but they are weak and slow at the slow corner. They go in first,

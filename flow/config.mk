@@ -6,6 +6,8 @@ export PLATFORM = asap7
 export DESIGN_NAME = asterion_bpu
 export DESIGN_NICKNAME = asterion_bpu
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# the hooks read the functional constraints again once the tree is built
+export FUNC_SDC := $(PROJECT_DIR)/constraints/func.sdc
 export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/scan_enable_free.tcl
 
 # cells and corners
@@ -90,3 +92,7 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 # fill and final report
 # Fill cells take every free site of every row, and the taps stay.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_setup.tcl
+# the routed report holds the redirect loop to 50 ps at SS and the B0 join
+# through the way-valid bits to 100 ps
+export LOOP_MARGIN_PS = 50
+export JOIN_MARGIN_PS = 100

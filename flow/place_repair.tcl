@@ -6,6 +6,7 @@
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup
+source [file join [file dirname [info script]] recover_power.tcl]
 detailed_placement
 optimize_mirroring
 utl::info FLW 12 "Placement violations [check_placement -verbose]."

@@ -11,7 +11,7 @@ foreach scene $scenes {
 
 # the committed constraints, with the budgets taken from the built tree
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] .. constraints func.sdc]
+source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -97,8 +97,8 @@ foreach macro $macros {
     set loop_worst [expr {min($loop_worst, $from, $to)}]
 }
 puts $report [format "loop_worst %.1f" $loop_worst]
-if {$loop_worst < 50} {
-    lappend faults [format "redirect loop slack %.1f ps is under 50" $loop_worst]
+if {$loop_worst < $::env(LOOP_MARGIN_PS)} {
+    lappend faults [format "redirect loop slack %.1f ps is under %s" $loop_worst $::env(LOOP_MARGIN_PS)]
 }
 
 # The B0 term joins each way's valid bit, BTB read data bit 63, ahead of
@@ -106,8 +106,8 @@ if {$loop_worst < 50} {
 set valid [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "name == rd_out\[63\]"]
 set join [get_property [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack -through $valid -to $address] 0] slack]
 puts $report [format "way_valid_join_worst %.1f" $join]
-if {$join < 100} {
-    lappend faults [format "slack through the way valid bits %.1f ps is under 100" $join]
+if {$join < $::env(JOIN_MARGIN_PS)} {
+    lappend faults [format "slack through the way valid bits %.1f ps is under %s" $join $::env(JOIN_MARGIN_PS)]
 }
 set loop $::env(REPORTS_DIR)/6_final_loop.rpt
 report_checks -path_delay max -scenes slow -from $macros -to $address -group_path_count 20 -format end > $loop

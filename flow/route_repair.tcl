@@ -4,7 +4,7 @@
 # moves once the tree is routed, and with it the hold of the scan inputs.
 set flow_dir [file dirname [info script]]
 set ::clock_tree_built 1
-source [file join $flow_dir .. constraints func.sdc]
+source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source [file join $flow_dir scan_enable_free.tcl]
 
@@ -18,6 +18,7 @@ global_route -end_incremental
 # setup
 estimate_parasitics -global_routing
 repair_timing_helper -setup
+source [file join $flow_dir recover_power.tcl]
 
 # hold in two passes, as after the clock tree
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]

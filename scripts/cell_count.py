@@ -11,9 +11,9 @@ from placed_design import PlacedDesign, read_lef
 DEPTHS = range(12, 17)
 
 
-def planned_size(spec_file):
+def planned_size(spec_file, first_cell):
     text = open(spec_file).read()
-    row = re.search(r"\* - standard cells\s*\n\s*- ([\d,]+) after synthesis\b.*?within (\d+)%", text, re.S)
+    row = re.search(r"\* - %s\s*\n\s*- ([\d,]+) after synthesis\b.*?within (\d+)%%" % re.escape(first_cell), text, re.S)
     if not row:
         return None
     return int(row.group(1).replace(",", "")), int(row.group(2)) / 100.0
@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--counts", required=True, help="cell counts of the synthesis")
     parser.add_argument("--spec", required=True, help="specification with the planned size in its table of sizes")
+    parser.add_argument("--row", default="standard cells", help="first cell of the size table's row that holds the plan")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--inflight", type=int, required=True, help="INFLIGHT_ENTRIES of the build")
     arguments = parser.parse_args()
@@ -43,7 +44,7 @@ def main():
         print("FAIL cell_count: the DEF has no components or masters without LEF %s" % unknown[:5])
         return 1
 
-    plan = planned_size(arguments.spec)
+    plan = planned_size(arguments.spec, arguments.row)
     cells = synthesized_cells(arguments.counts)
     if plan is None or cells is None:
         print("FAIL cell_count: no planned size in %s or no cell count in %s" % (arguments.spec, arguments.counts))
