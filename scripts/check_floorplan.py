@@ -57,13 +57,15 @@ def report(name, passed, detail):
     print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
 
 
-def read_settings(path):
+def read_settings(paths):
+    # later files override earlier ones, as the flow includes them
     settings = {}
-    with open(path) as config:
-        for line in config:
-            match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as config:
+            for line in config:
+                match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -82,7 +84,7 @@ def pin_centre(component, master, prefixes):
     return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
 
-def check_utilization(design, masters, core):
+def used_area(design, masters):
     cells = 0.0
     macros = 0.0
     for component in design.components.values():
@@ -91,6 +93,11 @@ def check_utilization(design, masters, core):
             macros += master.width * master.height
         elif master.kind != "CORE SPACER":
             cells += master.width * master.height
+    return cells, macros
+
+
+def check_utilization(design, masters, core):
+    cells, macros = used_area(design, masters)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cells + macros) / core_area
     low = UTILIZATION - UTILIZATION_BELOW
@@ -98,6 +105,73 @@ def check_utilization(design, masters, core):
     report("utilization", low <= utilization <= high,
            "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2); target %.0f%%, accepted %.0f%% to %.0f%% at placement"
            % (100 * utilization, cells, macros, core_area, 100 * UTILIZATION, 100 * low, 100 * high))
+
+
+# A routed layout is held to the target itself. Where a bound is given, it
+# may grow past the target up to that bound, so the growth is printed apart.
+def check_routed_utilization(design, masters, core, bound):
+    cells, macros = used_area(design, masters)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    percent = 100 * (cells + macros) / core_area
+    target = 100 * UTILIZATION
+    growth = cells + macros - UTILIZATION * core_area
+    limit = target if bound is None else bound
+    if percent <= target:
+        verdict = "at or under the %.0f%% target" % target
+    else:
+        verdict = "%.3f points (%.1f um2) over the %.0f%% target" % (percent - target, growth, target)
+    if bound is not None:
+        verdict += ", %s the %.1f%% bound" % ("within" if percent <= bound else "over", bound)
+    report("routed_utilization", percent <= limit,
+           "%.3f%% (cells %.1f um2, macros %.1f um2, core %.1f um2); %s"
+           % (percent, cells, macros, core_area, verdict))
+    if growth > 0:
+        print("growth above the %.0f%% target: %.1f um2 of cells, %.3f points of the core" % (target, growth, percent - target))
+    else:
+        print("growth above the %.0f%% target: none, %.1f um2 under it" % (target, -growth))
+
+
+def describe_pin(pin, die):
+    if not pin.shapes:
+        return "unplaced"
+    side, box = edge_of(pin, die)
+    layers = "/".join(sorted({shape[0] for shape in pin.shapes}))
+    return "%s %s (%.3f, %.3f)" % (side, layers, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_pins_kept(design, reference_file):
+    reference = PlacedDesign(reference_file)
+    faults = []
+    if "PINS" not in reference.sections or reference.die is None:
+        faults.append("%s has no PINS section or die" % reference_file)
+    elif design.die != reference.die:
+        faults.append("die %s differs from %s there" % (design.die, reference.die))
+    names = sorted(set(design.pins) | set(reference.pins))
+    differ = []
+    kinds = {"missing": 0, "side": 0, "layer": 0, "position": 0}
+    for name in names:
+        pin = design.pins.get(name)
+        before = reference.pins.get(name)
+        if pin is None or before is None:
+            kinds["missing"] += 1
+            differ.append("%s is only in %s" % (name, reference_file if pin is None else "this layout"))
+            continue
+        if pin.shapes and sorted(pin.shapes) == sorted(before.shapes):
+            continue
+        if not pin.shapes or not before.shapes or edge_of(pin, design.die)[0] != edge_of(before, reference.die)[0]:
+            kinds["side"] += 1
+        elif {shape[0] for shape in pin.shapes} != {shape[0] for shape in before.shapes}:
+            kinds["layer"] += 1
+        else:
+            kinds["position"] += 1
+        differ.append("%s at %s, %s there" % (name, describe_pin(pin, design.die), describe_pin(before, reference.die)))
+    if differ:
+        faults.append("%d of %d ports differ (%s), such as %s"
+                      % (len(differ), len(names), ", ".join("%s %d" % item for item in kinds.items()), "; ".join(differ[:4])))
+    report("pins_kept", not faults,
+           "; ".join(faults) if faults else
+           "%d of %d ports on the sides, layers and positions of %s, die %.3f x %.3f um"
+           % (len(names), len(names), reference_file, design.die[2] - design.die[0], design.die[3] - design.die[1]))
 
 
 def check_macros_kept(design, macros, start_file):
@@ -365,9 +439,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="flow settings, later files overriding earlier ones")
     parser.add_argument("--start", help="DEF of the layout that an ECO started from, whose macros must stay")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed: utilization is held to the target, not to the placement window")
+    parser.add_argument("--bound", type=float, metavar="PERCENT",
+                        help="routed utilization accepted up to this figure, with the growth over the target reported")
+    parser.add_argument("--pins-from", metavar="DEF", help="DEF whose die and ports this layout must keep")
     arguments = parser.parse_args()
+    if arguments.bound is not None and not arguments.routed:
+        parser.error("--bound applies to a routed DEF only")
+    if arguments.bound is not None and arguments.bound < 100 * UTILIZATION:
+        parser.error("--bound %.1f is under the %.0f%% target" % (arguments.bound, 100 * UTILIZATION))
 
     masters, sites = read_lef(arguments.lef)
     design = PlacedDesign(arguments.def_file)
@@ -386,7 +469,10 @@ def main():
     macros = macro_list(design, masters)
     netlist = Netlist(design, masters)
 
-    check_utilization(design, masters, core)
+    if arguments.routed:
+        check_routed_utilization(design, masters, core, arguments.bound)
+    else:
+        check_utilization(design, masters, core)
     check_outline(design)
     rows = check_macro_rows(design, masters, macros, core)
     check_macro_orientation(macros, core)
@@ -396,6 +482,8 @@ def main():
     check_layers(design, settings)
     if arguments.start:
         check_macros_kept(design, macros, arguments.start)
+    if arguments.pins_from:
+        check_pins_kept(design, arguments.pins_from)
 
     print("floorplan check: %d passed, %d failed" % (results.count(True), results.count(False)))
     return 0 if all(results) else 1

@@ -65,6 +65,72 @@ run_step() {
     echo "$code" > "$logs/$name.code"
 }
 
+# The check results and figures of a log, each figure labelled by the stage
+# that printed it and shown once, with its last value in that stage. Figures
+# ahead of the first layout stage are synthesis counts. A layout stage or
+# report run is named by its log, whose name starts with the stage number,
+# and a report shown in place of the log by its own file name.
+step_figures() {
+    awk -v shown="${1##*/}" '
+        function stage_name(stem) {
+            if (stem ~ /^1_/) return "synthesis"
+            if (stem ~ /^2_/) return "floorplan"
+            if (stem ~ /^3_/) return "placed"
+            if (stem ~ /^4_/) return "clock tree"
+            if (stem ~ /^5_1_/) return "global route"
+            if (stem ~ /^[56]_/) return "routed"
+            gsub(/_/, " ", stem)
+            return stem
+        }
+        function show(key, text) {
+            if (!(key in value)) {
+                order[++count] = key
+            }
+            value[key] = substr(text, 1, 260)
+        }
+        BEGIN {
+            stage = shown ~ /^[0-9]_/ ? stage_name(shown) : "synthesis"
+        }
+        /^Running [^ ]+, stage [^ ]+$/ {
+            stage = stage_name($4)
+        }
+        / tee [^ ]*\/logs\/[^ ]+\.log\)?$/ {
+            stem = $NF
+            sub(/\)$/, "", stem)
+            sub(/.*\//, "", stem)
+            sub(/\.log$/, "", stem)
+            stage = stage_name(stem)
+        }
+        /^(PASS|FAIL) / {
+            show(NR, $0)
+            next
+        }
+        /Verdict:/ {
+            sub(/.*Verdict: /, "")
+            show(NR, $0)
+            next
+        }
+        /^(cells|slvt_pct|worst slack|tns) / {
+            show(stage SUBSEP $1, stage " " $0)
+            next
+        }
+        /^Design area .* utilization/ {
+            sub(/\.$/, "")
+            show(stage SUBSEP "area", stage " design area " substr($0, 13))
+            next
+        }
+        /utilization [0-9.]+% after growth/ {
+            match($0, /utilization [0-9.]+%/)
+            show(stage SUBSEP "estimate", stage " estimate " substr($0, RSTART, RLENGTH))
+        }
+        END {
+            for (entry = 1; entry <= count; entry++) {
+                print value[order[entry]]
+            }
+        }
+    ' "$1"
+}
+
 # A project check that fails while signoff/pending lists its name (a key
 # without a colon) is an open item: it is shown as OPEN and lets the run go
 # on, as the sign-off rules allow.
@@ -72,8 +138,7 @@ report_step() {
     local name=$1 shown=${2:-$logs/$1.log} detail code pending
     code=$(cat "$logs/$name.code" 2>/dev/null || echo missing)
     if [[ $code == 0 ]]; then
-        detail=$(grep -hE '^(PASS|FAIL) |Verdict:|^(cells|slvt_pct|worst slack|tns) |utilization' "$shown" |
-            sed -E 's/.*Verdict: //' | cut -c1-260 | paste -sd ';')
+        detail=$(step_figures "$shown" | paste -sd ';')
         result "$name" pass "${detail:-exit 0}"
         return
     fi
