@@ -1,5 +1,6 @@
 #!/bin/bash
-# the whole sign-off of A0 and B0 from a clean checkout: make signoff
+# the whole sign-off of A0, B0 and the 1,000 MHz speed grade from a clean
+# checkout: make signoff
 
 set -u
 cd "$(dirname "$0")/.."
@@ -35,6 +36,7 @@ signoff_wait() {
     fi
     wait "$job"
     judge_verdict "$name" "$logs/$name.log" "$(cat "$logs/$name.code" 2>/dev/null || echo missing)"
+    eval "${name}_job="
 }
 
 # make steps that need a layout, or fail as not run
@@ -73,7 +75,7 @@ done
 
 # The project's checks of the A0 layout, the trial of the B0 join included,
 # since A0 is accepted only when that trial keeps the loop's margin
-layout_steps "$a0" floorplan_check cell_count slvt_share clock_report equivalence_routed scan_sim eco_trial
+layout_steps "$a0" floorplan_check routed_check cell_count slvt_share routed_slvt_share clock_report equivalence_routed scan_sim eco_trial
 
 # B0: the change on A0's routed database, its views and its sign-off
 if [[ $a0 == 0 ]]; then
@@ -98,17 +100,38 @@ layout_steps "$b0" b0_report b0_budget b0_floorplan_check b0_cell_count b0_slvt_
 run_step b0_sim_x make b0_sim_x
 report_step b0_sim_x
 
+# The 1,000 MHz speed grade: B0's RTL laid out anew, its views and its
+# sign-off, which starts once A0's has ended, so that two run at a time
+run_step 1ghz_final make 1ghz_final THREADS="$threads"
+report_step 1ghz_final
+grade=$(cat "$logs/1ghz_final.code")
+if [[ $grade == 0 ]]; then
+    rm -rf build/handoff_1ghz
+    run_step 1ghz_handoff make 1ghz_handoff THREADS="$threads"
+    report_step 1ghz_handoff
+    signoff_wait signoff
+    signoff_start signoff_1ghz signoff/asterion_bpu_1ghz.toml
+else
+    result 1ghz_handoff fail "not run, the layout did not reach GDS"
+    result signoff_1ghz fail "not run, the layout did not reach GDS"
+fi
+layout_steps "$grade" 1ghz_final_report 1ghz_floorplan_check 1ghz_routed_check 1ghz_cell_count 1ghz_routed_slvt_share 1ghz_clock_report \
+    1ghz_equivalence_routed 1ghz_scan_sim
+run_step 1ghz_sim_x make 1ghz_sim_x
+report_step 1ghz_sim_x
+
 # the workload on the RTL and the routed netlists, against the model
 run_step cycle_match make cycle_match
 report_step cycle_match
 
 signoff_wait signoff
 signoff_wait b0_signoff
+signoff_wait signoff_1ghz
 
 echo
 echo "summary, logs in $root/$logs"
 printf '%s\n' "${summary[@]}"
-grep -h -E '^SIGNOFF ' "$logs/signoff.log" "$logs/b0_signoff.log" 2>/dev/null | sed 's/^/verdict /'
+grep -H -E '^SIGNOFF ' "$logs/signoff.log" "$logs/b0_signoff.log" "$logs/signoff_1ghz.log" 2>/dev/null | sed -E 's|^.*/([a-z0-9_]+)\.log:|verdict \1 |'
 echo "time $(( (SECONDS - start) / 60 )) min $(( (SECONDS - start) % 60 )) s"
 if [[ ${#open[@]} -gt 0 ]]; then
     echo "open items among the passed: ${open[*]}"
