@@ -384,3 +384,76 @@ review of walk retraining's search.
        ``CTRL.alias_check``, open while ``cfg_clk`` is low.
      - floorplan and scan check on the B0 layout; scan shift simulation of
        the B0 netlist; shift-mode timing in the B0 sign-off
+
+Review of the 1,000 MHz speed grade
+-----------------------------------
+
+Before the speed grade was laid out, a reading of the requirements, the
+grade's plan and sign-off limits, the specification and the run records
+worked cases through the plan and estimated from the 900 MHz records where
+the grade lands. Nothing was run for it. The plan was changed for G1, G2 and
+G4. G3 needed no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The core is 27,857 um2, so 52% allows 14,486 um2 of cells, taps and
+       macros. A0 routes at 14,445 um2 and B0 at 14,473 um2, which leaves 13
+       to 40 um2, under 1% of the standard-cell area, while closing at
+       1,000 MHz adds repair. With the outline and the utilization both
+       held at 52%, the check's window of 47% to 53% at placement would let
+       a routed miss pass unnoticed.
+     - serious
+     - The outline binds, because the grade must drop into the same place
+       on the chip. The routed utilization aims at 52%. Growth above it is
+       spent only on timing at its cause and reported by class, and the
+       routed figure is held at 53.0% or less, where run 10 routed with no
+       overflow and passed sign-off.
+     - the utilization check on the routed grade (``make
+       1ghz_floorplan_check``): routed figure against the 52% aim and the
+       53.0% bound
+   * - G2
+     - The loop keeps 112.4 ps at 1,111 ps in A0 (run 11), so about 1 ps at
+       1,000 ps. About 353 ps of it is fixed in macro access and setup, the
+       uncertainty and the clock, its cells are already SLVT, and B0's term
+       comes on top. The grade's plan dropped A0's 50 ps bar with no reason
+       given, and listed macro clock skew among its fixes.
+     - serious
+     - The grade's loop is held to the sign-off's setup bar, 0 ps at SS with
+       the uncertainty and derates in, because A0's 50 ps was room for B0's
+       term, which the grade already carries. A later change to the grade's
+       loop needs a closure of its own. Macro clock skew is no fix, since
+       every macro both launches and captures the loop, so the time must
+       come from wire length and logic depth.
+     - the routed loop report of the grade at SS (``make
+       1ghz_final_report``), ``loop_worst`` held to 0 ps
+   * - G3
+     - The locked list of open testbench items holds a row ``*`` while the
+       grade is closed, which admits any item of any level. A grade that
+       failed the locked testbench or an equivalence check could be listed
+       and end SIGNOFF OPEN with the lock check passing.
+     - serious
+     - No change. The row also keeps B0's open item listed, and a listed
+       item is not signed off. The grade is accepted only with SIGNOFF
+       PASS. A failing testbench, gate-level simulation, cycle match or
+       equivalence check on the grade is a change of function, which is
+       fixed in the RTL and never listed.
+     - ``make signoff``, which accepts only SIGNOFF PASS for the grade
+   * - G4
+     - The sign-off adds the assumed 3 and 4 mW to each macro's own Liberty
+       power from the workload, so run 11's 134.3 mW of macro power holds
+       the models' 70.3 mW and the assumed 64 mW. The record of run 11
+       called the whole of it the assumed power.
+     - minor
+     - The grade's sign-off limits say that the assumed power is added to
+       the models' own. The record of run 11 and the specification give
+       each share. The drop stays under 3% (1.71% at 142.0 mW in run 11).
+     - run record "Run 11: A0 frozen as the start of B0" and the
+       specification, section Power grid

@@ -62,6 +62,39 @@ there). Coverage is 99.5% of lines and 99.0% of branches.
      - 143.2 mW
      - 142.0 mW
 
-The macros take 134.3 mW of the 142.0, as the specification assumes them.
+The macros take 134.3 mW of the 142.0, in two shares. The sign-off adds the
+specification's assumed macro power (3 mW for each BTB macro and 4 mW for
+each table macro, 64.0 mW for the 18) to each macro's own power from its
+Liberty model over the workload, and reports the sum as the macro power. It
+gives no split, so the split is taken from its power figures. The internal,
+switching and leakage power of the report add up to 78.0 mW, which is the
+power of every instance from its Liberty model, and the total of 142.0 mW
+is that and the assumed 64.0 mW. The 18 macro rows of the sign-off's power
+table by instance add up to 70.3 mW (2.55 to 2.60 mW for each BTB macro and
+4.97 to 4.98 mW for each table macro), and the standard cells take the other
+7.7 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro power, run 11
+     - BTB macros (8)
+     - table macros (10)
+     - all 18
+   * - own power from the Liberty models, workload at TT
+     - 20.5 mW
+     - 49.8 mW
+     - 70.3 mW
+   * - assumed, 3 and 4 mW for each macro
+     - 24.0 mW
+     - 40.0 mW
+     - 64.0 mW
+   * - sum, the sign-off's macro power
+     - 44.5 mW
+     - 89.8 mW
+     - 134.3 mW
+
+The static drop of 1.71% is computed with both shares. B0's sign-off (run
+b0) splits the same way, with 70.3 mW from the models and 142.1 mW in all.
 Figures through the macros rest on their typical-only views with a 10%
 derate, so they are estimates.
