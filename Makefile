@@ -73,7 +73,7 @@ $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/$(DESIGN).v, \
 # placement: global placement, pins, spare cells, scan chains, repair,
 # detailed placement and setup repair
 $(eval $(call layout_stage,place,$(STAMP_DIR)/floorplan.done, \
-  $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) flow/global_place_hook.tcl \
+  $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) flow/global_place_hook.tcl flow/global_place_hook_1ghz.tcl flow/centre_density.tcl \
   flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/recover_power.tcl tools/flow.mk))
 
 # clock tree: macro clock pins on the register tree, constraints read again
