@@ -1,10 +1,57 @@
 Integration
 ===========
 
-``asterion_bpu`` is delivered as one hard block with 18 SRAM macros inside.
-``make handoff`` writes its views from the final database into
-``build/handoff/``, and ``make signoff`` builds them as part of the whole
+``asterion_bpu`` is delivered as one hard block with 18 SRAM macros inside,
+in three parts that share one outline and one set of pins: revisions A0 and
+B0 at 900 MHz, and a speed grade at 1,000 MHz that carries B0's function.
+Each part's views are written from its final database into a folder of its
+own, and ``make signoff`` builds the views of all three as part of the whole
 sign-off. The views are built, not committed.
+
+Parts
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - part
+     - source
+     - layout
+     - database and views
+   * - A0
+     - the RTL in ``rtl/``
+     - synthesized and laid out by the flow
+     - ``make final`` in ``build/flow``, ``make handoff`` into
+       ``build/handoff/``
+   * - B0
+     - A0's RTL, reference model and testbench with the RTL, model and
+       testbench patches of ``eco/`` applied to copies in ``build/b0``
+       (``make b0_rtl``)
+     - a change made by a script on a copy of A0's routed database
+     - ``make b0`` in ``build/b0/flow``, ``make b0_handoff`` into
+       ``build/handoff_b0/``
+   * - 1,000 MHz grade
+     - the same patched copies, made in ``build/1ghz`` (``make 1ghz_rtl``)
+     - synthesized at 1,000 MHz and laid out anew by A0's flow scripts with
+       the grade's own constraints and settings
+     - ``make 1ghz_final`` in ``build/1ghz/flow``, ``make 1ghz_handoff``
+       into ``build/handoff_1ghz/``
+
+``rtl/``, ``model/`` and ``tb/`` hold A0 and are never patched in place, so A0
+and B0 rebuild as released. Beside its sign-off configuration, the grade has
+three sources of its own: its functional constraints
+(``constraints/func_1ghz.sdc``), its flow settings (``flow/config_1ghz.mk``,
+which include A0's and override a few), and the pin placement that
+``make pin_positions`` writes from A0's routed layout. Every
+target of A0's flow and checks runs on the grade under the prefix ``1ghz_``
+(``make 1ghz_final_report``, ``make 1ghz_clock_report``), with the grade's
+folders, RTL copy, settings and constraints.
+
+The views of the three parts have the same names: module, LEF macro and
+Liberty cell ``asterion_bpu``, and libraries ``asterion_bpu_slow``,
+``asterion_bpu_typical`` and ``asterion_bpu_fast``. A chip build therefore
+reads the folder of one part.
 
 Views
 -----
@@ -103,6 +150,76 @@ the first fetch request, and read ``ID[7:0]`` first to tell the revisions
 apart. After scan shift the bit holds whatever was shifted in, and
 ``rst_n`` alone leaves it there, so assert both resets after scan.
 
+Speed grade at 1,000 MHz
+------------------------
+
+The speed grade serves parts whose memory runs at DDR5-6000, and it signs
+off as level ``asterion_bpu_1ghz``. Seen from the chip it is B0 at a
+shorter clock. Its die, pins, pin order and pin shapes are A0's, so it drops
+into the place on the chip that the 900 MHz part takes, and a floorplan made
+for A0 or B0 takes it unchanged. The floorplan places every signal pin where
+A0's routed layout has it. The project's floorplan check then compares the
+grade's die and the side, layer and position of every port with A0's layout
+at the same stage, after placement (``make 1ghz_floorplan_check``) and after
+routing (``make 1ghz_routed_check``). The LEF abstract is written from that
+die and those pins, so its size and pins equal A0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - A0 and B0
+     - 1,000 MHz grade
+   * - ``clk``
+     - 1,111 ps
+     - 1,000 ps
+   * - ``cfg_clk``
+     - 2,222 ps, edges 1, 2 and 5 of ``clk``
+     - 2,000 ps, edges 1, 2 and 5 of ``clk``
+   * - fetch, prediction, branch unit and AXI4-Lite port budgets
+     - 390, 500, 610 and 1,000 ps
+     - the same in picoseconds
+   * - ``rst_n``, ``cfg_clk_en``, ``scan_en``, ``scan_in`` and ``scan_out``
+       in the functional mode
+     - 555.5 ps, half the period
+     - 500 ps, half the period
+   * - scan shift mode
+     - ``clk`` at 10 ns, every port at 5,000 ps
+     - the same constraints
+   * - Liberty views
+     - written from the functional constraints at 1,111 and 2,222 ps
+     - written from the grade's, at 1,000 and 2,000 ps
+   * - netlists, SPEF and GDS
+     - from A0's layout, and for B0 from the change on it
+     - from its own layout
+   * - scan chains and test patterns
+     - A0's chains, and B0's with three flops added
+     - chains stitched anew by the flow
+   * - outline, pins, pin order and shapes, LEF size and pins
+     - die 209.844 x 139.86 um
+     - A0's
+   * - registers and reset values
+     - each revision's own (``ID[7:0]`` 0x00 and 0x01)
+     - B0's (``ID[7:0]`` 0x01)
+
+The port budgets stay the same in picoseconds, so the fetch unit, the branch
+unit and the AXI4-Lite master keep the time outside the block that they had
+at 900 MHz, and the shorter cycle is taken inside the block. The inputs
+budgeted at half the period (``cfg_clk_en`` from the clock controller,
+``rst_n``, ``scan_en`` and ``scan_in``) get 500 ps outside the block instead
+of 555.5 ps.
+
+The grade's netlists, SPEF and GDS come from a layout of its own, so none of
+B0's views can stand in for them, even though the function is the same. The
+flow stitches the grade's scan chains anew from its own placement, so their
+order is its own and their lengths can differ from B0's. Its test patterns
+are therefore made from its own final netlist. The scan ports are the same.
+
+The registers are B0's, ``ID[7:0]`` included, so software cannot tell the
+grade from B0 by reading them. The rules above for ``CTRL.alias_check`` apply
+to the grade unchanged.
+
 Checks
 ------
 
@@ -114,3 +231,8 @@ against the routed A0; the equivalence checker gives no answer on it.
 ``make b0_a0_equivalence_tied`` decides the same comparison for every
 power-up in which B0's added registers hold their reset values, which the
 reset gives them from any power-up.
+``make 1ghz_equivalence_routed`` proves the grade's logical netlist equal to
+its patched RTL in the same way, and ``make 1ghz_scan_sim`` shifts through its
+eight chains as they were stitched. Once the grade's routed netlist exists,
+``make cycle_match`` runs the sustained workload on it twice, with
+``CTRL.alias_check`` clear and set, at the grade's period of 1 ns.

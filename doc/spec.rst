@@ -14,7 +14,9 @@ trains the tables.
 
 The block is one flat level, ``asterion_bpu``, in ASAP7 at 900 MHz, with 18
 SRAM macros. Revision A0 is described here. Revision B0 is A0 with one
-functional change made on the routed database (section Revision B0).
+functional change made on the routed database (section Revision B0). A speed
+grade at 1,000 MHz carries B0's function in the same outline and pins
+(section Speed grade at 1,000 MHz).
 
 What is seen at the ports and registers, and their timing, is given in the
 Asterion-BPU interface manual. This manual gives the algorithm, the table
@@ -650,6 +652,17 @@ core is ``14,487 / 0.52 = 27,860`` um2. With a core margin of 2.16 um on each
 side, the die height ``H`` solves ``(1.5 H - 4.32)(H - 4.32) = 27,860``, so the
 die is 209.8 x 139.9 um (29,353 um2), and the outline is fixed there.
 
+Utilization counts the standard cells, taps and macros over the core area,
+and the project's floorplan check (``make floorplan_check``) holds it to the
+52% target. On the placed design the check accepts 47% to 53%. The 5 points
+below the target leave room for the clock tree, hold buffers and repair that
+are still to come, for which the floorplan allows a fifth of the scan
+netlist's cell area. The 1 point above it is the rounding of the core to
+whole rows and sites. The routed design is checked as well. For A0 and B0 a
+routed figure over 52% fails. For the 1,000 MHz grade 52% is the aim and
+53.0% the bound, and growth above 52% must be spent on timing at its cause
+and is reported by class (section Speed grade at 1,000 MHz).
+
 The macros stand in two rows along the north and south core edges. Each row
 holds one BTB bank and half of the direction tables, in mirrored pairs whose
 pins face a shared channel that opens onto the centre band. The middle of each
@@ -662,11 +675,48 @@ and the address at the other, so it is oriented with the address pins nearest
 the band. Configuration logic sits at the west end of the band, and the clock
 enters at the east edge.
 
+Power grid
+----------
+
 The power grid has followpin rails on M1 and M2, straps on M5 and M6 over the
 standard cells and as macro grids over each macro's M4 pins, vertical M7
 straps that join M6 to M8, and wide M8 and M9 straps, which are the block's
-supply pins. Signals use M1 to M7. The static drop is held to 3% per rail,
-with 3 mW for each BTB macro and 4 mW for each table macro.
+supply pins. Signals use M1 to M7. The static drop is held to 3% per rail.
+
+In the drop analysis each macro draws its own power, from its Liberty model
+over the sustained workload, and an assumed power on top of it: 3 mW for
+each BTB macro and 4 mW for each table macro, 64 mW for the 18. The
+sign-off's macro power is the sum of the two. It gives no split, so the
+models' share is the sum of the macros' rows in its table of power by
+instance, and the assumed share is its total less the whole of that table.
+In A0 (run 11) the macros take 134.3 mW of the block's 142.0 mW, as follows.
+B0 splits the same way. The macros have typical views only, so these figures
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro power, A0
+     - BTB macros (8)
+     - table macros (10)
+     - all 18
+   * - own power from the Liberty models, workload at TT
+     - 20.5 mW
+     - 49.8 mW
+     - 70.3 mW
+   * - assumed, 3 and 4 mW for each macro
+     - 24.0 mW
+     - 40.0 mW
+     - 64.0 mW
+   * - sum
+     - 44.5 mW
+     - 89.8 mW
+     - 134.3 mW
+
+The 1,000 MHz grade assumes 3.34 mW for each BTB macro and 4.45 mW for each
+table macro, the 900 MHz figures scaled with the clock and rounded up. For
+the 18 macros that is 8 x 3.34 + 10 x 4.45 = 71.22 mW, added to the models'
+own power in the same way.
 
 Redirect loop
 -------------
@@ -754,7 +804,8 @@ extracts it, and reports the paths through it. A0 is accepted only when the
 trial leaves the loop its 50 ps and adds no slew, capacitance or fanout
 violation. The join keeps at least 100 ps in A0, which covers the trial's
 cost with the cells beside the loads and also with the cells at the spare
-gates, where the wire is longer.
+gates, where the wire is longer. The 1,000 MHz grade holds the loop to the
+setup bar alone (section Speed grade at 1,000 MHz).
 
 Revision B0
 -----------
@@ -902,3 +953,181 @@ they are. The count takes every standard cell with a function (logic, buffer,
 inverter, flop) that is added, or that stands elsewhere than in A0. Filler
 cells that are taken out or put back around the new cells carry no function
 and are counted apart, not against the 300.
+
+Speed grade at 1,000 MHz
+------------------------
+
+The speed grade serves parts whose memory runs at DDR5-6000, with the core
+clock at one-sixth of that data rate. It is the sign-off level
+``asterion_bpu_1ghz`` with top module ``asterion_bpu``. It carries B0's
+function and drops into the same place on the chip as the 900 MHz part. It is
+not made by a change on a routed database. A copy of A0's RTL takes B0's
+patch, and the result is synthesized at 1,000 MHz and laid out anew by A0's
+flow scripts with the grade's own constraints and settings. The grade's make
+targets are A0's with the prefix ``1ghz_`` (``make 1ghz_final``), built in
+``build/1ghz``. A0 and B0 at 900 MHz are not changed by the grade and
+rebuild as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - target
+     - 900 MHz part, A0 and B0
+     - 1,000 MHz grade
+   * - ``clk``
+     - 1,111 ps
+     - 1,000 ps
+   * - ``cfg_clk``
+     - 2,222 ps, edges 1, 2 and 5 of ``clk``
+     - 2,000 ps, edges 1, 2 and 5 of ``clk``
+   * - setup
+     - slack of at least 0 at SS, 0.63 V, 100 C with 5% OCV and 33 ps
+       uncertainty
+     - same
+   * - hold
+     - slack of at least 0 at SS and FF with 8 ps uncertainty
+     - same
+   * - insertion delay and skew
+     - ``clk`` at most 350 ps, ``cfg_clk`` at most 420 ps, skew 80 ps
+     - same
+   * - port budgets
+     - fetch request in 390 ps, prediction out 500 ps, branch unit 610 ps
+       in and out, AXI4-Lite 1,000 ps
+     - same, in picoseconds
+   * - scan shift
+     - 100 MHz
+     - same
+   * - SLVT share
+     - at most 32% of cells
+     - same
+   * - layers
+     - signals M1 to M7, power M8 and M9
+     - same
+   * - static IR drop
+     - 3% per rail, with 3 and 4 mW assumed per macro
+     - 3% per rail, with 3.34 and 4.45 mW assumed per macro
+   * - outline
+     - die 209.8 x 139.9 um at 52% utilization
+     - same die and pins, 52% aimed at and at most 53.0% routed
+   * - redirect loop at SS, routed
+     - slack of at least 50 ps
+     - slack of at least 0 ps
+   * - throughput and latency
+     - one prediction per cycle by the throughput rule, a prediction at
+       most four cycles after its request
+     - same
+   * - prediction stream
+     - equal to the reference model's, cycle for cycle
+     - same
+
+The port budgets stay the same in picoseconds, because the neighbours' wires
+across the core do not shrink with the clock. The assumed macro power is
+given in section Power grid. The grade is signed off only with SIGNOFF
+PASS. A failing testbench, gate-level simulation, cycle match or equivalence
+check on the grade is a change of function and is fixed in the RTL, never
+listed as open.
+
+Outline
+~~~~~~~
+
+The outline binds, because the grade must fit the place on the chip that the
+900 MHz part takes. The core of 27,857 um2 allows 14,486 um2 of cells, taps
+and macros at 52%, and A0 and B0 route at 14,445 and 14,473 um2. That leaves
+less than 1% of the standard-cell area for the repair that the shorter clock
+needs. The grade therefore aims at 52%, and growth above it is spent only on
+timing at the cause of the failing paths and reported by class of cell. The
+routed figure must stay at 53.0% or less, the figure at which run 10 routed
+with no overflow and passed sign-off. Section Floorplan gives the check.
+
+Redirect loop at 1,000 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop is held to the sign-off's setup bar, 0 ps at SS with the
+uncertainty and derates in. The 50 ps that A0 keeps on the loop (section
+Redirect loop) is room for B0's term, and the grade carries that term
+already. No room is kept for a later change, so any later change to the
+grade's loop needs a closure of its own.
+
+Of the loop's budget, 353 ps does not depend on the layout: the macro clock
+to output (240 ps), the macro address setup (50 ps), the uncertainty (33 ps)
+and the clock-path derate and skew (30 ps). At 1,000 ps that leaves 647 ps
+for the wires, the logic and their derate, against 606 ps in the budget.
+The routed A0 takes about 646 ps (112.4 ps of slack at 1,111 ps, run 11), so
+its layout would keep about 1 ps at 1,000 ps. The routed B0 keeps 62.9 ps at
+1,111 ps (run b0_4), so its layout would miss by about 48 ps. The loop's
+cells are SLVT already. Skew between the macro clocks gains nothing, because
+every macro both launches and captures the loop, so the time has to come
+from the length of the read-data and address wires and from logic depth.
+
+Comparison with B0
+~~~~~~~~~~~~~~~~~~
+
+Seen from the chip, the grade is B0. Its layout is its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1,000 MHz grade
+   * - function, registers and reset values
+     - B0's (``ID[7:0]`` reads 0x01)
+   * - pins, their order and shapes
+     - B0's, which are A0's
+   * - outline
+     - B0's, die 209.8 x 139.9 um
+   * - LEF abstract
+     - B0's
+   * - clocks
+     - ``clk`` 1,000 ps and ``cfg_clk`` 2,000 ps, against 1,111 and 2,222 ps
+   * - assumed macro power
+     - 3.34 and 4.45 mW, against 3 and 4 mW
+   * - macros
+     - at A0's places
+   * - standard cells, clock tree, scan chains and routing
+     - laid out anew by A0's flow scripts with the grade's own constraints
+       and settings
+   * - synthesis
+     - A0's script at high effort
+   * - layout settings
+     - A0's, with the pins placed at A0's positions, power recovery after
+       each setup repair, and the die centre held to half density in global
+       placement
+   * - RTL
+     - B0's, with no restructuring
+
+The scan chains are stitched again by the flow, so test patterns are made
+from the grade's own final netlist.
+
+The RTL needs no restructuring, because synthesized at 1,000 ps every path
+class keeps slack at placement, the loop 59 ps of it (run g0). The layout
+settings that differ from A0's hold the SLVT share and the outline. Setup
+repair at 1,000 ps leaves a third of the cells in SLVT, so the repair's power
+recovery returns cells with setup slack to spare to LVT and smaller sizes
+after each setup repair. The read data of all 18 macros and the address
+selects to both rows cross the die centre, so global placement holds a box
+of 26 x 28 um there to 50% density, which keeps the global routes inside the
+derated track capacity.
+
+Planned size
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, 1,000 MHz grade
+     - 30,029 after synthesis at 1,000 ps with ``INFLIGHT_ENTRIES`` at 16, within 10%
+   * - registers
+     - 9,761
+   * - SLVT share after synthesis
+     - 23.4%
+   * - cell area after synthesis
+     - 4,557.5 um2
+
+The planned size is the grade's first synthesis at 1,000 ps. The same RTL
+synthesized at 1,111 ps, as for B0, gives 28,960 cells, so the 1,069 more
+cells come from the synthesis meeting the shorter clock. The grade is built
+by synthesis at high effort, which gives 28,366 cells, 5.5% under the plan
+(run g4).
