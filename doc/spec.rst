@@ -716,7 +716,10 @@ are estimates.
 The 1,000 MHz grade assumes 3.34 mW for each BTB macro and 4.45 mW for each
 table macro, the 900 MHz figures scaled with the clock and rounded up. For
 the 18 macros that is 8 x 3.34 + 10 x 4.45 = 71.22 mW, added to the models'
-own power in the same way.
+own power in the same way. In the grade's sign-off (run g8) the macros take
+149.0 mW of the block's 157.6 mW: 77.8 mW of the models' own (22.6 mW in the
+BTB macros and 55.2 mW in the table macros) and the assumed 71.2 mW. The
+worst rail drops 1.89%.
 
 Redirect loop
 -------------

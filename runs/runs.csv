@@ -26,3 +26,15 @@ b0_2,28960,B0 ECO on run 11: routed and extracted,flow routed report,-53.5,-4847
 b0_3,28960,B0 ECO on run 11 with Vt swaps on the failing paths,flow routed report,1.5,0.0,12.0,1,0,14473,52.0,eco_b0.rst
 b0,28960,B0 ECO on run 11 with port buffers and the stored victim; SIGNOFF PASS,sign-off timing,18.7,0.0,10.0,1,0,14473,52.0,eco_b0.rst
 b0_4,28960,B0 ECO on run 11 with chain 0 ended behind a second lockup latch and the route markers cleared; SIGNOFF PASS,sign-off timing,18.2,0.0,9.9,0,0,14473,52.0,eco_b0.rst
+g0,30029,final and GDS,flow routed report,57.5,0.0,8.4,0,0,14678,52.7,speed_grade_first_look.rst
+g1,30029,final and GDS,flow routed report,30.4,0.0,11.2,0,0,14597,52.4,speed_grade_closure.rst
+g2,30029,final and GDS,flow routed report,18.9,0.0,13.1,,0,14533,52.2,speed_grade_closure.rst
+g2b,30029,final and GDS; global route overflow,flow routed report,17.6,0.0,12.1,1,0,14521,52.1,speed_grade_closure.rst
+g3,30029,final and GDS,flow routed report,18.3,0.0,10.4,0,0,14605,52.4,speed_grade_closure.rst
+g4,28366,final and GDS; global route overflow,flow routed report,23.1,0.0,11.5,11,0,14542,52.2,speed_grade_closure.rst
+g5a,28366,final and GDS; global route overflow,flow routed report,36.5,0.0,8.4,9,0,14472,52.0,speed_grade_closure.rst
+g5b,28366,final and GDS; global route overflow,flow routed report,33.7,0.0,10.1,3,0,14421,51.8,speed_grade_closure.rst
+g7a,28366,final and GDS; global route overflow,flow routed report,25.0,0.0,11.9,3,0,14524,52.1,speed_grade_closure.rst
+g7b,28366,final and GDS; global route overflow,flow routed report,20.7,0.0,11.3,4,0,14425,51.8,speed_grade_closure.rst
+g8,28366,final and GDS,flow routed report,35.1,0.0,9.8,0,0,14464,51.9,speed_grade_closure.rst
+g8b,28366,final and GDS,flow routed report,32.2,0.0,7.4,0,0,14351,51.5,speed_grade_closure.rst

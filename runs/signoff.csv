@@ -14,6 +14,21 @@ asterion_bpu,setup_slack_ns,0.108994
 asterion_bpu,synth_cells,29170
 asterion_bpu,timed_endpoints,43272
 asterion_bpu,wire_length_um,390999
+asterion_bpu_1ghz,bench_cycles,20000
+asterion_bpu_1ghz,bench_search_full_cycles,1366
+asterion_bpu_1ghz,bench_throughput_pct,100
+asterion_bpu_1ghz,cell_area_um2,5907.71
+asterion_bpu_1ghz,core_area_um2,27856.7
+asterion_bpu_1ghz,die_area_um2,29348.8
+asterion_bpu_1ghz,excepted_endpoints,0
+asterion_bpu_1ghz,exceptions,2
+asterion_bpu_1ghz,hold_slack_ns,0.009091
+asterion_bpu_1ghz,period_ns,1
+asterion_bpu_1ghz,power_mw,157.646
+asterion_bpu_1ghz,setup_slack_ns,0.04621
+asterion_bpu_1ghz,synth_cells,28366
+asterion_bpu_1ghz,timed_endpoints,43292
+asterion_bpu_1ghz,wire_length_um,403854
 asterion_bpu_b0,b0_changed_cells,259
 asterion_bpu_b0,bench_cycles,20000
 asterion_bpu_b0,bench_search_full_cycles,1366
