@@ -368,7 +368,7 @@ GRADE_AS_FLOW := SYNTH_DIR=$(GRADE_DIR)/synth FLOW_DIR=$(GRADE_DIR)/flow RTL_FIL
   EQUIVALENCE_DIR=$(GRADE_DIR)/equivalence SCAN_SIM_DIR=$(GRADE_DIR)/scan_sim \
   CELL_PLAN_ROW='standard cells, 1,000 MHz grade' \
   PLACED_CHECK_OPTIONS='--pins-from $(ORFS_RESULTS)/3_place.def' \
-  ROUTED_CHECK_OPTIONS='--bound 53.0 --pins-from $(ORFS_RESULTS)/6_final.def' \
+  ROUTED_CHECK_OPTIONS='--bound 53.0 --pins-from $(ORFS_RESULTS)/6_final.def --start $(ORFS_RESULTS)/6_final.def' \
   LAYOUT_PICTURE=runs/layout_1ghz.png
 
 # patched copies of the RTL, the model and the testbench, as for B0
