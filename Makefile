@@ -23,6 +23,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
 include tools/handoff.mk
+include tools/btb_duplicate.mk
 
 .PHONY: all synth floorplan place report cts grt route final final_report clock_report layout_image FORCE
 all: place
