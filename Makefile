@@ -409,4 +409,51 @@ pin_positions: $(STAMP_DIR)/final.done
 	$(MAKE) --no-print-directory sim-x SIM_DESIGN="$(SIM_MODELS) $(GRADE_RTL_FILES)" \
 	  SIM_X_BENCH=$(GRADE_DIR)/tb/asterion_bpu_x_tb.sv SIM_DIR=$(GRADE_DIR)/sim_x SIM_PERIOD_NS=1
 
+# the 1,067 MHz speed grade: B0's function from its RTL, as for the 1,000 MHz
+# grade, with its own constraints and settings, in build/1067. Patches of its
+# own, if any, follow B0's on the copy.
+GRADE_1067_DIR := build/1067
+GRADE_1067_RTL_DIR := $(GRADE_1067_DIR)/rtl
+GRADE_1067_STAMPS := $(GRADE_1067_DIR)/stamps
+GRADE_1067_RTL_FILES := $(patsubst rtl/%,$(GRADE_1067_RTL_DIR)/%,$(RTL_FILES))
+GRADE_1067_RESULTS := $(GRADE_1067_DIR)/flow/results/asap7/$(DESIGN)/base
+GRADE_1067_PATCHES := $(sort $(wildcard eco/1067_*.patch))
+GRADE_1067_AS_FLOW := SYNTH_DIR=$(GRADE_1067_DIR)/synth FLOW_DIR=$(GRADE_1067_DIR)/flow RTL_FILES='$(GRADE_1067_RTL_FILES)' \
+  FLOW_CONFIG=flow/config_1067.mk FLOW_SETTINGS='flow/config.mk flow/config_1ghz.mk flow/config_1067.mk' \
+  FUNC_SDC=constraints/func_1067.sdc SYNTH_EFFORT=high HANDOFF_DIR=build/handoff_1067 \
+  EQUIVALENCE_DIR=$(GRADE_1067_DIR)/equivalence SCAN_SIM_DIR=$(GRADE_1067_DIR)/scan_sim \
+  CELL_PLAN_ROW='standard cells, 1,067 MHz grade' \
+  PLACED_CHECK_OPTIONS='--pins-from $(ORFS_RESULTS)/3_place.def' \
+  ROUTED_CHECK_OPTIONS='--bound 53.0 --pins-from $(ORFS_RESULTS)/6_final.def --start $(ORFS_RESULTS)/6_final.def' \
+  LAYOUT_PICTURE=runs/layout_1067.png
+
+$(GRADE_1067_STAMPS)/rtl.sum: FORCE
+	$(call fingerprint,$(B0_SOURCES) $(GRADE_1067_PATCHES),$(RTL_FILES) $(GRADE_1067_PATCHES))
+
+$(GRADE_1067_STAMPS)/rtl.done: $(GRADE_1067_STAMPS)/rtl.sum
+	rm -rf $(GRADE_1067_RTL_DIR) $(GRADE_1067_DIR)/model $(GRADE_1067_DIR)/tb
+	mkdir -p $(GRADE_1067_RTL_DIR)
+	cp -r rtl/. $(GRADE_1067_RTL_DIR)/
+	cp -r model tb $(GRADE_1067_DIR)/
+	patch -p1 -s -d $(GRADE_1067_DIR) < eco/b0_rtl.patch
+	patch -p1 -s -d $(GRADE_1067_DIR) < eco/b0_model.patch
+	patch -p1 -s -d $(GRADE_1067_DIR) < eco/b0_tb.patch
+	for grade_patch in $(GRADE_1067_PATCHES); do patch -p1 -s -d $(GRADE_1067_DIR) < $$grade_patch || exit 1; done
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(DESIGN) $(SIM_MODELS) $(GRADE_1067_RTL_FILES)
+	touch $@
+
+# Any target of A0's flow and checks, run on the 1,067 MHz grade: make
+# 1067_final, make 1067_final_report, make 1067_handoff and so on.
+.PHONY: 1067_rtl
+1067_rtl: $(GRADE_1067_STAMPS)/rtl.done
+
+1067_%: $(GRADE_1067_STAMPS)/rtl.done FORCE
+	$(MAKE) --no-print-directory $(EXTRA_MAKE_OPTIONS) $* $(GRADE_1067_AS_FLOW)
+
+# four-state check after each reset on the grade's RTL at its period
+.PHONY: 1067_sim_x
+1067_sim_x: $(GRADE_1067_STAMPS)/rtl.done
+	$(MAKE) --no-print-directory sim-x SIM_DESIGN="$(SIM_MODELS) $(GRADE_1067_RTL_FILES)" \
+	  SIM_X_BENCH=$(GRADE_1067_DIR)/tb/asterion_bpu_x_tb.sv SIM_DIR=$(GRADE_1067_DIR)/sim_x SIM_PERIOD_NS=0.9375
+
 FORCE:

@@ -4,5 +4,9 @@
 # smaller sizes, ahead of hold repair. At 1,000 MHz the setup repair leaves a
 # third of the cells in SLVT, against the 32% that the specification allows.
 if {[info exists ::env(RECOVER_POWER_PCT)]} {
-    repair_timing -recover_power $::env(RECOVER_POWER_PCT) -verbose
+    set recover_margin {}
+    if {[info exists ::env(RECOVER_POWER_MARGIN_PS)]} {
+        set recover_margin [list -setup_margin $::env(RECOVER_POWER_MARGIN_PS)]
+    }
+    repair_timing -recover_power $::env(RECOVER_POWER_PCT) {*}$recover_margin -verbose
 }

@@ -1,5 +1,6 @@
 # worst setup path of each path class at the slow corner, and worst hold at
-# each corner, with the cells, cell delay and wire delay on the path
+# each corner, with the cells, cell delay and wire delay on the path, and the
+# failing endpoints of each class with their total negative slack
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(CLASS_STAGE)
@@ -62,8 +63,20 @@ proc path_shape {path} {
     list $cells $cell_delay $wire_delay
 }
 
+# failing endpoints of a class and their total negative slack
+proc class_failures {options} {
+    set failing 0
+    set total 0.0
+    foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint {*}$options] {
+        incr failing
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    list $failing $total
+}
+
 set report [open $::env(REPORTS_DIR)/${stage}_classes.txt w]
-puts $report [format "%-26s %8s %6s %9s %9s  %s" class slack cells cell_ps wire_ps "start -> end"]
+puts $report [format "%-26s %8s %6s %9s %9s %7s %9s  %s" class slack cells cell_ps wire_ps failing tns_ps "start -> end"]
 foreach {name options} $classes {
     set path [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack {*}$options] 0]
     if {$path eq ""} {
@@ -71,8 +84,9 @@ foreach {name options} $classes {
         continue
     }
     lassign [path_shape $path] cells cell_delay wire_delay
-    puts $report [format "%-26s %8.1f %6d %9.1f %9.1f  %s -> %s" $name [get_property $path slack] $cells \
-        $cell_delay $wire_delay [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    lassign [class_failures $options] failing total
+    puts $report [format "%-26s %8.1f %6d %9.1f %9.1f %7d %9.1f  %s -> %s" $name [get_property $path slack] $cells \
+        $cell_delay $wire_delay $failing $total [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 foreach scene [lmap scene [sta::scenes] { $scene name }] {
     set path [lindex [find_timing_paths -path_delay min -scenes $scene -sort_by_slack] 0]
