@@ -14,7 +14,7 @@ CYCLE_MATCH_SIMULATOR = $(shell poppy --version | cut -d ' ' -f 2-)
 # and plusargs. The design rtl is the RTL of that folder, and any other is a
 # netlist. Later rows run once their files exist.
 CYCLE_MATCH_ROWS ?= rtl a0
-CYCLE_MATCH_LATER_ROWS ?= b0_clear b0_set grade_clear grade_set
+CYCLE_MATCH_LATER_ROWS ?= b0_clear b0_set grade_clear grade_set grade_1067_clear grade_1067_set
 
 CYCLE_MATCH_TITLE_rtl := RTL
 CYCLE_MATCH_DESIGN_rtl := rtl
@@ -52,6 +52,20 @@ CYCLE_MATCH_DESIGN_grade_set ?= $(CYCLE_MATCH_GRADE_DIR)/flow/results/asap7/$(DE
 CYCLE_MATCH_BENCH_grade_set := $(CYCLE_MATCH_GRADE_DIR)
 CYCLE_MATCH_PLUSARGS_grade_set ?= +test=workload +alias_check=1
 CYCLE_MATCH_PERIOD_NS_grade_set := 1
+
+# the 1,067 MHz speed grade, likewise at its own period
+CYCLE_MATCH_GRADE_1067_DIR ?= build/1067
+CYCLE_MATCH_TITLE_grade_1067_clear := 1,067 MHz grade, routed, CTRL.alias_check clear
+CYCLE_MATCH_DESIGN_grade_1067_clear ?= $(CYCLE_MATCH_GRADE_1067_DIR)/flow/results/asap7/$(DESIGN)/base/6_final.v
+CYCLE_MATCH_BENCH_grade_1067_clear := $(CYCLE_MATCH_GRADE_1067_DIR)
+CYCLE_MATCH_PLUSARGS_grade_1067_clear ?= +test=workload +alias_check=0
+CYCLE_MATCH_PERIOD_NS_grade_1067_clear := 0.9375
+
+CYCLE_MATCH_TITLE_grade_1067_set := 1,067 MHz grade, routed, CTRL.alias_check set
+CYCLE_MATCH_DESIGN_grade_1067_set ?= $(CYCLE_MATCH_GRADE_1067_DIR)/flow/results/asap7/$(DESIGN)/base/6_final.v
+CYCLE_MATCH_BENCH_grade_1067_set := $(CYCLE_MATCH_GRADE_1067_DIR)
+CYCLE_MATCH_PLUSARGS_grade_1067_set ?= +test=workload +alias_check=1
+CYCLE_MATCH_PERIOD_NS_grade_1067_set := 0.9375
 
 cycle_match_period = $(or $(CYCLE_MATCH_PERIOD_NS_$(1)),$(SIM_PERIOD_NS))
 
