@@ -351,14 +351,23 @@ review of walk retraining's search.
      - A walk stalls on a miss at step k, and before its resolution an entry
        with the same tag and slot is written into another way of the set.
        The miss rule then writes a duplicate, and with two ways hitting at
-       one slot the RTL merges their targets where the reference model
-       takes the lowest way.
+       one slot the RTL was taken to merge their targets where the
+       reference model takes the lowest way.
      - minor
-     - No change in A0, whose redirect loop has no room for a priority
-       among the ways. The state needs a write that lands between a
-       prediction and its training on the same set, tag and slot, and no
-       testbench run reaches it. It is listed open in the README.
-     - none; found by reasoning
+     - None needed. The state is reached at the ports by the case's own
+       sequence, and there the RTL agrees with the reference model. Walks
+       that meet both ways predict way 0's target in the RTL of A0, B0 and
+       both speed grades, cycle for cycle with the model, because the way
+       hit lets a way through only when no lower hitting way holds the same
+       slot, as the lowest-way rule requires. The duplicate costs one entry
+       of the set until that way is replaced, but no prediction differs.
+     - BTB duplicate test (``make btb_duplicate``): a walk stalls on a BTB
+       miss at step 2 with way 0 as its victim, and a later hit raises way
+       0's use count. A second walk stalls in the same set with way 1 as its
+       victim and is resolved first, and the first stall's resolution then
+       writes the same tag and slot into way 0. The test is seen to fail on
+       a copy whose way hit prefers the highest way (``make
+       btb_duplicate_bad``).
    * - B7
      - A step looked up while the bit was clear records no kind, so a
        least-used choice made after the bit is set can still replace a
@@ -457,3 +466,79 @@ G4. G3 needed no change.
        each share. The drop stays under 3% (1.71% at 142.0 mW in run 11).
      - run record "Run 11: A0 frozen as the start of B0" and the
        specification, section Power grid
+
+Review of the 1,067 MHz speed grade
+-----------------------------------
+
+Before the 1,067 MHz grade was laid out, a reading of the requirements, the
+grade's plan and sign-off limits, the specification, the 1,000 MHz grade's
+run records, the class report script and the lookup RTL worked cases through
+the plan. It estimated where 937.5 ps lands by taking 62.5 ps off the routed
+class slacks of run g8, and nothing was run for it. The plan was changed for
+H1, H2 and H3. The limits, the port budgets at the shorter period, hold,
+insertion and skew, the static IR drop, the cell ceiling, the testbench's
+clock at the grade's period and the locked row ``*`` (as in G3) held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - H1
+     - The plan estimated the loop near -20 ps and the step views into
+       training near -27 ps at 937.5 ps from run g8, which recovered power
+       after every setup repair and so spent slack on purpose. The loop fell
+       from 72.9 ps in run g0, without recovery, to 30.6 ps in run g1. From
+       g0's figures the loop keeps about +10 ps at 937.5 ps, so the need for
+       RTL changes was not shown, while g0's price at 1,000 ps (33.7% SLVT,
+       52.69% routed) shows that the SLVT share and the utilization bind.
+     - serious
+     - A first look at 937.5 ps comes before any RTL change. It synthesizes
+       at that period and lays out with the 1,000 MHz grade's settings and
+       power recovery held to a setup margin, and it times run g8 at
+       937.5 ps for the failing endpoints and TNS of each class. Only a
+       class that still misses with the flow's planned means is
+       restructured.
+     - run record "Speed grade at 1,067 MHz: first look": run h0 and run g8
+       timed at 937.5 ps, with the SLVT share, the routed utilization and
+       every class's slack
+   * - H2
+     - At run g0's placement the worst macro input ran from the redirect
+       link register to a ``u_t4_lo`` read address through the checkpoint
+       select, the four history folds and the hash (22 cells, 773.8 ps of
+       cells, 53.2 ps of slack against the loop's 59.0 ps). The record of
+       run g8 printed seven classes without it, and no change to the loop's
+       decide logic shortens it.
+     - serious
+     - Every class of the class report is held to the setup bar, the
+       redirect restart into the macro addresses by name, with a cycle-exact
+       remedy of its own where it misses, for instance folding the restored
+       history as the redirect is registered, inside the 327 ps that the
+       610 ps input budget leaves.
+     - class report at placement and after routing with every class
+       printed, the class of macro inputs holding the redirect restart
+       (``make 1067_place_classes``, ``make 1067_final_classes``), runs h0
+       and h1
+   * - H3
+     - Partial tag matches or work moved into the early set add or move
+       registers, and the equivalence checker then maps nothing. B0 against
+       A0, with five added registers, stayed inconclusive. A register taken
+       one cycle early from ``CTRL.walk_limit`` or ``CTRL.alias_check``,
+       which are read live in the decide cycle, sees a ``cfg_clk`` write one
+       edge late, and the testbench finds that only where a run writes on
+       that edge.
+     - serious
+     - Each added or moved register is stated as an invariant over B0's
+       registers, a ``cfg_clk`` register's next state across its edge
+       included, and proved by induction on the grade's RTL. A copy with
+       the invariant substituted is proved equal to B0's RTL, the three-part
+       method that decided B0 against A0. No change that adds or moves
+       registers is taken without that proof, and the specification keeps
+       the method for any later change.
+     - No such change was taken, since no class missed. The grade's RTL is
+       B0's, and its routed netlist is proved against B0's patched RTL
+       (``make 1067_equivalence_routed``).

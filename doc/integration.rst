@@ -2,11 +2,11 @@ Integration
 ===========
 
 ``asterion_bpu`` is delivered as one hard block with 18 SRAM macros inside,
-in three parts that share one outline and one set of pins: revisions A0 and
-B0 at 900 MHz, and a speed grade at 1,000 MHz that carries B0's function.
-Each part's views are written from its final database into a folder of its
-own, and ``make signoff`` builds the views of all three as part of the whole
-sign-off. The views are built, not committed.
+in four parts that share one outline and one set of pins: revisions A0 and
+B0 at 900 MHz, and speed grades at 1,000 MHz and 1,067 MHz that carry B0's
+function. Each part's views are written from its final database into a
+folder of its own, and ``make signoff`` builds the views of every part as
+part of the whole sign-off. The views are built, not committed.
 
 Parts
 -----
@@ -37,18 +37,33 @@ Parts
        the grade's own constraints and settings
      - ``make 1ghz_final`` in ``build/1ghz/flow``, ``make 1ghz_handoff``
        into ``build/handoff_1ghz/``
+   * - 1,067 MHz grade
+     - the same patched copies, made in ``build/1067`` (``make 1067_rtl``),
+       followed by any patch ``eco/1067_*.patch`` of its own, of which there
+       is none
+     - synthesized at 937.5 ps and laid out anew by A0's flow scripts with
+       the grade's own constraints and settings
+     - ``make 1067_final`` in ``build/1067/flow``, ``make 1067_handoff``
+       into ``build/handoff_1067/``
 
 ``rtl/``, ``model/`` and ``tb/`` hold A0 and are never patched in place, so A0
-and B0 rebuild as released. Beside its sign-off configuration, the grade has
-three sources of its own: its functional constraints
+and B0 rebuild as released. Beside its sign-off configuration, the 1,000 MHz
+grade has three sources of its own: its functional constraints
 (``constraints/func_1ghz.sdc``), its flow settings (``flow/config_1ghz.mk``,
 which include A0's and override a few), and the pin placement that
-``make pin_positions`` writes from A0's routed layout. Every
-target of A0's flow and checks runs on the grade under the prefix ``1ghz_``
-(``make 1ghz_final_report``, ``make 1ghz_clock_report``), with the grade's
-folders, RTL copy, settings and constraints.
+``make pin_positions`` writes from A0's routed layout (``flow/pins_a0.tcl``).
+Every target of A0's flow and checks runs on the grade under the prefix
+``1ghz_`` (``make 1ghz_final_report``, ``make 1ghz_clock_report``), with the
+grade's folders, RTL copy, settings and constraints.
 
-The views of the three parts have the same names: module, LEF macro and
+The 1,067 MHz grade takes the same pin placement. Its sources of its own,
+beside its sign-off configuration, are its functional constraints
+(``constraints/func_1067.sdc``) and its flow settings
+(``flow/config_1067.mk``), which include the 1,000 MHz grade's and hold power
+recovery to a setup margin of 10 ps. Its targets take the prefix ``1067_``
+(``make 1067_final_report``, ``make 1067_clock_report``) in the same way.
+
+The views of the four parts have the same names: module, LEF macro and
 Liberty cell ``asterion_bpu``, and libraries ``asterion_bpu_slow``,
 ``asterion_bpu_typical`` and ``asterion_bpu_fast``. A chip build therefore
 reads the folder of one part.
@@ -220,6 +235,75 @@ The registers are B0's, ``ID[7:0]`` included, so software cannot tell the
 grade from B0 by reading them. The rules above for ``CTRL.alias_check`` apply
 to the grade unchanged.
 
+Speed grade at 1,067 MHz
+------------------------
+
+The 1,067 MHz speed grade serves parts whose memory runs at DDR5-6400, and it
+signs off as level ``asterion_bpu_1067``. Like the 1,000 MHz grade, it is B0
+at a shorter clock, with A0's die, pins, pin order and pin shapes, so a
+floorplan made for A0 or B0 takes it unchanged. Its floorplan places every
+signal pin where A0's routed layout has it, and the floorplan check compares
+the die and every port with A0's layout after placement (``make
+1067_floorplan_check``) and after routing (``make 1067_routed_check``). The
+LEF abstract is written from that die and those pins, as for the other
+parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - 1,000 MHz grade
+     - 1,067 MHz grade
+   * - ``clk``
+     - 1,000 ps
+     - 937.5 ps (1,066.7 MHz)
+   * - ``cfg_clk``
+     - 2,000 ps, edges 1, 2 and 5 of ``clk``
+     - 1,875 ps, edges 1, 2 and 5 of ``clk``
+   * - fetch, prediction, branch unit and AXI4-Lite port budgets
+     - 390, 500, 610 and 1,000 ps
+     - the same in picoseconds
+   * - ``rst_n``, ``cfg_clk_en``, ``scan_en``, ``scan_in`` and ``scan_out``
+       in the functional mode
+     - 500 ps, half the period
+     - 468.75 ps, half the period
+   * - scan shift mode
+     - ``clk`` at 10 ns, every port at 5,000 ps
+     - the same constraints
+   * - Liberty views
+     - written from the grade's constraints at 1,000 and 2,000 ps
+     - written from the grade's constraints at 937.5 and 1,875 ps
+   * - netlists, SPEF and GDS
+     - from its own layout
+     - from its own layout
+   * - scan chains and test patterns
+     - chains stitched anew by the flow
+     - chains stitched anew by the flow
+   * - outline, pins, pin order and shapes
+     - A0's
+     - A0's
+   * - registers and reset values
+     - B0's (``ID[7:0]`` 0x01)
+     - B0's (``ID[7:0]`` 0x01)
+   * - views
+     - ``build/handoff_1ghz/``
+     - ``build/handoff_1067/``
+
+The port budgets stay the same in picoseconds, so the neighbours keep the
+time outside the block that they had at 900 MHz. The inputs budgeted at half
+the period get 468.75 ps outside the block, against 500 ps at 1,000 MHz and
+555.5 ps at 900 MHz.
+
+The grade's views differ from the other parts' in the clock periods of its
+constraints and Liberty views, and in its netlists, SPEF and GDS, which come
+from a layout of its own. Its scan chains are stitched anew from its own
+placement, so test patterns are made from its final netlist. A chip that
+takes the grade reads ``build/handoff_1067/`` in place of another part's
+folder. The registers are B0's, ``ID[7:0]`` included, so software cannot tell
+the grade from B0 or the 1,000 MHz grade by reading them, and the rules above
+for ``CTRL.alias_check`` apply unchanged.
+
 Checks
 ------
 
@@ -233,6 +317,10 @@ power-up in which B0's added registers hold their reset values, which the
 reset gives them from any power-up.
 ``make 1ghz_equivalence_routed`` proves the grade's logical netlist equal to
 its patched RTL in the same way, and ``make 1ghz_scan_sim`` shifts through its
-eight chains as they were stitched. Once the grade's routed netlist exists,
+eight chains as they were stitched. ``make 1067_equivalence_routed`` and
+``make 1067_scan_sim`` do the same for the 1,067 MHz grade, whose RTL is B0's
+patched RTL with no change of its own. Once a grade's routed netlist exists,
 ``make cycle_match`` runs the sustained workload on it twice, with
-``CTRL.alias_check`` clear and set, at the grade's period of 1 ns.
+``CTRL.alias_check`` clear and set, at the grade's period (1 ns and
+0.9375 ns). ``make btb_duplicate`` runs the BTB duplicate test (design
+review, B6) on the RTL of all four parts.

@@ -14,9 +14,9 @@ trains the tables.
 
 The block is one flat level, ``asterion_bpu``, in ASAP7 at 900 MHz, with 18
 SRAM macros. Revision A0 is described here. Revision B0 is A0 with one
-functional change made on the routed database (section Revision B0). A speed
-grade at 1,000 MHz carries B0's function in the same outline and pins
-(section Speed grade at 1,000 MHz).
+functional change made on the routed database (section Revision B0). Speed
+grades at 1,000 MHz and 1,067 MHz carry B0's function in the same outline and
+pins (sections Speed grade at 1,000 MHz and Speed grade at 1,067 MHz).
 
 What is seen at the ports and registers, and their timing, is given in the
 Asterion-BPU interface manual. This manual gives the algorithm, the table
@@ -659,9 +659,10 @@ below the target leave room for the clock tree, hold buffers and repair that
 are still to come, for which the floorplan allows a fifth of the scan
 netlist's cell area. The 1 point above it is the rounding of the core to
 whole rows and sites. The routed design is checked as well. For A0 and B0 a
-routed figure over 52% fails. For the 1,000 MHz grade 52% is the aim and
-53.0% the bound, and growth above 52% must be spent on timing at its cause
-and is reported by class (section Speed grade at 1,000 MHz).
+routed figure over 52% fails. For the 1,000 MHz and 1,067 MHz grades 52% is
+the aim and 53.0% the bound, and growth above 52% must be spent on timing at
+its cause and is reported by class (sections Speed grade at 1,000 MHz and
+Speed grade at 1,067 MHz).
 
 The macros stand in two rows along the north and south core edges. Each row
 holds one BTB bank and half of the direction tables, in mirrored pairs whose
@@ -720,6 +721,12 @@ own power in the same way. In the grade's sign-off (run g8) the macros take
 149.0 mW of the block's 157.6 mW: 77.8 mW of the models' own (22.6 mW in the
 BTB macros and 55.2 mW in the table macros) and the assumed 71.2 mW. The
 worst rail drops 1.89%.
+
+The 1,067 MHz grade assumes 3.56 mW for each BTB macro and 4.75 mW for each
+table macro, the 900 MHz figures scaled with the clock to 1,066.7 MHz and
+rounded up. For the 18 macros that is 8 x 3.56 + 10 x 4.75 = 75.98 mW, added
+to the models' own Liberty power in the same way. The grade's drop has not
+been measured yet.
 
 Redirect loop
 -------------
@@ -807,8 +814,8 @@ extracts it, and reports the paths through it. A0 is accepted only when the
 trial leaves the loop its 50 ps and adds no slew, capacitance or fanout
 violation. The join keeps at least 100 ps in A0, which covers the trial's
 cost with the cells beside the loads and also with the cells at the spare
-gates, where the wire is longer. The 1,000 MHz grade holds the loop to the
-setup bar alone (section Speed grade at 1,000 MHz).
+gates, where the wire is longer. The speed grades hold the loop to the setup
+bar alone (sections Speed grade at 1,000 MHz and Speed grade at 1,067 MHz).
 
 Revision B0
 -----------
@@ -1134,3 +1141,330 @@ synthesized at 1,111 ps, as for B0, gives 28,960 cells, so the 1,069 more
 cells come from the synthesis meeting the shorter clock. The grade is built
 by synthesis at high effort, which gives 28,366 cells, 5.5% under the plan
 (run g4).
+
+Speed grade at 1,067 MHz
+------------------------
+
+The 1,067 MHz speed grade serves parts whose memory runs at DDR5-6400, with
+the core clock at one-sixth of that data rate, 937.5 ps (1,066.7 MHz). It is
+the sign-off level ``asterion_bpu_1067`` with top module ``asterion_bpu``,
+configured by ``signoff/asterion_bpu_1067.toml`` with the locked limits of
+``signoff/asterion_bpu_1067.limits.toml``. Like the 1,000 MHz grade, it
+carries B0's function, drops into the same place on the chip as the 900 MHz
+part, and is laid out anew rather than changed on a routed database. A copy
+of A0's RTL takes B0's patch (``make 1067_rtl``), and the result is
+synthesized at high effort at 937.5 ps and laid out by A0's flow scripts in
+A0's outline, with A0's pins (``flow/pins_a0.tcl``) and macro places. The
+grade's make targets are A0's with the prefix ``1067_`` (``make
+1067_final``), built in ``build/1067``. A0, B0 and the 1,000 MHz grade are
+not changed by it and rebuild as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - target
+     - 900 MHz part, A0 and B0
+     - 1,067 MHz grade
+   * - ``clk``
+     - 1,111 ps
+     - 937.5 ps
+   * - ``cfg_clk``
+     - 2,222 ps, edges 1, 2 and 5 of ``clk``
+     - 1,875 ps, edges 1, 2 and 5 of ``clk``
+   * - setup
+     - slack of at least 0 at SS, 0.63 V, 100 C with 5% OCV and 33 ps
+       uncertainty
+     - same
+   * - hold
+     - slack of at least 0 at SS and FF with 8 ps uncertainty
+     - same
+   * - insertion delay and skew
+     - ``clk`` at most 350 ps, ``cfg_clk`` at most 420 ps, skew 80 ps
+     - same
+   * - port budgets
+     - fetch request in 390 ps, prediction out 500 ps, branch unit 610 ps
+       in and out, AXI4-Lite 1,000 ps
+     - same, in picoseconds
+   * - reset, clock enable and scan ports, functional mode
+     - half the period, 555.5 ps
+     - half the period, 468.75 ps
+   * - scan shift
+     - 100 MHz
+     - same
+   * - SLVT share
+     - at most 32% of cells
+     - same
+   * - layers
+     - signals M1 to M7, power M8 and M9
+     - same
+   * - static IR drop
+     - 3% per rail, with 3 and 4 mW assumed per macro
+     - 3% per rail, with 3.56 and 4.75 mW assumed per macro
+   * - outline
+     - die 209.8 x 139.9 um at 52% utilization
+     - same die and pins, 52% aimed at and at most 53.0% routed
+   * - redirect loop at SS, routed
+     - slack of at least 50 ps
+     - slack of at least 0 ps
+   * - throughput and latency
+     - one prediction per cycle by the throughput rule, a prediction at
+       most four cycles after its request
+     - same
+   * - prediction stream
+     - equal to the reference model's, cycle for cycle
+     - same
+
+Every target but the clocks and the assumed macro power is the 1,000 MHz
+grade's. The port budgets stay the same in picoseconds, so the shorter cycle
+is taken inside the block. The assumed macro power is given in section Power
+grid. The grade is signed off only with SIGNOFF PASS. A failing testbench,
+gate-level simulation, cycle match or equivalence check on the grade is a
+change of function and is fixed in the RTL, never listed as open.
+
+Outline
+~~~~~~~
+
+The outline binds as it does for the 1,000 MHz grade. The routed utilization
+aims at 52% and must stay at 53.0% or less, and growth above 52% is spent
+only on timing at the cause of the failing paths and reported by class of
+cell. Section Floorplan gives the check.
+
+The growth is the price that setup repair pays for the shorter clock. Run h1
+routes at 52.286%, 79.7 um2 over 52%, and its classes grew against the routed
+1,000 MHz grade (run g8) as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class of cell
+     - growth against run g8
+   * - repair buffers
+     - +47 um2
+   * - logic rebuilt by repair
+     - +39 um2
+   * - logic as synthesized
+     - +11 um2
+   * - clock tree
+     - +6 um2
+
+Redirect loop at 1,067 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop is held to the sign-off's setup bar, 0 ps at SS with the
+uncertainty and derates in, for the reason given for the 1,000 MHz grade.
+No room is kept on it for a later change, and any later change to the
+grade's loop needs a closure of its own.
+
+The part of the loop's budget that does not depend on the layout is the same
+353 ps as at 1,000 MHz (section Redirect loop at 1,000 MHz). At 937.5 ps it
+leaves 584.5 ps for the wires, the logic and their derate, against 606 ps in
+the budget of section Redirect loop and 647 ps at 1,000 ps. The routed
+layout of the 1,000 MHz grade (run g8) would miss by 19.7 ps at 937.5 ps.
+Synthesized at 937.5 ps and repaired by the flow, the grade keeps 42.3 ps on
+the loop after routing (run h1, flow's timer), on a worst path of 20 cells
+with 505 ps of cell delay and 32 ps of wire.
+
+Path classes
+~~~~~~~~~~~~
+
+Every class of the class report is held to the setup bar, not the loop
+alone. The report gives the worst path of each class with its cells, cell
+and wire delay, failing endpoints and total negative slack, at placement
+(``make 1067_place_classes``) and after routing (``make
+1067_final_classes``). The class of macro inputs holds the redirect restart,
+which runs from the redirect link register through the checkpoint select,
+the four history folds and the index hash to a macro read address. The
+restart lands near the loop at 937.5 ps, and no change to the loop's decide
+logic shortens it. Where it misses, it needs a cycle-exact remedy of its
+own, for instance folding the restored history as the redirect is
+registered, inside the 327 ps that the 610 ps input budget leaves.
+
+The table gives the worst slack of each class in ps, setup at SS by the
+flow's timer. At placement the clocks are ideal and the wires estimated, and
+the routed designs are timed with their extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 15 15
+
+   * - class
+     - paths
+     - run g8 timed at 937.5 ps (failing endpoints, TNS)
+     - run h0, placed
+     - run h1, routed
+   * - redirect loop
+     - macro read data to macro addresses
+     - -19.7 (121, -1,116)
+     - +41.1
+     - +42.3
+   * - step views into training
+     - through the step views into training's registers
+     - -27.4 (21, -339.5)
+     - +64.3
+     - +53.0
+   * - training
+     - into training's registers from any start
+     - -27.4 (36, -428.9)
+     - +53.1
+     - +44.6
+   * - fetch request and ``pred_ready``
+     - from those inputs
+     - +36.3
+     - +95.6
+     - +54.6
+   * - prediction out
+     - to the ``pred_*`` outputs
+     - +150.6
+     - +148.1
+     - +113.6
+   * - branch unit in
+     - from the ``resolve_*`` and ``redirect_*`` inputs
+     - +31.8
+     - +84.5
+     - +44.6
+   * - branch unit out
+     - to the ``resolve_*`` and ``redirect_*`` outputs
+     - +85.6
+     - +141.1
+     - +107.8
+   * - configuration
+     - through the configuration registers
+     - +94.3
+     - +145.9
+     - +142.2
+   * - macro inputs
+     - to any macro input, the redirect restart included
+     - -23.4 (661, -5,435)
+     - +41.1
+     - +42.3
+   * - hold
+     - every path, at FF
+     - +9.8
+     - +7.1
+     - +6.8
+
+Timed again at 937.5 ps with no new layout, the routed 1,000 MHz grade fails
+at 711 endpoints with a total negative slack of -6,010 ps. Synthesized at 937.5 ps, the grade
+keeps slack in every class at placement (run h0) and after routing (run
+h1). Hold in run h1 is +26.0 ps at SS.
+
+RTL changes
+~~~~~~~~~~~
+
+The grade's RTL is B0's, with no patch of its own, because every class keeps
+slack at 937.5 ps with the flow's means. The Makefile applies any patch
+``eco/1067_*.patch`` to the copy in ``build/1067`` after B0's, and none
+exists. The routed netlist is proved equal to B0's patched RTL by the
+equivalence checker (``make 1067_equivalence_routed``), as for the 1,000 MHz
+grade.
+
+A later change restructures the grade's RTL only in a class that still
+misses with the flow's means (repair targets, Vt within the 32% SLVT share,
+power recovery held to a margin, macro places and orientation where a path's
+wire justifies it), and is chosen from that class's worst paths. The
+reference model and the testbench are locked, and the prediction stream must
+match the model's cycle for cycle. A change that moves a BTB write, a
+restart or a prediction by one cycle is therefore not allowed. A change
+without registers is proved equal to B0's RTL by the equivalence checker. A
+change that adds or moves registers cannot be judged by the checker alone,
+which then maps no registers, and is proved in three parts, as B0 was
+decided against A0:
+
+#. Each added or moved register is stated as an invariant over B0's
+   registers. For a ``cfg_clk`` register the invariant includes its next
+   state across its edge, because ``CTRL.walk_limit`` and
+   ``CTRL.alias_check`` are read live in the decide cycle, and a register
+   taken from them one cycle early would see a write one edge late.
+#. The invariant is proved by induction on the grade's RTL.
+#. A copy of the grade's RTL with the invariant substituted for the
+   register is proved equal to B0's RTL.
+
+Each part must be seen to fail on a bad input. The locked testbench and the
+cycle match judge every change as well. A change is kept as a patch
+``eco/1067_*.patch``, so that A0, B0 and the 1,000 MHz grade rebuild byte
+for byte.
+
+Comparison with B0
+~~~~~~~~~~~~~~~~~~
+
+Seen from the chip, the grade is B0 at a shorter clock. Its layout is its
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1,067 MHz grade
+   * - function, registers and reset values
+     - B0's (``ID[7:0]`` reads 0x01)
+   * - pins, their order and shapes
+     - B0's, which are A0's
+   * - outline
+     - B0's, die 209.8 x 139.9 um
+   * - LEF abstract
+     - written from the same die and pins as B0's
+   * - clocks
+     - ``clk`` 937.5 ps and ``cfg_clk`` 1,875 ps, against 1,111 and 2,222 ps
+   * - assumed macro power
+     - 3.56 and 4.75 mW, against 3 and 4 mW
+   * - macros
+     - at A0's places
+   * - standard cells, clock tree, scan chains and routing
+     - laid out anew by A0's flow scripts with the grade's own constraints
+       and settings
+   * - synthesis
+     - A0's script at high effort
+   * - layout settings
+     - the 1,000 MHz grade's, with power recovery held to a setup margin of
+       10 ps
+   * - RTL
+     - B0's, with no restructuring
+
+The scan chains are stitched again by the flow, so test patterns are made
+from the grade's final netlist.
+
+The grade's settings (``flow/config_1067.mk``) include the 1,000 MHz grade's,
+which place the pins at A0's positions, hold the die centre to 50% density in
+global placement and recover power after each setup repair. They differ in
+the functional constraints (``constraints/func_1067.sdc``) and in one
+setting. Power recovery gives back only the setup slack above 10 ps
+(``RECOVER_POWER_MARGIN_PS``), where the 1,000 MHz grade's gives back all of
+it, so the loop and training keep part of what setup repair won for them.
+
+At 937.5 ps setup repair sizes about 11,500 cells to SLVT at placement. In
+the first look (run h0) recovery was held to a margin of 30 ps, while setup
+repair itself ended each stage with only 15 to 38 ps of slack. Whatever
+recovery gave back, the next repair took again. Nothing was recovered, and
+the routed SLVT share was 33.1%. The closure runs h1 held recovery to margins of
+0, 5, 10 and 20 ps, which gave 18.7% to 22.1% SLVT and 52.26% to 52.29%
+routed. The margin hardly moves the area, because recovery mostly swaps Vt.
+The 10 ps margin was taken (run h1), as the only one that left no global
+route overflow, and the loop keeps 42.3 ps with it. The other margins
+left one to four tracks of overflow over the west end of the south table
+macro ``u_t2_hi``, where BTB write-data nets, buffered from the write
+register near the south pin window to the BTB macros in the south-east
+corner, cross the table macros on the few horizontal tracks left there. The
+detailed router ended with no violation in every run.
+
+Planned size
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, 1,067 MHz grade
+     - 28,860 after synthesis at 937.5 ps with ``INFLIGHT_ENTRIES`` at 16, within 10%
+   * - registers
+     - 9,761
+   * - SLVT share after synthesis
+     - 15.8%
+   * - cell area after synthesis
+     - 4,499.0 um2
+
+The planned size is the grade's first synthesis, at high effort at 937.5 ps,
+which estimated the clock met with 0 ps to spare. The same RTL synthesized
+at high effort at 1,000 ps, as for the 1,000 MHz grade, gives 28,366 cells,
+so the 494 more cells come from the synthesis meeting the shorter clock.

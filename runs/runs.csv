@@ -38,3 +38,8 @@ g7a,28366,final and GDS; global route overflow,flow routed report,25.0,0.0,11.9,
 g7b,28366,final and GDS; global route overflow,flow routed report,20.7,0.0,11.3,4,0,14425,51.8,speed_grade_closure.rst
 g8,28366,final and GDS,flow routed report,35.1,0.0,9.8,0,0,14464,51.9,speed_grade_closure.rst
 g8b,28366,final and GDS,flow routed report,32.2,0.0,7.4,0,0,14351,51.5,speed_grade_closure.rst
+h0,28860,final and GDS; SLVT share 33.1%; global route overflow,flow routed report,52.1,0.0,7.7,1,0,14623,52.5,speed_grade_1067_first_look.rst
+h1_m0,28860,final and GDS; global route overflow,flow routed report,27.0,0.0,8.8,1,0,14558,52.3,speed_grade_1067_closure.rst
+h1_m5,28860,final and GDS; global route overflow,flow routed report,33.0,0.0,9.0,4,0,14566,52.3,speed_grade_1067_closure.rst
+h1_m20,28860,final and GDS; global route overflow,flow routed report,45.5,0.0,10.7,1,0,14562,52.3,speed_grade_1067_closure.rst
+h1,28860,final and GDS,flow routed report,42.3,0.0,6.8,0,0,14565,52.3,speed_grade_1067_closure.rst
