@@ -1,6 +1,6 @@
 #!/bin/bash
-# the whole sign-off of A0, B0 and the 1,000 MHz speed grade from a clean
-# checkout: make signoff
+# the whole sign-off of A0, B0 and the 1,000 and 1,067 MHz speed grades from
+# a clean checkout: make signoff
 
 set -u
 cd "$(dirname "$0")/.."
@@ -120,6 +120,32 @@ layout_steps "$grade" 1ghz_final_report 1ghz_floorplan_check 1ghz_routed_check 1
 run_step 1ghz_sim_x make 1ghz_sim_x
 report_step 1ghz_sim_x
 
+# The 1,067 MHz speed grade, in the same way; its sign-off starts once B0's
+# has ended
+run_step 1067_final make 1067_final THREADS="$threads"
+report_step 1067_final
+grade_1067=$(cat "$logs/1067_final.code")
+if [[ $grade_1067 == 0 ]]; then
+    rm -rf build/handoff_1067
+    run_step 1067_handoff make 1067_handoff THREADS="$threads"
+    report_step 1067_handoff
+    signoff_wait b0_signoff
+    signoff_start signoff_1067 signoff/asterion_bpu_1067.toml
+else
+    result 1067_handoff fail "not run, the layout did not reach GDS"
+    result signoff_1067 fail "not run, the layout did not reach GDS"
+fi
+layout_steps "$grade_1067" 1067_final_report 1067_floorplan_check 1067_routed_check 1067_cell_count 1067_routed_slvt_share \
+    1067_clock_report 1067_equivalence_routed 1067_scan_sim
+run_step 1067_sim_x make 1067_sim_x
+report_step 1067_sim_x
+
+# the BTB duplicate test on the RTL of all four parts, and on its bad input
+for step in btb_duplicate btb_duplicate_bad; do
+    run_step "$step" make "$step"
+    report_step "$step"
+done
+
 # the workload on the RTL and the routed netlists, against the model
 run_step cycle_match make cycle_match
 report_step cycle_match
@@ -127,11 +153,12 @@ report_step cycle_match
 signoff_wait signoff
 signoff_wait b0_signoff
 signoff_wait signoff_1ghz
+signoff_wait signoff_1067
 
 echo
 echo "summary, logs in $root/$logs"
 printf '%s\n' "${summary[@]}"
-grep -H -E '^SIGNOFF ' "$logs/signoff.log" "$logs/b0_signoff.log" "$logs/signoff_1ghz.log" 2>/dev/null | sed -E 's|^.*/([a-z0-9_]+)\.log:|verdict \1 |'
+grep -H -E '^SIGNOFF ' "$logs/signoff.log" "$logs/b0_signoff.log" "$logs/signoff_1ghz.log" "$logs/signoff_1067.log" 2>/dev/null | sed -E 's|^.*/([a-z0-9_]+)\.log:|verdict \1 |'
 echo "time $(( (SECONDS - start) / 60 )) min $(( (SECONDS - start) % 60 )) s"
 if [[ ${#open[@]} -gt 0 ]]; then
     echo "open items among the passed: ${open[*]}"
