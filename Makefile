@@ -37,11 +37,13 @@ route: $(STAMP_DIR)/route.done
 final: $(STAMP_DIR)/final.done
 
 # A stage reruns when the content of its inputs or settings changes, not
-# their dates: the fingerprint file is rewritten only when it differs.
+# their dates: the fingerprint file is rewritten only when it differs. The
+# new fingerprint is written under the shell's process number, since two
+# make runs side by side in CI fingerprint the same patched copies.
 define fingerprint
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 endef
 
 # synthesis
