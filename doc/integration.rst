@@ -244,9 +244,9 @@ at a shorter clock, with A0's die, pins, pin order and pin shapes, so a
 floorplan made for A0 or B0 takes it unchanged. Its floorplan places every
 signal pin where A0's routed layout has it, and the floorplan check compares
 the die and every port with A0's layout after placement (``make
-1067_floorplan_check``) and after routing (``make 1067_routed_check``). The
-LEF abstract is written from that die and those pins, as for the other
-parts.
+1067_floorplan_check``) and after routing (``make 1067_routed_check``). Its
+LEF abstract is written from that die and those pins, and in run h1 it
+equals A0's and the 1,000 MHz grade's byte for byte.
 
 .. list-table::
    :header-rows: 1

@@ -42,4 +42,4 @@ h0,28860,final and GDS; SLVT share 33.1%; global route overflow,flow routed repo
 h1_m0,28860,final and GDS; global route overflow,flow routed report,27.0,0.0,8.8,1,0,14558,52.3,speed_grade_1067_closure.rst
 h1_m5,28860,final and GDS; global route overflow,flow routed report,33.0,0.0,9.0,4,0,14566,52.3,speed_grade_1067_closure.rst
 h1_m20,28860,final and GDS; global route overflow,flow routed report,45.5,0.0,10.7,1,0,14562,52.3,speed_grade_1067_closure.rst
-h1,28860,final and GDS,flow routed report,42.3,0.0,6.8,0,0,14565,52.3,speed_grade_1067_closure.rst
+h1,28860,final and GDS; SIGNOFF PASS,flow routed report,42.3,0.0,6.8,0,0,14565,52.3,speed_grade_1067_closure.rst

@@ -14,6 +14,21 @@ asterion_bpu,setup_slack_ns,0.108994
 asterion_bpu,synth_cells,29170
 asterion_bpu,timed_endpoints,43272
 asterion_bpu,wire_length_um,390999
+asterion_bpu_1067,bench_cycles,20000
+asterion_bpu_1067,bench_search_full_cycles,1366
+asterion_bpu_1067,bench_throughput_pct,100
+asterion_bpu_1067,cell_area_um2,6008.81
+asterion_bpu_1067,core_area_um2,27856.7
+asterion_bpu_1067,die_area_um2,29348.8
+asterion_bpu_1067,excepted_endpoints,0
+asterion_bpu_1067,exceptions,2
+asterion_bpu_1067,hold_slack_ns,0.0062
+asterion_bpu_1067,period_ns,0.9375
+asterion_bpu_1067,power_mw,168.147
+asterion_bpu_1067,setup_slack_ns,0.045304
+asterion_bpu_1067,synth_cells,28860
+asterion_bpu_1067,timed_endpoints,43292
+asterion_bpu_1067,wire_length_um,399844
 asterion_bpu_1ghz,bench_cycles,20000
 asterion_bpu_1ghz,bench_search_full_cycles,1366
 asterion_bpu_1ghz,bench_throughput_pct,100
