@@ -725,8 +725,9 @@ worst rail drops 1.89%.
 The 1,067 MHz grade assumes 3.56 mW for each BTB macro and 4.75 mW for each
 table macro, the 900 MHz figures scaled with the clock to 1,066.7 MHz and
 rounded up. For the 18 macros that is 8 x 3.56 + 10 x 4.75 = 75.98 mW, added
-to the models' own Liberty power in the same way. The grade's drop has not
-been measured yet.
+to the models' own Liberty power in the same way. In the grade's sign-off
+(run h1) the macros take 158.7 mW of the block's 168.1 mW: 82.8 mW of the
+models' own and the assumed 76.0 mW. The worst rail drops 2.02%.
 
 Redirect loop
 -------------

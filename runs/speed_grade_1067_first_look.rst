@@ -199,6 +199,30 @@ global route left one track over the derated capacity on one gcell edge
 over the south table macro ``u_t2_hi`` (x 130 um, y 27 um), and the
 detailed router ended with no violation.
 
+Worst path by class in h0 after routing and extraction (``make
+1067_final_classes``):
+
+.. code-block:: text
+
+   class                         slack  cells   cell_ps   wire_ps failing    tns_ps  start -> end
+   loop                           52.1     22     509.3      31.0       0       0.0  u_direction.u_t4_lo.u_macro/rdata_out[25] -> u_btb.u_bank0_way0.u_macro/addr_in[6]
+   step_views_into_training       79.9     23     676.1      19.7       0       0.0  u_update.step[1]$_DFF_P_/QN -> u_update.btb_write[74]$_DFFE_PP_/D
+   training                       60.0     21     521.1      24.0       0       0.0  u_direction.u_t3_lo.u_macro/rdata_out[31] -> u_update.btb_write[61]$_DFFE_PP_/D
+   fetch_and_pred_ready           95.0     11     298.8      30.2       0       0.0  pred_ready -> u_btb.u_bank0_way0.u_macro/ce_in
+   prediction_out                 88.8      3     155.3       7.1       0       0.0  u_pred_buffer.pred_data[3]$_SDFFE_PP0P_/QN -> pred_tag[3]
+   branch_unit_in                 65.9      6     160.6       1.5       0       0.0  redirect_valid -> u_redirect_link.in_ready$_SDFF_PP0_/D
+   branch_unit_out               120.5      3      85.6       1.0       0       0.0  u_redirect_link.in_ready$_SDFF_PP0_/QN -> redirect_ready
+   configuration                 143.8     23     565.0      56.6       0       0.0  u_cfg.alias_check$_SDFFE_PP0P_/QN -> u_btb.u_bank0_way0.u_macro/addr_in[6]
+   macro_inputs                   52.1     22     509.3      31.0       0       0.0  u_direction.u_t4_lo.u_macro/rdata_out[25] -> u_btb.u_bank0_way0.u_macro/addr_in[6]
+   all                            52.1     22     509.3      31.0       0       0.0  u_direction.u_t4_lo.u_macro/rdata_out[25] -> u_btb.u_bank0_way0.u_macro/addr_in[6]
+   hold_slow                      27.3                             u_inflight.g_record[5].record[82]$_DFF_P_/QN -> u_inflight.g_record[7].record[2]$_DFF_P_/SI
+   hold_fast                       7.7                             u_inflight.g_record[0].record[99]$_DFF_P_/QN -> u_inflight.g_record[7].record[264]$_DFF_P_/SI
+
+The loop is again the worst setup path, with 22 cells and 31 ps of wire.
+After routing, training's worst path starts at the read data of the table
+macro ``u_t3_lo`` and ends at a BTB write register, and every class keeps at
+least 52 ps.
+
 Area by class against g8 (``scripts/area_classes.py`` on the routed DEFs):
 
 .. list-table::
