@@ -216,6 +216,46 @@ $(HANDOFF_DIR)/model/func.sdc: $(HANDOFF_DIR)/$(DESIGN).func.sdc
 $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(STAMP_DIR)/final.done $(HANDOFF_DIR)/model/func.sdc flow/handoff_corner.tcl
 	$(call run_handoff_corner,$*)
 
+# The timing views' corners against each other: every delay arc faster at
+# the fast corner than at the typical one, and there than at the slow one,
+# which a view written with several corners loaded breaks. The check is seen
+# to fail on a copy whose fast view is the slow one, and on a missing view:
+# liberty_corners_bad on a part's views, liberty_corners_cases on the
+# hand-written views of tests/cases.
+LIBERTY_PREFIX ?= $(HANDOFF_DIR)/$(DESIGN)
+# a folder of its own for each part's bad copies
+liberty_bad_dir = build/liberty_corners_bad/$(subst /,_,$(1))
+
+# $(1) prefix of the three views: the fast view swapped for the slow one, then
+# the fast view missing, each must fail with its reason
+define liberty_corners_bad
+	rm -rf $(call liberty_bad_dir,$(1)) && mkdir -p $(call liberty_bad_dir,$(1))
+	cp $(1)_typical.lib $(call liberty_bad_dir,$(1))/bad_typical.lib
+	cp $(1)_slow.lib $(call liberty_bad_dir,$(1))/bad_slow.lib
+	cp $(1)_slow.lib $(call liberty_bad_dir,$(1))/bad_fast.lib
+	@python3 scripts/liberty_corners.py $(call liberty_bad_dir,$(1))/bad > $(call liberty_bad_dir,$(1))/swapped.txt; \
+	  code=$$?; cat $(call liberty_bad_dir,$(1))/swapped.txt; \
+	  test $$code = 1 && grep -q '^FAIL liberty_corners: .* not ordered fast < typical < slow' $(call liberty_bad_dir,$(1))/swapped.txt \
+	  || { echo "the check did not fail on a fast view copied from the slow one"; exit 1; }
+	rm $(call liberty_bad_dir,$(1))/bad_fast.lib
+	@python3 scripts/liberty_corners.py $(call liberty_bad_dir,$(1))/bad > $(call liberty_bad_dir,$(1))/missing.txt; \
+	  code=$$?; cat $(call liberty_bad_dir,$(1))/missing.txt; \
+	  test $$code = 1 && grep -q '^FAIL liberty_corners: .*bad_fast.lib' $(call liberty_bad_dir,$(1))/missing.txt \
+	  || { echo "the check did not fail on a missing fast view"; exit 1; }
+	@echo "PASS liberty_corners_bad: the check failed on both bad inputs"
+endef
+
+.PHONY: liberty_corners liberty_corners_bad liberty_corners_cases
+liberty_corners:
+	python3 scripts/liberty_corners.py $(LIBERTY_PREFIX)
+
+liberty_corners_bad:
+	$(call liberty_corners_bad,$(LIBERTY_PREFIX))
+
+liberty_corners_cases:
+	python3 scripts/liberty_corners.py tests/cases/liberty_corners/block
+	$(call liberty_corners_bad,tests/cases/liberty_corners/block)
+
 # the whole sign-off: RTL to GDS, hand-off views, the sign-off command and
 # the project's own checks, ending in one summary
 .PHONY: signoff
@@ -357,6 +397,10 @@ b0_clock_report: $(B0_STAMPS)/final.done
 
 b0_handoff: $(B0_STAMPS)/final.done
 	$(MAKE) --no-print-directory handoff $(B0_AS_FLOW) HANDOFF_DIR=build/handoff_b0
+
+.PHONY: b0_liberty_corners
+b0_liberty_corners:
+	$(MAKE) --no-print-directory liberty_corners HANDOFF_DIR=build/handoff_b0
 
 # the 1,000 MHz speed grade: B0's function built from its RTL, the patch of
 # eco/ applied to a copy, and laid out anew into A0's outline and pins by the

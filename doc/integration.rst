@@ -110,6 +110,14 @@ because a timing model written with several corners loaded gets the slow
 corner's clock-to-output in every corner. The views are written from the
 functional constraints without their ``set_driving_cell`` lines, since the
 model would otherwise count the clock port's driving cell into every arc.
+``make liberty_corners`` (and its ``b0_``, ``1ghz_`` and ``1067_`` forms)
+checks the result: each of the 308 delay arcs of a part's views, the clock
+tree's paths and every clock-to-output, is faster in the fast view than in
+the typical one and there than in the slow one, in its first table entry
+and in its mean. ``make signoff`` runs it on all four parts, and it fails on
+a copy whose fast view is the slow one (``make liberty_corners_bad``). The
+setup and hold arcs are checked for presence in every view but not
+compared across corners.
 ``scan_en`` is held low in them, so the scan paths are timed only by the
 shift-mode constraints.
 

@@ -75,7 +75,8 @@ done
 
 # The project's checks of the A0 layout, the trial of the B0 join included,
 # since A0 is accepted only when that trial keeps the loop's margin
-layout_steps "$a0" floorplan_check routed_check cell_count slvt_share routed_slvt_share clock_report equivalence_routed scan_sim eco_trial
+layout_steps "$a0" floorplan_check routed_check cell_count slvt_share routed_slvt_share clock_report equivalence_routed scan_sim eco_trial \
+    liberty_corners liberty_corners_bad
 
 # B0: the change on A0's routed database, its views and its sign-off
 if [[ $a0 == 0 ]]; then
@@ -95,7 +96,7 @@ else
     result b0_handoff fail "not run, B0 was not made"
     result b0_signoff fail "not run, B0 was not made"
 fi
-layout_steps "$b0" b0_report b0_budget b0_floorplan_check b0_cell_count b0_slvt_share b0_clock_report b0_scan_sim \
+layout_steps "$b0" b0_report b0_budget b0_floorplan_check b0_cell_count b0_slvt_share b0_clock_report b0_scan_sim b0_liberty_corners \
     b0_equivalence b0_a0_equivalence b0_a0_equivalence_tied
 run_step b0_sim_x make b0_sim_x
 report_step b0_sim_x
@@ -116,7 +117,7 @@ else
     result signoff_1ghz fail "not run, the layout did not reach GDS"
 fi
 layout_steps "$grade" 1ghz_final_report 1ghz_floorplan_check 1ghz_routed_check 1ghz_cell_count 1ghz_routed_slvt_share 1ghz_clock_report \
-    1ghz_equivalence_routed 1ghz_scan_sim
+    1ghz_equivalence_routed 1ghz_scan_sim 1ghz_liberty_corners
 run_step 1ghz_sim_x make 1ghz_sim_x
 report_step 1ghz_sim_x
 
@@ -136,12 +137,13 @@ else
     result signoff_1067 fail "not run, the layout did not reach GDS"
 fi
 layout_steps "$grade_1067" 1067_final_report 1067_floorplan_check 1067_routed_check 1067_cell_count 1067_routed_slvt_share \
-    1067_clock_report 1067_equivalence_routed 1067_scan_sim
+    1067_clock_report 1067_equivalence_routed 1067_scan_sim 1067_liberty_corners
 run_step 1067_sim_x make 1067_sim_x
 report_step 1067_sim_x
 
-# the BTB duplicate test on the RTL of all four parts, and on its bad input
-for step in btb_duplicate btb_duplicate_bad; do
+# the BTB duplicate test on the RTL of all four parts, and on its bad input;
+# the corner check of the timing views on its hand-written views
+for step in btb_duplicate btb_duplicate_bad liberty_corners_cases; do
     run_step "$step" make "$step"
     report_step "$step"
 done
