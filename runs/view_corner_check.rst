@@ -4,7 +4,7 @@ Corner check of the hand-off timing views
 A timing view written with several corners loaded gets the slow corner's
 delays in its fast view, which hides hold misses where the block is placed.
 The views of every part are written one corner to a session (integration
-notes, "Hand-off views"), and since commit 882ad86 ``make signoff`` also
+notes, section "Views"), and since commit 882ad86 ``make signoff`` also
 checks the result: ``scripts/liberty_corners.py`` reads a part's three
 Liberty views and requires each delay arc (the clock tree's paths and every
 clock-to-output) to be faster in the fast view than in the typical one, and
