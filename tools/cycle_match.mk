@@ -14,7 +14,7 @@ CYCLE_MATCH_SIMULATOR = $(shell poppy --version | cut -d ' ' -f 2-)
 # and plusargs. The design rtl is the RTL of that folder, and any other is a
 # netlist. Later rows run once their files exist.
 CYCLE_MATCH_ROWS ?= rtl a0
-CYCLE_MATCH_LATER_ROWS ?= b0_clear b0_set grade_clear grade_set grade_1067_clear grade_1067_set
+CYCLE_MATCH_LATER_ROWS ?= b0_clear b0_set b1_set b1_clear grade_clear grade_set grade_1067_clear grade_1067_set
 
 CYCLE_MATCH_TITLE_rtl := RTL
 CYCLE_MATCH_DESIGN_rtl := rtl
@@ -38,6 +38,20 @@ CYCLE_MATCH_TITLE_b0_set := B0, routed, CTRL.alias_check set
 CYCLE_MATCH_DESIGN_b0_set ?= $(CYCLE_MATCH_B0_DIR)/flow/results/asap7/$(DESIGN)/base/6_final.v
 CYCLE_MATCH_BENCH_b0_set := $(CYCLE_MATCH_B0_DIR)
 CYCLE_MATCH_PLUSARGS_b0_set ?= +test=workload +alias_check=1
+
+# B1's bench leaves CTRL.alias_check as its reset sets it under
+# +alias_check=1, and clears it by a write before the workload under
+# +alias_check=0
+CYCLE_MATCH_B1_DIR ?= build/b1
+CYCLE_MATCH_TITLE_b1_set := B1, routed, CTRL.alias_check set from reset
+CYCLE_MATCH_DESIGN_b1_set ?= $(CYCLE_MATCH_B1_DIR)/flow/results/asap7/$(DESIGN)/base/6_final.v
+CYCLE_MATCH_BENCH_b1_set := $(CYCLE_MATCH_B1_DIR)
+CYCLE_MATCH_PLUSARGS_b1_set ?= +test=workload +alias_check=1
+
+CYCLE_MATCH_TITLE_b1_clear := B1, routed, CTRL.alias_check cleared by a write
+CYCLE_MATCH_DESIGN_b1_clear ?= $(CYCLE_MATCH_B1_DIR)/flow/results/asap7/$(DESIGN)/base/6_final.v
+CYCLE_MATCH_BENCH_b1_clear := $(CYCLE_MATCH_B1_DIR)
+CYCLE_MATCH_PLUSARGS_b1_clear ?= +test=workload +alias_check=0
 
 # the 1,000 MHz speed grade runs B0's bench at its own period
 CYCLE_MATCH_GRADE_DIR ?= build/1ghz
