@@ -61,9 +61,10 @@ define run_b1_eco
 	  --changes $(B1_RESULTS)/b1_changes.txt --lef $(B1_LEFS) --drc $(B1_REPORTS)/6_eco_drc.rpt --out $(B1_RESULTS)/b1_routed.def --wires $(B1_RESULTS)/b1_wires.txt --report $(B1_REPORTS)/6_eco_wiring.txt \
 	  --cut-report $(B1_REPORTS)/6_eco_cut.txt --summary $(B1_REPORTS)/6_eco_nets.txt
 	ECO_BASE=$(abspath $(B0_RESULTS)) ECO_CHANGES=$(abspath $(B1_RESULTS))/b1_changes.txt ECO_WIRES=$(abspath $(B1_RESULTS))/b1_wires.txt \
-	  CHECK_DRC_REPORT=$(abspath $(B1_REPORTS))/6_eco_check_drc.rpt \
 	  $(B1_ORFS) run RUN_SCRIPT=$(abspath flow/eco_b1_load.tcl) RUN_LOG_NAME_STEM=6_eco_load
-	@grep -q "check_drc: 0 violations" $(B1_FLOW_DIR)/logs/asap7/$(DESIGN)/base/6_eco_load.log && test -f $(B1_REPORTS)/6_eco_check_drc.rpt \
+	CHECK_DB=$(abspath $(B1_RESULTS))/6_1_fill.odb CHECK_DRC_REPORT=$(abspath $(B1_REPORTS))/6_eco_check_drc.rpt \
+	  $(B1_ORFS) run RUN_SCRIPT=$(abspath tools/wiring_check.tcl) RUN_LOG_NAME_STEM=6_eco_check
+	@grep -q "check_drc: 0 violations" $(B1_FLOW_DIR)/logs/asap7/$(DESIGN)/base/6_eco_check.log && test -f $(B1_REPORTS)/6_eco_check_drc.rpt \
 	  || { echo "FAIL b1 eco: rule violations in the spliced layout ($(B1_REPORTS)/6_eco_check_drc.rpt)"; exit 1; }
 	cp $(B0_RESULTS)/6_final.sdc $(B1_RESULTS)/6_1_fill.sdc
 endef
@@ -110,9 +111,12 @@ define run_b1_eco_bad
 	@grep "^FAIL eco_wiring: router violation outside a tap" $(B1_BAD_DIR)/violation.log
 	python3 tests/cases/b1_wiring_faults.py short $(B1_RESULTS)/b1_wires.txt $(B1_BAD_DIR)/short_wires.txt $(B1_RESULTS)/b1_routed.def
 	@mkdir -p $(B1_BAD_DIR)/flow
-	-@ECO_BASE=$(abspath $(B0_RESULTS)) ECO_CHANGES=$(abspath $(B1_RESULTS))/b1_changes.txt ECO_WIRES=$(abspath $(B1_BAD_DIR))/short_wires.txt \
-	  CHECK_DRC_REPORT=$(abspath $(B1_BAD_DIR))/short_drc.rpt RESULTS_DIR=$(abspath $(B1_BAD_DIR)) \
-	  $(ORFS) WORK_HOME=$(abspath $(B1_BAD_DIR))/flow run RUN_SCRIPT=$(abspath flow/eco_b1_load.tcl) RUN_LOG_NAME_STEM=short \
+	@ECO_BASE=$(abspath $(B0_RESULTS)) ECO_CHANGES=$(abspath $(B1_RESULTS))/b1_changes.txt ECO_WIRES=$(abspath $(B1_BAD_DIR))/short_wires.txt \
+	  $(ORFS) WORK_HOME=$(abspath $(B1_BAD_DIR))/flow \
+	  run RUN_SCRIPT=$(abspath flow/eco_b1_load.tcl) RUN_LOG_NAME_STEM=short_load > $(B1_BAD_DIR)/short_load.log 2>&1 \
+	  || { tail -5 $(B1_BAD_DIR)/short_load.log; exit 1; }
+	-@CHECK_DB=$(abspath $(B1_BAD_DIR))/flow/results/asap7/$(DESIGN)/base/6_1_fill.odb CHECK_DRC_REPORT=$(abspath $(B1_BAD_DIR))/short_drc.rpt \
+	  $(ORFS) WORK_HOME=$(abspath $(B1_BAD_DIR))/flow run RUN_SCRIPT=$(abspath tools/wiring_check.tcl) RUN_LOG_NAME_STEM=short \
 	  > $(B1_BAD_DIR)/short.log 2>&1
 	@grep -q "check_drc: [1-9][0-9]* violations" $(B1_BAD_DIR)/short.log || { tail -5 $(B1_BAD_DIR)/short.log; echo "the rule check passed a moved branch"; exit 1; }
 	@grep "check_drc: [0-9]* violations" $(B1_BAD_DIR)/short.log
