@@ -402,6 +402,164 @@ b0_handoff: $(B0_STAMPS)/final.done
 b0_liberty_corners:
 	$(MAKE) --no-print-directory liberty_corners HANDOFF_DIR=build/handoff_b0
 
+# revision B1: a metal-only change of the routed B0. The RTL, model and
+# testbench patches of eco/ follow B0's on a copy in build/b1, and the change
+# is made by rewiring spare gates on a copy of B0's routed database.
+B1_DIR := build/b1
+B1_RTL_DIR := $(B1_DIR)/rtl
+B1_SYNTH_DIR := $(B1_DIR)/synth
+B1_FLOW_DIR := $(B1_DIR)/flow
+B1_RESULTS := $(B1_FLOW_DIR)/results/asap7/$(DESIGN)/base
+B1_STAMPS := $(B1_DIR)/stamps
+B1_RTL_FILES := $(patsubst rtl/%,$(B1_RTL_DIR)/%,$(RTL_FILES))
+B1_PATCHES := eco/b1_rtl.patch eco/b1_model.patch eco/b1_tb.patch
+B1_SOURCES := $(B0_SOURCES) $(B1_PATCHES)
+
+.PHONY: b1_rtl b1_synth b1
+b1_rtl: $(B1_STAMPS)/rtl.done
+b1_synth: $(B1_SYNTH_DIR)/$(DESIGN).v
+b1: $(B1_STAMPS)/final.done
+
+# patched copies of the RTL, the model and the testbench, B0's patches first
+$(B1_STAMPS)/rtl.sum: FORCE
+	$(call fingerprint,$(B1_SOURCES),$(RTL_FILES))
+
+$(B1_STAMPS)/rtl.done: $(B1_STAMPS)/rtl.sum
+	rm -rf $(B1_RTL_DIR) $(B1_DIR)/model $(B1_DIR)/tb
+	mkdir -p $(B1_RTL_DIR)
+	cp -r rtl/. $(B1_RTL_DIR)/
+	cp -r model tb $(B1_DIR)/
+	for b1_patch in eco/b0_rtl.patch eco/b0_model.patch eco/b0_tb.patch $(B1_PATCHES); do \
+	  patch -p1 -s -d $(B1_DIR) < $$b1_patch || exit 1; \
+	done
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(DESIGN) $(SIM_MODELS) $(B1_RTL_FILES)
+	touch $@
+
+# B1's RTL synthesized as A0's and B0's are, for the equivalence of the
+# routed B1 and as the sign-off's synthesized netlist
+$(B1_STAMPS)/synth.sum: $(B1_STAMPS)/rtl.done FORCE
+	$(call fingerprint,$(B1_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk,INFLIGHT_ENTRIES=$(INFLIGHT_ENTRIES) $(SYNTH_VERSION))
+
+$(B1_SYNTH_DIR)/$(DESIGN).v: $(B1_STAMPS)/synth.sum
+	$(run_b1_synthesis)
+
+# The ECO: spares chosen by query and rewired on a copy of B0's routed
+# database, the added branches routed on M1 to M4 with every other net held,
+# and the routes spliced into B1's DEF; then the flow's final report,
+# extraction and GDS merge on B1's folder
+B1_ECO_SCRIPTS := flow/eco_b1.tcl flow/eco_b1_route.tcl flow/eco_b1_load.tcl scripts/eco_wiring.py
+
+$(B1_STAMPS)/eco.sum: FORCE
+	$(call fingerprint,$(B1_ECO_SCRIPTS) tools/eco_b1.mk,$(LAYOUT_VERSION))
+
+$(B1_STAMPS)/eco.done: $(B1_STAMPS)/eco.sum $(B0_STAMPS)/final.done
+	$(run_b1_eco)
+	touch $@
+
+$(B1_STAMPS)/final.done: $(B1_STAMPS)/eco.done
+	$(run_b1_final)
+	touch $@
+
+# setup at SS and hold at FF through the spares that B1 took
+.PHONY: b1_paths
+b1_paths: $(B1_STAMPS)/final.done
+	$(run_b1_paths)
+
+# the wiring steps of the change on bad inputs, which they must refuse
+.PHONY: b1_eco_bad
+b1_eco_bad: $(B1_STAMPS)/eco.done
+	$(run_b1_eco_bad)
+
+# picture of B1's change: the nets it touches alone, over the configuration
+# group at the west end of the core, drawn by OpenROAD
+B1_CHANGE_AREA := 2.6 74.6 6.8 79.4
+
+.PHONY: b1_change_image
+b1_change_image: $(B1_STAMPS)/final.done
+	python3 scripts/eco_wiring.py only --def $(B1_RESULTS)/6_final.def --out $(B1_DIR)/change_nets.def \
+	  --nets $$(awk '{print $$2}' $(B1_RESULTS)/b1_changes.txt | sort -u)
+	LAYOUT_DEF=$(B1_DIR)/change_nets.def LAYOUT_IMAGE=$(B1_DIR)/change.png CHANGE_AREA='$(B1_CHANGE_AREA)' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/change_image.tcl
+	convert $(B1_DIR)/change.png -colors 16 PNG8:runs/layout_b1_change.png
+
+# four-state check after each reset on B1's patched RTL
+.PHONY: b1_sim_x
+b1_sim_x: $(B1_STAMPS)/rtl.done
+	$(MAKE) --no-print-directory sim-x SIM_DESIGN="$(SIM_MODELS) $(B1_RTL_FILES)" \
+	  SIM_X_BENCH=$(B1_DIR)/tb/asterion_bpu_x_tb.sv SIM_DIR=$(B1_DIR)/sim_x
+
+include tools/eco_b1.mk
+
+.PHONY: b1_report b1_equivalence b1_scan_sim b1_floorplan_check b1_cell_count b1_slvt_share b1_clock_report
+
+# routed timing of B1, as make final_report gives it for A0
+b1_report: $(B1_STAMPS)/final.done
+	$(run_b1_final_report)
+
+# the routed B1 netlist against B1's RTL, with scan_en held low
+b1_equivalence: $(B1_STAMPS)/final.done $(B1_SYNTH_DIR)/$(DESIGN).v
+	$(run_b1_equivalence)
+
+# Scan shift of the routed B1 netlist through all eight chains. The target
+# of A0 waits on A0's layout, which -o keeps from being laid out again at
+# another THREADS.
+b1_scan_sim: $(B1_STAMPS)/final.done
+	$(MAKE) --no-print-directory scan_sim -o $(STAMP_DIR)/final.done SCAN_SIM_DEF=$(B1_RESULTS)/6_final.def \
+	  SCAN_SIM_NETLIST=$(B1_RESULTS)/6_final.v SCAN_SIM_DIR=$(B1_DIR)/scan_sim
+
+# macros, pins and pin order held to the routed B0
+b1_floorplan_check: $(B1_STAMPS)/final.done
+	python3 scripts/check_floorplan.py --def $(B1_RESULTS)/6_final.def --routed --settings flow/config.mk --lef $(CHECK_LEFS) \
+	  --start $(B0_RESULTS)/6_final.def --pins-from $(B0_RESULTS)/6_final.def
+
+# B1's cells are B0's, so B0's synthesized count stands against the plan
+b1_cell_count: $(B1_STAMPS)/final.done
+	python3 scripts/cell_count.py --def $(B1_RESULTS)/6_final.def --lef $(CHECK_LEFS) --inflight $(INFLIGHT_ENTRIES) \
+	  --counts $(B0_SYNTH_DIR)/counts.txt --spec doc/spec.rst
+
+b1_slvt_share: $(B1_STAMPS)/final.done
+	python3 scripts/slvt_share.py --def $(B1_RESULTS)/6_final.def --lef $(CHECK_LEFS)
+
+# the project's checks and the hand-off views on the routed B1, by the A0
+# targets pointed at B1's folder
+B1_AS_FLOW := FLOW_DIR=$(B1_FLOW_DIR) -o $(B1_FLOW_DIR)/stamps/final.done
+B1_HANDOFF_DIR := build/handoff_b1
+
+b1_clock_report: $(B1_STAMPS)/final.done
+	$(MAKE) --no-print-directory clock_report $(B1_AS_FLOW)
+
+.PHONY: b1_handoff b1_liberty_corners b1_lef_match b1_lef_match_bad
+b1_handoff: $(B1_STAMPS)/final.done
+	$(MAKE) --no-print-directory handoff $(B1_AS_FLOW) HANDOFF_DIR=$(B1_HANDOFF_DIR)
+
+b1_liberty_corners:
+	$(MAKE) --no-print-directory liberty_corners HANDOFF_DIR=$(B1_HANDOFF_DIR)
+
+# B1 keeps B0's die, pins and layers, so its LEF abstract must equal B0's
+# byte for byte. The check must fail on a copy of B1's with one pin moved
+# by a track.
+B1_LEF := $(B1_HANDOFF_DIR)/$(DESIGN).lef
+B1_LEF_REFERENCE := build/handoff_b0/$(DESIGN).lef
+
+b1_lef_match:
+	@cmp $(B1_LEF) $(B1_LEF_REFERENCE); code=$$?; \
+	if [ $$code = 0 ]; then \
+	  echo "PASS lef_match: $(B1_LEF) equals $(B1_LEF_REFERENCE)"; \
+	elif [ $$code = 1 ]; then \
+	  echo "FAIL lef_match: $(B1_LEF) differs from $(B1_LEF_REFERENCE)"; exit 1; \
+	else \
+	  echo "FAIL lef_match: $(B1_LEF) and $(B1_LEF_REFERENCE) could not be compared"; exit 1; \
+	fi
+
+b1_lef_match_bad:
+	@rm -rf $(B1_DIR)/lef_match_bad && mkdir -p $(B1_DIR)/lef_match_bad
+	python3 tests/cases/move_lef_pin.py $(B1_LEF) $(B1_DIR)/lef_match_bad/$(DESIGN).lef
+	@$(MAKE) --no-print-directory b1_lef_match B1_LEF=$(B1_DIR)/lef_match_bad/$(DESIGN).lef > $(B1_DIR)/lef_match_bad/check.txt 2>&1; \
+	  code=$$?; cat $(B1_DIR)/lef_match_bad/check.txt; \
+	  test $$code != 0 && grep -q '^FAIL lef_match: .* differs from ' $(B1_DIR)/lef_match_bad/check.txt \
+	  || { echo "the check did not fail on a LEF with a moved pin"; exit 1; }
+	@echo "PASS b1_lef_match_bad: the check failed on a LEF with a moved pin"
+
 # the 1,000 MHz speed grade: B0's function built from its RTL, the patch of
 # eco/ applied to a copy, and laid out anew into A0's outline and pins by the
 # same flow with its own constraints and settings, in build/1ghz
