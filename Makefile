@@ -482,6 +482,25 @@ b1_change_image: $(B1_STAMPS)/final.done
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/change_image.tcl
 	convert $(B1_DIR)/change.png -colors 16 PNG8:runs/layout_b1_change.png
 
+# The sign-off's DRC runs the deck on a random fifth of the die's windows,
+# which may leave out the change. The flow's deck is run here on the window
+# around it, in B0 and in B1, and B1 must add no marker.
+B1_DRC_WINDOW := 0 70 12 84
+
+.PHONY: b1_drc_window b1_drc_window_bad
+b1_drc_window: $(B1_STAMPS)/final.done
+	$(PYTHON_EXE) scripts/drc_window.py --start $(B0_RESULTS)/6_final.gds --changed $(B1_RESULTS)/6_final.gds \
+	  --box $(B1_DRC_WINDOW) --deck $(ASAP7)/drc/asap7.lydrc --out $(B1_DIR)/drc_window
+
+b1_drc_window_bad: $(B1_STAMPS)/final.done
+	@rm -rf $(B1_DIR)/drc_window_bad && mkdir -p $(B1_DIR)/drc_window_bad
+	$(PYTHON_EXE) tests/cases/b1_gds_fault.py $(B1_RESULTS)/6_final.gds $(B1_DIR)/drc_window_bad/sliver.gds
+	@! $(PYTHON_EXE) scripts/drc_window.py --start $(B0_RESULTS)/6_final.gds --changed $(B1_DIR)/drc_window_bad/sliver.gds \
+	  --box $(B1_DRC_WINDOW) --deck $(ASAP7)/drc/asap7.lydrc --out $(B1_DIR)/drc_window_bad > $(B1_DIR)/drc_window_bad/check.txt \
+	  || { cat $(B1_DIR)/drc_window_bad/check.txt; echo "the window check passed a sliver of M2"; exit 1; }
+	@grep -E "^new |^FAIL drc_window" $(B1_DIR)/drc_window_bad/check.txt
+	@echo "PASS b1_drc_window_bad: the check failed on a sliver of M2"
+
 # four-state check after each reset on B1's patched RTL
 .PHONY: b1_sim_x
 b1_sim_x: $(B1_STAMPS)/rtl.done

@@ -490,6 +490,10 @@ def prepare(args):
             if pin in pins:
                 fail(f"{name} still lists {' '.join(pin)}, which the change removed")
         original = [pin for pin in pins if pin not in added]
+        layers = set()
+        for item in items:
+            layers |= element_layers(item, geometry)
+        log.append(f"{name} layers before the change: {' '.join(sorted(layers, key=geometry.order.index)) or 'none'}")
         kept = cut_branches(name, items, original, removed, components, macros, geometry, log)
         cut_records.append(format_net(name, pins, net["attributes"], kept))
 

@@ -1,6 +1,6 @@
 #!/bin/bash
-# the whole sign-off of A0, B0 and the 1,000 and 1,067 MHz speed grades from
-# a clean checkout: make signoff
+# the whole sign-off of A0, B0, B1 and the 1,000 and 1,067 MHz speed grades
+# from a clean checkout: make signoff
 
 set -u
 cd "$(dirname "$0")/.."
@@ -101,6 +101,29 @@ layout_steps "$b0" b0_report b0_budget b0_floorplan_check b0_cell_count b0_slvt_
 run_step b0_sim_x make b0_sim_x
 report_step b0_sim_x
 
+# B1: B0's routed database rewired, its views and its project checks. Its
+# sign-off starts near the end and reads B1's synthesized netlist, which the
+# rewiring does not need.
+if [[ $b0 == 0 ]]; then
+    run_step b1 make b1 b1_synth THREADS="$threads"
+    report_step b1
+    b1=$(cat "$logs/b1.code")
+else
+    result b1 fail "not run, B0 was not made"
+    b1=1
+fi
+if [[ $b1 == 0 ]]; then
+    rm -rf build/handoff_b1
+    run_step b1_handoff make b1_handoff THREADS="$threads"
+    report_step b1_handoff
+else
+    result b1_handoff fail "not run, B1 was not made"
+fi
+layout_steps "$b1" b1_report b1_paths b1_floorplan_check b1_cell_count b1_slvt_share b1_clock_report b1_scan_sim b1_liberty_corners \
+    b1_lef_match b1_lef_match_bad b1_equivalence b1_eco_bad b1_drc_window b1_drc_window_bad
+run_step b1_sim_x make b1_sim_x
+report_step b1_sim_x
+
 # The 1,000 MHz speed grade: B0's RTL laid out anew, its views and its
 # sign-off, which starts once A0's has ended, so that two run at a time
 run_step 1ghz_final make 1ghz_final THREADS="$threads"
@@ -152,15 +175,24 @@ done
 run_step cycle_match make cycle_match
 report_step cycle_match
 
+# B1's sign-off starts once the 1,000 MHz grade's has ended, so that two run
+# at a time. B0's has ended by then, since the 1,067 MHz grade's waited for it.
 signoff_wait signoff
 signoff_wait b0_signoff
 signoff_wait signoff_1ghz
+if [[ $b1 == 0 ]]; then
+    signoff_start b1_signoff signoff/asterion_bpu_b1.toml
+else
+    result b1_signoff fail "not run, B1 was not made"
+fi
 signoff_wait signoff_1067
+signoff_wait b1_signoff
 
 echo
 echo "summary, logs in $root/$logs"
 printf '%s\n' "${summary[@]}"
-grep -H -E '^SIGNOFF ' "$logs/signoff.log" "$logs/b0_signoff.log" "$logs/signoff_1ghz.log" "$logs/signoff_1067.log" 2>/dev/null | sed -E 's|^.*/([a-z0-9_]+)\.log:|verdict \1 |'
+grep -H -E '^SIGNOFF ' "$logs/signoff.log" "$logs/b0_signoff.log" "$logs/signoff_1ghz.log" "$logs/signoff_1067.log" \
+    "$logs/b1_signoff.log" 2>/dev/null | sed -E 's|^.*/([a-z0-9_]+)\.log:|verdict \1 |'
 echo "time $(( (SECONDS - start) / 60 )) min $(( (SECONDS - start) % 60 )) s"
 if [[ ${#open[@]} -gt 0 ]]; then
     echo "open items among the passed: ${open[*]}"
