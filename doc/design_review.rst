@@ -378,9 +378,13 @@ review of walk retraining's search.
        between a prediction and its training. The integration notes ask
        for the bit to be set once after ``s_axi_aresetn`` and before the
        first fetch request, for ``ID[7:0]`` to be read, and for both resets
-       after scan.
+       after scan. Revision B1 sets the bit at ``s_axi_aresetn``, which
+       closes the window from reset unless software clears the bit.
      - B0 testbench: the bit written between a walk and its resolution,
-       compared with the reference model
+       compared with the reference model; for B1, its testbench run
+       ``walk_limit``: aliased steps from both resets with no write of
+       ``CTRL``, and none after a clear written before the first fetch
+       request (record "Revision B1")
    * - B8
      - In A0 scan chain 0 ends on the spare ``cfg_clk`` flop, which B0 takes
        for ``CTRL.alias_check``. Every ``cfg_clk`` register of B0 lies on an
@@ -542,3 +546,80 @@ clock at the grade's period and the locked row ``*`` (as in G3) held.
      - No such change was taken, since no class missed. The grade's RTL is
        B0's, and its routed netlist is proved against B0's patched RTL
        (``make 1067_equivalence_routed``).
+
+Review of revision B1
+---------------------
+
+Before B1 was made, a reading of the requirements, the plan of revision B1,
+B0's patch, A0's spare cells, B0's ECO script and record, B0's sign-off
+configuration and the interface manual at commit bbe20b3 worked cases
+through the plan. Nothing was run for it, and B0's routed DEF was not at
+hand. The plan was changed for E1 to E4. The walk rule after each reset, the
+read-back, reset and AXI4-Lite cases, the spares left after B0 (two INVx2,
+three NAND2, one NOR2, three AOI21, three AOI22, two XOR2 and two XNOR2 in
+the configuration group), setup on the ``cfg_clk`` paths, the layer names
+and the equivalence checks held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - After both resets ``CTRL`` reads 0x0000_010C. Software written for
+       A0 sets the limit with a whole-word store (0x0000_0008,
+       ``s_axi_wstrb`` 0xF). The held write bit takes ``s_axi_wdata[8]``,
+       which is 0, and the write clears ``alias_check``, so A0's rule
+       applies from the next walk. The testbench wrote the limit with
+       ``s_axi_wstrb`` 0x1 alone and never met the case.
+     - serious
+     - A write with byte 1 strobed stores bit 8 as written, in B0 and B1
+       alike, and the interface manual and the integration notes say so.
+       B1 software writes the limit with ``s_axi_wstrb[0]`` alone, with bit
+       8 set, or by read-modify-write.
+     - B1 testbench run ``walk_limit``: whole-word stores of the limit in
+       mid-walk with bit 8 clear (no aliased step after it) and with bit 8
+       set (aliased steps again), compared with the reference model
+   * - E2
+     - B0's script, like the sign-off's ECO round, takes out the wiring of
+       each touched net and routes it again. B0 was routed on M2 to M7,
+       and B1 touches at least the ``s_axi_aresetn`` load net, which
+       reaches the reset gate of every configuration register, and the ID
+       select. If either has a segment on M5 to M7, routing it again on M1
+       to M4 removes V4 or M5 shapes and the held layers fail, while
+       letting the router use M5 changes those masks.
+     - serious
+     - A touched net keeps its B0 wiring. Only the added branch is routed,
+       from a point of the net on M1 to M4, and a removed branch is cut
+       below V4. Taps are chosen after listing each touched net's layers
+       in B0's DEF, where every net that B1 touches runs on M1 to M4.
+     - B1 sign-off with the layers V4 to M9 held (check ``frozen``);
+       record "Revision B1" lists each touched net with the wire added and
+       removed
+   * - E3
+     - The worst hold into a configuration register in A0 ran from
+       ``s_axi_aresetn`` to a walk-limit bit that resets to 1 (13.8 ps).
+       B0's worst functional hold at FF is +10.3 to +10.5 ps, the minimum
+       input delay of the ``s_axi_*`` ports is 0 ps, a spare NAND beside
+       the flop is one stage shorter than B0's AND, and a metal-only
+       change cannot add a hold buffer.
+     - minor
+     - Hold at FF on that path is a stated figure, with a spare gate in
+       series (an XOR2 with one input on the tie net) as the remedy.
+     - B1 sign-off, hold at FF in both modes; the path's slack in record
+       "Revision B1"
+   * - E4
+     - The platform routes clock leaves partly on M4. The frozen check's
+       ``clock_tree`` compares cells, places and sinks, and the held layers
+       start at V4, so a clock leaf or a neighbour that the router moved
+       inside the lower layers would pass. A trial of B0 lost hold to a
+       rerouted clock leaf.
+     - minor
+     - B1's configuration bounds the frozen check's ``nets_rerouted`` by a
+       goal at the number of nets that the change touches, and a clock net
+       among them fails.
+     - the goal in B1's sign-off (record "Revision B1")

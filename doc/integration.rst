@@ -2,9 +2,9 @@ Integration
 ===========
 
 ``asterion_bpu`` is delivered as one hard block with 18 SRAM macros inside,
-in four parts that share one outline and one set of pins: revisions A0 and
-B0 at 900 MHz, and speed grades at 1,000 MHz and 1,067 MHz that carry B0's
-function. Each part's views are written from its final database into a
+in five parts that share one outline and one set of pins: revisions A0, B0
+and B1 at 900 MHz, and speed grades at 1,000 MHz and 1,067 MHz that carry
+B0's function. Each part's views are written from its final database into a
 folder of its own, and ``make signoff`` builds the views of every part as
 part of the whole sign-off. The views are built, not committed.
 
@@ -31,6 +31,13 @@ Parts
      - a change made by a script on a copy of A0's routed database
      - ``make b0`` in ``build/b0/flow``, ``make b0_handoff`` into
        ``build/handoff_b0/``
+   * - B1
+     - B0's patched copies with the patches ``eco/b1_*.patch`` applied
+       after B0's, in ``build/b1`` (``make b1_rtl``)
+     - a change in the metal layers alone, made by a script on a copy of
+       B0's routed database
+     - ``make b1`` in ``build/b1/flow``, ``make b1_handoff`` into
+       ``build/handoff_b1/``
    * - 1,000 MHz grade
      - the same patched copies, made in ``build/1ghz`` (``make 1ghz_rtl``)
      - synthesized at 1,000 MHz and laid out anew by A0's flow scripts with
@@ -46,8 +53,8 @@ Parts
      - ``make 1067_final`` in ``build/1067/flow``, ``make 1067_handoff``
        into ``build/handoff_1067/``
 
-``rtl/``, ``model/`` and ``tb/`` hold A0 and are never patched in place, so A0
-and B0 rebuild as released. Beside its sign-off configuration, the 1,000 MHz
+``rtl/``, ``model/`` and ``tb/`` hold A0 and are never patched in place, so A0,
+B0 and the speed grades rebuild as released. Beside its sign-off configuration, the 1,000 MHz
 grade has three sources of its own: its functional constraints
 (``constraints/func_1ghz.sdc``), its flow settings (``flow/config_1ghz.mk``,
 which include A0's and override a few), and the pin placement that
@@ -63,7 +70,7 @@ beside its sign-off configuration, are its functional constraints
 recovery to a setup margin of 10 ps. Its targets take the prefix ``1067_``
 (``make 1067_final_report``, ``make 1067_clock_report``) in the same way.
 
-The views of the four parts have the same names: module, LEF macro and
+The views of the five parts have the same names: module, LEF macro and
 Liberty cell ``asterion_bpu``, and libraries ``asterion_bpu_slow``,
 ``asterion_bpu_typical`` and ``asterion_bpu_fast``. A chip build therefore
 reads the folder of one part.
@@ -110,11 +117,11 @@ because a timing model written with several corners loaded gets the slow
 corner's clock-to-output in every corner. The views are written from the
 functional constraints without their ``set_driving_cell`` lines, since the
 model would otherwise count the clock port's driving cell into every arc.
-``make liberty_corners`` (and its ``b0_``, ``1ghz_`` and ``1067_`` forms)
-checks the result: each of the 308 delay arcs of a part's views, the clock
+``make liberty_corners`` (and its ``b0_``, ``b1_``, ``1ghz_`` and ``1067_``
+forms) checks the result: each of the 308 delay arcs of a part's views, the clock
 tree's paths and every clock-to-output, is faster in the fast view than in
 the typical one and there than in the slow one, in its first table entry
-and in its mean. ``make signoff`` runs it on all four parts, and it fails on
+and in its mean. ``make signoff`` runs it on every part, and it fails on
 a copy whose fast view is the slow one (``make liberty_corners_bad``). The
 setup and hold arcs are checked for presence in every view but not
 compared across corners.
@@ -125,6 +132,50 @@ The kit's extraction rules hold one process model, so the three SPEF files
 carry the same resistance and capacitance, and the corners differ in their
 cell libraries alone. The SRAM macros have typical views only, so every
 figure of a path through a macro is an estimate at SS and FF.
+
+Clock insertion
+---------------
+
+The Liberty views carry each part's clock tree delay on ``clk``. The table
+gives the insertion of each group of sinks at SS and the skew over every
+sink, from the clock report of the routed and extracted layout that was
+signed off (``make clock_report`` and its ``b0_``, ``b1_``, ``1ghz_`` and
+``1067_`` forms).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 17 17 17 27
+
+   * - part, run
+     - ``clk`` registers
+     - macro clock pins
+     - ``cfg_clk`` registers
+     - skew at SS, at FF
+   * - A0, run 11
+     - 234 to 278 ps
+     - 222 to 265 ps
+     - 232 to 235 ps
+     - 55.8 ps, 27.2 ps
+   * - B0, run b0_4
+     - 234 to 279 ps
+     - A0's, tree frozen
+     - 234 to 237 ps
+     - 55.9 ps, 27.2 ps
+   * - B1, run b1_2
+     - 234 to 279 ps
+     - B0's, tree frozen
+     - 234 to 237 ps
+     - 55.9 ps, 27.2 ps
+   * - 1,000 MHz grade, run g8
+     - 230 to 259 ps
+     - 222 to 242 ps
+     - 241 to 243 ps
+     - 36.7 ps, 29.2 ps
+   * - 1,067 MHz grade, run h1
+     - 230 to 262 ps
+     - 214 to 246 ps
+     - 236 to 238 ps
+     - 47.9 ps, 32.2 ps
 
 Core connections
 ----------------
@@ -144,6 +195,59 @@ manual. Three of them shape their design:
   the in-flight table fills. The retraining goes on with the output buffer
   full, so a fetch unit that stops taking predictions while the branch unit
   waits for ``resolve_ready`` does not stall the two for good.
+
+Software sequence
+-----------------
+
+The software that starts the block differs by revision in the alias rule
+alone. Both resets are asserted first, because after scan shift the
+configuration registers hold whatever was shifted in and ``rst_n`` alone
+leaves them there. ``ID[7:0]`` tells the revisions apart, and the speed
+grades read as B0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - step
+     - A0
+     - B0 and the speed grades
+     - B1
+   * - after both resets
+     - ``CTRL`` reads 0x0000_000C
+     - ``CTRL`` reads 0x0000_000C, the alias rule off
+     - ``CTRL`` reads 0x0000_010C, the alias rule on
+   * - ``ID[7:0]``
+     - 0x00
+     - 0x01
+     - 0x02
+   * - alias rule
+     - none; bit 8 reads zero and ignores writes
+     - set bit 8 once, before the first fetch request
+     - nothing to write; for A0's rule, clear bit 8 once, before the first
+       fetch request
+   * - walk limit
+     - any write of ``CTRL`` byte 0
+     - a write with ``s_axi_wstrb[1]`` high also writes bit 8, so bit 8 is
+       written with the value wanted (0x0000_0108 for a limit of 8 with the
+       rule on)
+     - a write with ``s_axi_wstrb[0]`` alone, a write with bit 8 set, or a
+       read-modify-write of ``CTRL``
+   * - first fetch request
+     - once ``STATUS.ready`` reads one
+     - the same
+     - the same
+
+A write of ``CTRL`` with byte 1 strobed stores bit 8 as written in B0 and B1
+alike. A whole-word store of the walk limit with bit 8 clear (0x0000_0008
+with ``s_axi_wstrb`` 0xF), as software written for A0 issues it, therefore
+turns the rule off in B1, as it leaves it off in B0. Such software runs B1
+with A0's rule, and must write the limit as the table gives to keep B1's.
+
+The alias rule holds only for a prediction and its training that see the
+same value of the bit (specification, section Revision B0). The bit is
+therefore written only before the first fetch request, never while walks
+are open, in B0 and B1 alike.
 
 Revision B0
 -----------
@@ -167,11 +271,77 @@ For software and the clock controller, B0 differs in two register fields:
 * ``ID[7:0]`` reads 0x01 in B0 and 0x00 in A0.
 * ``CTRL.alias_check`` (bit 8) is writable in B0 and reads zero in A0.
 
-The alias rule holds only for a prediction and its training that see the
-same value of the bit. Set the bit once after ``s_axi_aresetn`` and before
-the first fetch request, and read ``ID[7:0]`` first to tell the revisions
-apart. After scan shift the bit holds whatever was shifted in, and
-``rst_n`` alone leaves it there, so assert both resets after scan.
+Section Software sequence gives the writes that B0 needs.
+
+Revision B1
+-----------
+
+B1 is B0 with ``CTRL.alias_check`` set by ``s_axi_aresetn`` and ``ID[7:0]``
+at 0x02, made by rewiring spare gates in B0's metal layers (specification,
+section Revision B1). Its cells and their places, its pins, their order and
+shapes, the outline, the macros, the clock tree, the power grid and every
+wire above M4 are B0's. Its LEF abstract therefore equals B0's, and a
+floorplan made for A0 or B0 takes B1 unchanged. The scan ports, chains,
+their order and lengths are B0's, since no flop moves. The logic between the
+flops differs in the change, so test patterns are made from B1's own final
+netlist.
+
+``make b1`` makes B1 on a copy of B0's routed database, and leaves its
+results in ``build/b1/flow/results/asap7/asterion_bpu/base``. ``make
+b1_handoff`` writes its views into ``build/handoff_b1/`` as for the other
+parts: the GDS, the logical and physical netlists, the LEF abstract, the
+constraints of each mode, the Liberty view of each corner in a session of
+its own, and the SPEF of each corner. ``make b1_liberty_corners`` checks the
+corner order of its Liberty views, and ``make b1_lef_match`` checks that its
+LEF abstract equals B0's byte for byte. That check fails on a copy with one
+pin moved by a track (``make b1_lef_match_bad``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - B1 against B0
+   * - LEF abstract
+     - equal
+   * - logical and physical netlists
+     - the same cells, with the connections of the spare gates that the
+       change takes and of one input of an existing gate changed in the
+       configuration group at the west end of the core
+   * - GDS
+     - the same cells and base layers, and the same layers from V4 to M9;
+       M1 to M4 and V1 to V3 differ beside ``u_cfg`` at the west end of the
+       core
+   * - SPEF
+     - differs on the nets that the change touches
+   * - Liberty views
+     - written from B0's constraints; figures differ on the arcs whose
+       paths pass the changed gates, the setup and hold of
+       ``s_axi_aresetn`` among them
+   * - constraints
+     - B0's
+   * - registers and reset values
+     - ``ID[7:0]`` 0x02 and ``CTRL.alias_check`` 1 after ``s_axi_aresetn``
+       (interface manual, section Configuration registers)
+
+B1's project checks are B0's on the routed B1: ``make b1_report`` (the routed
+timing report), ``make b1_floorplan_check`` (macros, pins
+and pin order held to the routed B0), ``make b1_clock_report`` (insertion
+and skew by group), ``make b1_slvt_share``, ``make b1_cell_count`` (B0's
+synthesized count against the plan, since B1's cells are B0's), ``make
+b1_scan_sim`` (scan shift through the eight chains of the routed netlist),
+``make b1_equivalence`` (the routed netlist against B1's patched RTL, with
+``scan_en`` held low) and ``make b1_sim_x`` (the four-state check after
+each reset on B1's patched RTL). Three checks are B1's own. ``make b1_paths``
+reports setup at SS and hold at FF through the spares taken, one corner to a
+session. ``make b1_drc_window`` runs the flow's DRC deck on the window
+around the change in B0 and in B1 and fails on any marker that B1 adds,
+because the sign-off's DRC checks a random fifth of the die's windows
+(``make b1_drc_window_bad`` shows it failing on a sliver of M2). ``make
+b1_eco_bad`` gives the wiring steps a branch on M5, a router violation away
+from the taps and a branch moved onto another net, and fails unless each is
+refused. ``make b1_change_image`` draws the change's nets for the run
+record.
 
 Speed grade at 1,000 MHz
 ------------------------
@@ -218,7 +388,7 @@ die and those pins, so its size and pins equal A0's.
      - from its own layout
    * - scan chains and test patterns
      - A0's chains, and B0's with three flops added
-     - chains stitched anew by the flow
+     - eight chains of 1,220 and 1,221 flops stitched anew by the flow
    * - outline, pins, pin order and shapes, LEF size and pins
      - die 209.844 x 139.86 um
      - A0's
@@ -286,8 +456,8 @@ equals A0's and the 1,000 MHz grade's byte for byte.
      - from its own layout
      - from its own layout
    * - scan chains and test patterns
-     - chains stitched anew by the flow
-     - chains stitched anew by the flow
+     - eight chains of 1,220 and 1,221 flops stitched anew by the flow
+     - eight chains of 1,220 and 1,221 flops stitched anew by the flow
    * - outline, pins, pin order and shapes
      - A0's
      - A0's
@@ -323,6 +493,8 @@ against the routed A0; the equivalence checker gives no answer on it.
 ``make b0_a0_equivalence_tied`` decides the same comparison for every
 power-up in which B0's added registers hold their reset values, which the
 reset gives them from any power-up.
+``make b1_equivalence`` proves the routed B1 netlist equal to B1's patched
+RTL with ``scan_en`` held low.
 ``make 1ghz_equivalence_routed`` proves the grade's logical netlist equal to
 its patched RTL in the same way, and ``make 1ghz_scan_sim`` shifts through its
 eight chains as they were stitched. ``make 1067_equivalence_routed`` and
@@ -330,5 +502,114 @@ eight chains as they were stitched. ``make 1067_equivalence_routed`` and
 patched RTL with no change of its own. Once a grade's routed netlist exists,
 ``make cycle_match`` runs the sustained workload on it twice, with
 ``CTRL.alias_check`` clear and set, at the grade's period (1 ns and
-0.9375 ns). ``make btb_duplicate`` runs the BTB duplicate test (design
-review, B6) on the RTL of all four parts.
+0.9375 ns). It runs B1's routed netlist twice as well, with the bit as its
+reset sets it and with the bit cleared by a write before the workload.
+``make btb_duplicate`` runs the BTB duplicate test (design review, B6) on
+the RTL of A0, B0 and both speed grades.
+
+Make targets
+------------
+
+Every result is rebuilt from the committed files, and a stage reruns when
+the content of its inputs changes. ``build/`` may be a link to a cache
+folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - command
+     - result
+   * - ``make synth``
+     - synthesized netlist and cell counts in ``build/synth/``
+   * - ``make place``, ``make report``
+     - placed design and its slow-corner report
+   * - ``make final``
+     - routed design, fill and merged GDS in ``build/flow/``
+   * - ``make final_report``, ``make clock_report``
+     - routed timing, loop report, insertion and skew by group
+   * - ``make place_classes``, ``make final_classes``
+     - the worst path of each path class at placement or after routing
+   * - ``make sim``, ``make sim-seeds``, ``make sim-x``
+     - testbench runs in the simulator, once or with the seeds 1, 2 and 3;
+       four-state check of the control outputs after each reset
+   * - ``make cell_count``, ``make cell_units``
+     - the synthesized count against the specification's plan; cells and
+       registers by unit for the specification's table
+   * - ``make floorplan_check``, ``make routed_check``, ``make
+       routed_slvt_share``
+     - the floorplan and scan checks, the routed utilization against 52%
+       and the SLVT share on the routed design
+   * - ``make scan_sim``
+     - scan shift of the routed netlist through all eight chains, checked
+       against the chain order and inversions of the final layout
+   * - ``make equivalence``, ``make equivalence_routed``
+     - equivalence of the placed or the routed netlist with the RTL
+   * - ``make eco_trial``
+     - the B0 way-valid joins made on a copy of the routed A0, with the
+       slack through them (``build/eco_trial/``)
+   * - ``make handoff``
+     - A0's views in ``build/handoff/`` (section Views)
+   * - ``make b0_rtl``, ``make b0``
+     - the patches of ``eco/`` applied to copies of the RTL, model and
+       testbench in ``build/b0/``; B0 made by its ECO on a copy of A0's
+       routed database, in ``build/b0/flow/``
+   * - ``make b0_report``, ``make b0_budget``, ``make b0_floorplan_check``,
+       ``make b0_cell_count``, ``make b0_slvt_share``, ``make
+       b0_clock_report``, ``make b0_scan_sim``, ``make b0_sim_x``
+     - A0's reports and checks on the routed B0, the cells added and moved
+       against the 300 of the change, and the four-state check on the
+       patched RTL with ``CTRL.alias_check`` set
+   * - ``make b0_equivalence``, ``make b0_a0_equivalence``,
+       ``make b0_a0_equivalence_tied``
+     - the routed B0 against the patched RTL, and with the bit held clear
+       against the routed A0, whole or in three decided parts
+   * - ``make b0_handoff``
+     - B0's views in ``build/handoff_b0/``
+   * - ``make b1_rtl``, ``make b1``, ``make b1_handoff``
+     - B0's patched copies with B1's patches in ``build/b1/``; B1 made on a
+       copy of B0's routed database, in ``build/b1/flow/``; its views in
+       ``build/handoff_b1/`` (section Revision B1)
+   * - ``make b1_report``, ``make b1_floorplan_check``, ``make
+       b1_cell_count``, ``make b1_slvt_share``, ``make b1_clock_report``,
+       ``make b1_scan_sim``, ``make b1_equivalence``, ``make b1_sim_x``,
+       ``make b1_lef_match``, ``make b1_lef_match_bad``, ``make b1_paths``,
+       ``make b1_drc_window``, ``make b1_drc_window_bad``, ``make
+       b1_eco_bad``, ``make b1_change_image``
+     - B1's checks (section Revision B1)
+   * - ``make 1ghz_rtl``, ``make 1ghz_final``, ``make 1ghz_<target>``,
+       ``make 1ghz_sim_x``
+     - the 1,000 MHz grade in ``build/1ghz/``; any A0 target above with the
+       prefix ``1ghz_`` runs on the grade, its views go to
+       ``build/handoff_1ghz/``, and its four-state check runs at 1.0 ns
+   * - ``make 1067_rtl``, ``make 1067_final``, ``make 1067_<target>``,
+       ``make 1067_sim_x``
+     - the 1,067 MHz grade in ``build/1067/`` in the same way, with its
+       views in ``build/handoff_1067/`` and its four-state check at
+       0.9375 ns
+   * - ``make pin_positions``
+     - the pin placement of A0's routed layout that the grades take
+       (``flow/pins_a0.tcl``)
+   * - ``make cycle_match``
+     - the sustained workload on the RTL and the routed netlists of every
+       part against the reference model, cycle for cycle, written to
+       ``runs/cycle_match.rst``
+   * - ``make btb_duplicate``, ``make btb_duplicate_bad``
+     - the BTB duplicate test on the RTL of A0, B0 and both grades, and on
+       a copy whose way hit prefers the highest way, where it must fail
+   * - ``make liberty_corners`` and its ``b0_``, ``b1_``, ``1ghz_`` and
+       ``1067_`` forms
+     - the corner order of a part's timing views (section Views)
+   * - ``make liberty_corners_bad``, ``make liberty_corners_cases``
+     - that check on copies with the slow view in place of the fast one and
+       with the fast view missing, where it must fail, from a part's views
+       or from the hand-written views of ``tests/cases/liberty_corners``
+   * - ``signoff run signoff/asterion_bpu.toml`` and the configurations
+       ``asterion_bpu_b0``, ``asterion_bpu_b1``, ``asterion_bpu_1ghz`` and
+       ``asterion_bpu_1067``
+     - the whole sign-off of one part, about 25 minutes each
+   * - ``make signoff``
+     - every part from a clean checkout with its views, sign-off and own
+       checks, the corner check of each part's views, the BTB duplicate
+       test and the cycle match, ending in one summary and ``N passed, M
+       failed``

@@ -365,6 +365,11 @@ The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of
 A write to an address that is not in the table is ignored; a read of one
 returns zero. ``s_axi_wstrb`` selects the bytes written.
 
+The register map is the same in every revision. B1 differs from B0 only in
+``ID`` and in the value that ``s_axi_aresetn`` gives ``CTRL.alias_check``, so
+every rule that this manual gives for B0 holds for B1 as well. The speed
+grades read as B0.
+
 .. list-table::
    :header-rows: 1
 
@@ -378,8 +383,9 @@ returns zero. ``s_axi_wstrb`` selects the bytes written.
      - ``ID``
      - [31:0]
      - RO
-     - 0x4250_0A00 in A0, 0x4250_0A01 in B0
-     - block identifier; [7:0] is the revision, 0x00 for A0 and 0x01 for B0
+     - 0x4250_0A00 in A0, 0x4250_0A01 in B0, 0x4250_0A02 in B1
+     - block identifier; [7:0] is the revision, 0x00 for A0, 0x01 for B0
+       and 0x02 for B1
    * - 0x004
      - ``CTRL``
      - [3:0] ``walk_limit``
@@ -389,11 +395,11 @@ returns zero. ``s_axi_wstrb`` selects the bytes written.
    * - 
      - 
      - [8] ``alias_check``
-     - RO in A0, RW in B0
-     - 0
-     - in B0, when set, a conditional BTB entry does not hit at walk steps
-       and search reads of steps 2 to 12 (specification, section Revision
-       B0); reserved in A0, reads zero and ignores writes
+     - RO in A0, RW in B0 and B1
+     - 0, and 1 in B1
+     - in B0 and B1, when set, a conditional BTB entry does not hit at
+       walk steps and search reads of steps 2 to 12 (specification, section
+       Revision B0); reserved in A0, reads zero and ignores writes
    * - 0x008
      - ``STATUS``
      - [0] ``ready``
@@ -404,9 +410,44 @@ returns zero. ``s_axi_wstrb`` selects the bytes written.
 Unused bits read zero. ``CTRL.walk_limit`` stores the four bits as written and
 reads them back; the clamp applies where the core uses the limit. Address bits
 [1:0] are ignored. In A0 only ``s_axi_wstrb[0]`` has a writable byte behind it.
-In B0 a write with ``s_axi_wstrb[1]`` high also stores ``s_axi_wdata[8]`` in
-``CTRL.alias_check``, which reads back as stored. The bit returns to 0 at
-``s_axi_aresetn`` and keeps its value through ``rst_n``.
+In B0 and B1 a write with ``s_axi_wstrb[1]`` high also stores
+``s_axi_wdata[8]`` in ``CTRL.alias_check`` as written, which reads back as
+stored, and a write without it leaves the bit unchanged. A whole-word write
+of the walk limit with bit 8 clear (0x0000_0008 with ``s_axi_wstrb`` 0xF)
+therefore clears the bit in B1 as in B0. The bit returns to its reset value
+at ``s_axi_aresetn`` and keeps its value through ``rst_n``.
+
+``CTRL`` after each reset, by revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 15 23 23 23
+
+   * - revision
+     - ``ID``
+     - ``s_axi_aresetn`` alone
+     - ``rst_n`` alone
+     - both resets
+   * - A0
+     - 0x4250_0A00
+     - 0x0000_000C: ``walk_limit`` 12, bit 8 reads zero
+     - ``CTRL`` unchanged
+     - 0x0000_000C
+   * - B0 and the speed grades
+     - 0x4250_0A01
+     - 0x0000_000C: ``walk_limit`` 12, ``alias_check`` 0
+     - ``CTRL`` unchanged, ``alias_check`` included
+     - 0x0000_000C
+   * - B1
+     - 0x4250_0A02
+     - 0x0000_010C: ``walk_limit`` 12, ``alias_check`` 1
+     - ``CTRL`` unchanged, ``alias_check`` included
+     - 0x0000_010C
+
+Because ``rst_n`` does not touch ``CTRL``, both resets together give the
+value that ``s_axi_aresetn`` alone gives. After scan shift the configuration
+registers hold what was shifted in, and ``rst_n`` alone leaves it there.
+
 ``STATUS.ready`` reads the core's sweep-done register directly: a read
 performed at the edge that ends cycle 256 of the sweep returns zero, and one
 performed from cycle 257 on returns one.
@@ -521,12 +562,12 @@ Requests on one resource
        every BTB word invalid, so no step is aliased until training writes
        conditional entries again, and walks then apply the bit
    * - in B0, ``s_axi_aresetn`` alone in mid-walk
-     - ``CTRL`` returns to ``walk_limit`` 12 and ``alias_check`` 0 at the
-       first ``cfg_clk`` edge at which ``s_axi_aresetn`` is sampled low. The
-       walk under way ends with the limit and bit that it sampled at step 1.
-       A walk whose step 1 is decided after that edge, and a search read
-       decided after it, use the reset values. A write not
-       performed before that edge is lost and gets no response
+     - ``CTRL`` returns to ``walk_limit`` 12 and ``alias_check`` 0 (1 in
+       B1) at the first ``cfg_clk`` edge at which ``s_axi_aresetn`` is
+       sampled low. The walk under way ends with the limit and bit that it
+       sampled at step 1. A walk whose step 1 is decided after that edge,
+       and a search read decided after it, use the reset values. A write
+       not performed before that edge is lost and gets no response
    * - ``CTRL`` access in the first cycle after ``rst_n`` ends
      - performed as at any other time, because ``rst_n`` does not reset the
        configuration port; in B0 a write of ``alias_check`` applies from the
@@ -535,6 +576,12 @@ Requests on one resource
    * - ``CTRL`` write and read transferred at the first edge at which the
        channels accept after ``s_axi_aresetn`` ends
      - both are performed at the next ``cfg_clk`` edge; the read returns
-       the reset values, ``walk_limit`` 12 and ``alias_check`` 0. In B0 a
-       written ``alias_check`` applies to walks whose step 1 is decided
-       after that edge
+       the reset values, ``walk_limit`` 12 and ``alias_check`` 0 (1 in B1).
+       In B0 a written ``alias_check`` applies to walks whose step 1 is
+       decided after that edge
+   * - in B1, a whole-word write of the walk limit with bit 8 clear
+       (``s_axi_wstrb`` 0xF)
+     - ``alias_check`` is cleared with the limit at the edge that performs
+       the write, and walks whose step 1 is decided after that edge apply
+       A0's rule, as in B0. A write with ``s_axi_wstrb`` 0x1, or with bit 8
+       set, keeps the rule

@@ -14,9 +14,11 @@ trains the tables.
 
 The block is one flat level, ``asterion_bpu``, in ASAP7 at 900 MHz, with 18
 SRAM macros. Revision A0 is described here. Revision B0 is A0 with one
-functional change made on the routed database (section Revision B0). Speed
-grades at 1,000 MHz and 1,067 MHz carry B0's function in the same outline and
-pins (sections Speed grade at 1,000 MHz and Speed grade at 1,067 MHz).
+functional change made on the routed database (section Revision B0). Revision
+B1 is B0 with ``CTRL.alias_check`` set by its reset, made in the metal layers
+of B0's routed database alone (section Revision B1). Speed grades at 1,000 MHz
+and 1,067 MHz carry B0's function in the same outline and pins (sections
+Speed grade at 1,000 MHz and Speed grade at 1,067 MHz).
 
 What is seen at the ports and registers, and their timing, is given in the
 Asterion-BPU interface manual. This manual gives the algorithm, the table
@@ -1469,3 +1471,266 @@ The planned size is the grade's first synthesis, at high effort at 937.5 ps,
 which estimated the clock met with 0 ps to spare. The same RTL synthesized
 at high effort at 1,000 ps, as for the 1,000 MHz grade, gives 28,366 cells,
 so the 494 more cells come from the synthesis meeting the shorter clock.
+
+Revision B1
+-----------
+
+Revision B1 sets ``CTRL.alias_check`` at ``s_axi_aresetn``, where B0 clears
+it, so the alias rule of section Revision B0 holds from the first fetch
+request after reset with no write from software. ``ID[7:0]`` reads 0x02. B1
+is the sign-off level ``asterion_bpu_b1`` with top module ``asterion_bpu``,
+configured by ``signoff/asterion_bpu_b1.toml`` with the locked limits of
+``signoff/asterion_bpu.limits.toml``, which A0 and B0 meet. ``make b1`` makes
+it in ``build/b1`` on B0's routed database, as ``make b0`` rebuilds that
+database for the release. Its RTL, reference model and testbench are copies
+of B0's with the patches ``eco/b1_*.patch`` applied after B0's, and the
+routed B1 is checked against that RTL by ``make b1_equivalence``.
+
+In B0 the bit is clear from reset until software sets it, which leaves a
+window that only software closes (design review, case B7). A step looked up while the bit
+is clear records no kind, so a least-used choice that training makes after
+the bit is set can name a step that holds a live conditional entry, and
+replace that entry. With the bit set by the reset, a prediction and its
+training see the same value unless software writes the bit while walks are
+open. Software that wants A0's rule clears the bit before its first fetch
+request, and no window opens then either.
+
+Nothing else changes. ``rst_n`` alone leaves the bit as it was. A write of
+``CTRL`` with ``s_axi_wstrb[1]`` high stores bit 8 as written, as in B0, so
+a whole-word store of the walk limit with bit 8 clear turns the rule off in
+B1, as it leaves it off in B0. The interface manual gives the registers, and
+the integration notes give the software sequence of each revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - B0
+     - B1
+   * - ``CTRL.alias_check`` after ``s_axi_aresetn``
+     - 0
+     - 1
+   * - ``CTRL`` after both resets
+     - 0x0000_000C
+     - 0x0000_010C
+   * - ``ID``
+     - 0x4250_0A01
+     - 0x4250_0A02
+   * - register map, write of ``CTRL``, ``rst_n`` alone
+     - as in section Revision B0 and the interface manual
+     - B0's
+   * - ports, pins, latency and throughput
+     - A0's
+     - B0's
+   * - timing targets
+     - the locked limits
+     - B0's
+   * - cells, their places, sizes and threshold voltages, fill and taps
+     - A0's with B0's change
+     - B0's
+   * - clock tree, scan chains and their order
+     - A0's with B0's flops and latch
+     - B0's
+   * - wiring and masks from V4 to M9
+     - A0's layers with B0's change
+     - B0's
+   * - wiring on M1 to M4, vias V1 to V3
+     - A0's layers with B0's change
+     - B0's, with the change at the west end of the core beside ``u_cfg``
+
+The speed grades keep B0's function. Each has base layers of its own, so
+B1's change cannot be made for them as it is made here, and it is a later
+job for each grade.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Only B1's metal differs from B0. The change keeps to these rules:
+
+* No cell is added, removed, moved, resized or swapped to another threshold
+  voltage, fill and taps included. Every base-layer mask (wells, implants,
+  diffusion, gate and the cells' own contacts) is therefore B0's, and so is
+  the routed utilization.
+* Wiring above M4 is B0's, and the masks from V4 to M9 are reused. The
+  change is routed on M1 to M4 with vias V1 to V3.
+* A touched net keeps its B0 wiring. Only an added branch is routed, from a
+  point of the net on M1 to M4 to the new pin, and a removed branch is cut
+  below V4. The taps are chosen after listing each touched net's layers in
+  B0's DEF. In B0's routed DEF every net that the change touches runs on M1
+  to M4 alone.
+* The added branches are routed with every other net held as fixed wiring,
+  and their routes are spliced into B1's DEF, because the router moves
+  neighbouring wires and clock trunks when it routes on a full database.
+* The logic is made from spare gates that A0 placed and B0 left unused,
+  their tie nets, and gates that the change leaves without a load. A gate
+  that loses its load has its inputs moved to its group's tie net, so that
+  no input floats. A spare that is taken loses its ``dont_touch``.
+* No hold buffer can be added. A spare XOR2 with one input on the tie net,
+  in series, is the remedy where hold falls short (section Timing of B1).
+
+B1's sign-off configuration holds the rules that it can see. Its
+``[frozen]`` table starts from B0's routed DEF, keeps the ports, pins and pin
+order, the outline, the clock tree and the base layers, and holds the layers
+V4 to V9 and M5 to M9. Wiring that moves on M1 to M4 lies outside what the
+table compares, so the configuration also bounds the frozen check's
+``nets_rerouted`` figure by a goal at the number of nets that the change
+touches, and a clock net among them fails.
+
+Spares left by B0
+~~~~~~~~~~~~~~~~~
+
+A0 placed two groups of 22 spare gates with a tie-low cell each (section
+Revision B0): LVT cells beside the configuration registers at the west end
+of the core, and SLVT cells beside the walk and decision logic near the
+middle of the die. B0 took both spare flops and 22 of the gates. The table
+gives the gates that B0's routed DEF
+(``build/b0/flow/results/asap7/asterion_bpu/base/6_final.def``) still holds
+unused, with every input on the group's tie net (``spare_configuration_low``
+or ``spare_decision_low``) and no net on the output. A place is the origin
+of the placed cell, in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 10 50
+
+   * - group
+     - kind
+     - unused
+     - places, x and y in um
+   * - configuration
+     - INVx2
+     - 2
+     - (4.806, 76.140), (5.130, 76.140)
+   * - 
+     - NAND2x1
+     - 3
+     - (3.780, 75.600), (4.266, 75.060), (4.698, 75.060)
+   * - 
+     - NOR2x1
+     - 1
+     - (2.916, 75.330)
+   * - 
+     - AOI21x1
+     - 3
+     - (3.942, 74.790), (4.482, 75.330), (4.968, 74.790)
+   * - 
+     - AOI22x1
+     - 3
+     - (5.022, 75.330), (5.130, 75.600), (5.508, 74.790)
+   * - 
+     - XOR2x1
+     - 2
+     - (4.752, 75.870), (5.562, 75.870)
+   * - 
+     - XNOR2x1
+     - 2
+     - (5.454, 76.140), (5.670, 75.330)
+   * - decision
+     - AOI21x1
+     - 2
+     - (86.562, 72.900), (86.670, 72.360)
+   * - 
+     - XOR2x1
+     - 2
+     - (86.886, 73.980), (87.480, 72.630)
+   * - 
+     - XNOR2x1
+     - 2
+     - (87.156, 73.170), (87.912, 73.170)
+
+The decision group has no inverter, NAND2, NOR2 or AOI22 left. The tie
+cells stand at (3.510, 75.600) and (85.428, 72.900). B1 takes its gates from
+the configuration group, whose cells stand within about 5 um of the
+configuration registers that the change reaches (x 3 to 6 um, y 75 to 80
+um), while the decision group is 80 um away.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+Two changes are made on B0's routed netlist.
+
+Reset of ``CTRL.alias_check``. In B0 the flop's data input comes from its
+next-state gate, an OAI33 that takes the inverted reset into both of its OR
+terms, so its output is low while ``s_axi_aresetn`` is low. B1 takes that
+output off the flop and into a spare INVx2. The inverter and the buffered
+``s_axi_aresetn``, the net ahead of the reset inverter, drive a spare
+NAND2x1, whose output is the flop's data input. With ``f`` the value that
+the flop takes out of reset, the reset term turns from an AND into an OR:
+
+.. code-block:: text
+
+   B0: D = next = aresetn & f
+   B1: D = !(!next & aresetn) = !aresetn | f
+
+The OAI33 is unchanged, and the NAND overrides its output in reset. The flop
+keeps its stored polarity, so the scan data and the chains are B0's.
+
+Revision field of ``ID``. In B0 the ID select (the output of a spare NOR2
+that B0 took, high when the held read address selects ``ID``) and the read
+strobe (``read_performed``) drive one AND term of the AOI322 that makes the
+next state of read-data bit 0. In B1 that input of the AOI322 moves to the
+tie net, which removes the term from bit 0. The ID select and the read
+strobe drive the AND inputs of a spare AOI21x1, whose third input is B0's
+next state of read-data bit 1, and a spare NOR2x1 of the AOI21's output and
+the inverted reset is the data input of read-data bit 1:
+
+.. code-block:: text
+
+   D1 = (id_select & read_performed | next1) & aresetn
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - net, by function
+     - change
+   * - next state of ``CTRL.alias_check`` (OAI33 output)
+     - leaves the flop's data input, drives the spare inverter
+   * - buffered ``s_axi_aresetn``
+     - gains a branch to the spare NAND
+   * - inverted ``s_axi_aresetn``
+     - gains a branch to the spare NOR
+   * - ID select
+     - leaves the AOI322, drives the spare AOI21
+   * - read strobe
+     - gains a branch to the spare AOI21
+   * - next state of read-data bit 1
+     - leaves the flop's data input, drives the spare AOI21
+   * - configuration tie net
+     - gains the AOI322's input, loses the inputs of the four spares taken
+   * - inverter to NAND, NAND to ``CTRL.alias_check``, AOI21 to NOR, NOR to
+       read-data bit 1
+     - new nets
+
+The change takes one INVx2, one NAND2x1, one AOI21x1 and one NOR2x1 of the
+configuration group, the NOR2 being the group's last. No gate loses its whole
+load. The ECO script chooses the spares by query, and record "Revision B1"
+names those taken, with their places, and each touched net with the wire
+added and removed.
+
+Timing of B1
+~~~~~~~~~~~~
+
+The changed paths start at ``cfg_clk`` registers and at ``s_axi_aresetn``.
+They end at two ``cfg_clk`` registers, ``CTRL.alias_check`` and read-data
+bit 1, so they fall in the configuration class, which kept more than 100 ps
+of setup at SS in B0, and the spares stand beside their registers. In B1 the
+class keeps 694.7 ps at SS (697.2 ps in B0), and the two changed endpoints
+keep 914.8 ps (``CTRL.alias_check``) and 892.9 ps (read-data bit 1), by the
+sign-off of run b1_2.
+
+The new reset term is one gate shorter than B0's path from the port. The
+port buffer and two hold buffers that B0 has on the buffered reset now lead
+straight to the NAND, where B0's path went on through the reset inverter and
+the OAI33. The minimum input delay of the ``s_axi_*`` ports is 0 ps, and the
+worst hold into a configuration register in A0 already ran from
+``s_axi_aresetn`` (design review, case E3). A metal-only change cannot add a
+hold buffer, so hold at FF on this path is a stated figure: +25.2 ps in the
+functional mode by the sign-off of run b1_2, against B0's worst functional
+hold at FF of +10.5 ps. The flow's routed report gives the same path
++8.5 ps, because it counts the port's input delay from an earlier clock
+arrival than the sign-off does. Where it falls short, a spare XOR2x1 of the
+configuration group, with one input on the tie net, goes in series between
+the buffered reset and the NAND. Both figures are above zero, so no XOR2
+was put in series.

@@ -43,3 +43,5 @@ h1_m0,28860,final and GDS; global route overflow,flow routed report,27.0,0.0,8.8
 h1_m5,28860,final and GDS; global route overflow,flow routed report,33.0,0.0,9.0,4,0,14566,52.3,speed_grade_1067_closure.rst
 h1_m20,28860,final and GDS; global route overflow,flow routed report,45.5,0.0,10.7,1,0,14562,52.3,speed_grade_1067_closure.rst
 h1,28860,final and GDS; SIGNOFF PASS,flow routed report,42.3,0.0,6.8,0,0,14565,52.3,speed_grade_1067_closure.rst
+b1_1,28960,B1 on run b0_4 rebuilt from the spliced DEF: port order of the abstract changed; 4 wiring faults on the tie net,sign-off timing,18.2,0.0,10.0,0,0,14473,52.0,revision_b1.rst
+b1_2,28960,B1 on run b0_4 written into B0's own database; SIGNOFF PASS,sign-off timing,18.2,0.0,10.0,0,0,14473,52.0,revision_b1.rst

@@ -60,3 +60,18 @@ asterion_bpu_b0,setup_slack_ns,0.01821
 asterion_bpu_b0,synth_cells,28960
 asterion_bpu_b0,timed_endpoints,43290
 asterion_bpu_b0,wire_length_um,398772
+asterion_bpu_b1,bench_cycles,20000
+asterion_bpu_b1,bench_search_full_cycles,1366
+asterion_bpu_b1,bench_throughput_pct,100
+asterion_bpu_b1,cell_area_um2,5916.74
+asterion_bpu_b1,core_area_um2,27856.7
+asterion_bpu_b1,die_area_um2,29348.8
+asterion_bpu_b1,excepted_endpoints,0
+asterion_bpu_b1,exceptions,2
+asterion_bpu_b1,hold_slack_ns,0.009967
+asterion_bpu_b1,period_ns,1.111
+asterion_bpu_b1,power_mw,142.082
+asterion_bpu_b1,setup_slack_ns,0.01821
+asterion_bpu_b1,synth_cells,29139
+asterion_bpu_b1,timed_endpoints,43290
+asterion_bpu_b1,wire_length_um,398794
