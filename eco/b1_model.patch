@@ -1,4 +1,4 @@
-diff -ruN -x '*.orig' a/model/bpu_model.sv b/model/bpu_model.sv
+diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
 --- a/model/bpu_model.sv
 +++ b/model/bpu_model.sv
 @@ -81,7 +81,7 @@

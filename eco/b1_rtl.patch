@@ -1,4 +1,4 @@
-diff -ruN -x '*.orig' a/rtl/bpu_cfg.sv b/rtl/bpu_cfg.sv
+diff -ruN a/rtl/bpu_cfg.sv b/rtl/bpu_cfg.sv
 --- a/rtl/bpu_cfg.sv
 +++ b/rtl/bpu_cfg.sv
 @@ -23,7 +23,7 @@
