@@ -486,6 +486,7 @@ b1_change_image: $(B1_STAMPS)/final.done
 # which may leave out the change. The flow's deck is run here on the window
 # around it, in B0 and in B1, and B1 must add no marker.
 B1_DRC_WINDOW := 0 70 12 84
+PYTHON_EXE ?= python3
 
 .PHONY: b1_drc_window b1_drc_window_bad
 b1_drc_window: $(B1_STAMPS)/final.done
