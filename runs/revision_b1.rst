@@ -200,47 +200,57 @@ Every case is compared with the reference model, cycle for cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 16 34
+   :widths: 50 14 36
 
    * - case
      - run
      - task
    * - the bit reads 1 after both resets and after ``s_axi_aresetn``
        alone; ID reads 0x4250_0A02
-     - ``axi``, ``walk_limit``
+     - ``axi``, ``walks``
      - ``test_axi``, ``b1_axi``, ``b1_walks``
-   * - ``rst_n`` alone in mid-walk keeps a written 0, and keeps a 1
+   * - ``rst_n`` alone in mid-walk keeps the bit at its reset value and at
+       a written 0
      - ``resets``
-     - ``b1_resets``, ``b0_resets``
-   * - the aliased loop runs from both resets with no write of ``CTRL``
-     - ``walk_limit``
-     - ``b1_walks``: 79 aliased steps
-   * - a clear written before the first fetch request gives A0's rule
-     - ``walk_limit``, and ``walks``
-     - ``b1_walks``: 737 walk cycles and no aliased step; ``b0_walks``
-       clears the bit so after both resets
-   * - whole-word stores of the limit in mid-walk, bit 8 clear and set
-       (review case E1)
+     - ``b1_resets``
+   * - B0's aliased step 2 after both resets with no write of ``CTRL``: the
+       walk stalls there, T4 goes to step 1, the conditional branch still
+       predicts taken
+     - ``walks``
+     - ``b1_walks``
+   * - the same after a whole-word store with bit 8 clear before the first
+       fetch request: the walk ends at step 2 with the conditional branch's
+       target, as in A0
+     - ``walks``
+     - ``b1_walks``
+   * - whole-word stores of the limit in mid-walk with bit 8 set (the rule
+       kept) and clear (no aliased step after the walk under way), then at
+       random (review case E1)
      - ``walk_limit``
      - ``b1_walk_limit``
+   * - the limit stored through byte 0 alone and by read-modify-write keeps
+       the bit
+     - ``axi``
+     - ``b1_axi``
    * - a ``CTRL`` access in the first cycle after each reset ends
      - ``resets``
      - ``test_resets``, ``b0_resets``, ``b1_resets``
-   * - each reset alone in mid-traffic
+   * - each reset alone in mid-walk, with aliased steps before and after
      - ``resets``
      - ``test_resets``, ``b0_resets``, ``b1_resets``
 
-The bench was run on B0's RTL with B1's model to see it fail: four runs
-fail at their first read where the two revisions differ (``workload`` at
-``CTRL`` after both resets, 0x00C for 0x10C, ``resets`` and ``axi`` at the
-ID, ``walk_limit`` at bit 8 after a limit write).
+The bench was run on B0's RTL with B1's model to see it fail: five runs
+fail at their first read where the two revisions differ (``workload`` and
+``walks`` at ``CTRL`` after both resets, 0x00C for 0x10C, ``resets`` and
+``axi`` at the ID, ``walk_limit`` at bit 8 after a limit write).
 
 Sign-off
 --------
 
 The whole sign-off of run b1_2, on the B1 that ``make b1`` made from commit
-2573548 with the testbench of commit 5b1ea6e, eight jobs, 21 minutes, with
-``--record``:
+2573548 with the testbench of commit 2624e66, eight jobs, 36 minutes beside
+other runs, with ``--record``. A first whole run with an earlier testbench
+(commit 5b1ea6e) had passed with the same figures:
 
 .. code-block:: text
 
