@@ -339,6 +339,11 @@ What failed or went unchecked
 * The scratch route's own violation report is read for its tap overlaps
   only. The joined layout is judged by the router's rule check on the whole
   database and by the sign-off's routing, DRC and LVS.
+* The run of B1's testbench on B0's RTL was made by hand, with a copy of
+  B1's design file that names B0's patched RTL, and no make target repeats
+  it.
+* The mutant draw of B1's sign-off holds no mutant of the alias bit's reset
+  value or of the ID value. The bench's run on B0's RTL stands for it.
 * ``nets_rerouted`` counts nets whose wiring changed. It cannot show that
   the wiring kept on a touched net is B0's, which the splice does by
   writing B0's remaining elements unchanged.
