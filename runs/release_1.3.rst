@@ -63,7 +63,7 @@ Release runs
 checkout of the same commit beside the locked files, reading the first
 clone's results. A0's and B0's started 59 minutes into ``make signoff``,
 once their own sign-off had passed, B1's 67 minutes in and the grades' 84
-minutes in, and all had ended 36 minutes after ``make signoff``:
+minutes in, and all had ended 29 minutes after ``make signoff``:
 
 .. code-block:: text
 
