@@ -80,13 +80,17 @@ define b0_a0_netlists
 	  && mv $(1)/changed.v $(1)/inputs/6_final.v)
 endef
 
-# the job of both B0 against A0 checks: $(1) work folder, $(2) candidate
+# the job of both B0 against A0 checks: $(1) folder of the netlists, $(2)
+# candidate, $(3) folder of the job ($(1) where empty), $(4) cycles of the
+# reset (B0_A0_RESET_CYCLES where empty)
+B0_A0_RESET_CYCLES := 4
 define b0_a0_job
-	@echo "tools/equivalence.sh $(DESIGN) $(1) $(2) $(SYNTH_DIR)/stages"
+	@echo "tools/equivalence.sh $(DESIGN) $(or $(3),$(1)) $(2) $(SYNTH_DIR)/stages"
 	@EQUIVALENCE_LIBS='$(EQUIVALENCE_LIBS)' EQUIVALENCE_RTL='$(1)/a0_revision.v' EQUIVALENCE_THREADS=$(THREADS) \
 	  EQUIVALENCE_PARAMETERS= EQUIVALENCE_REMOVE_PORTS= EQUIVALENCE_CONSTANTS="scan_en: 0, 's_axi_wdata[8]': 0" \
 	  EQUIVALENCE_RESET='rst_n: 0, s_axi_aresetn: 0, cfg_clk_en: 1' EQUIVALENCE_MODE=reset EQUIVALENCE_UNSET_REGISTERS=coupled \
-	  tools/equivalence.sh $(DESIGN) $(1) $(2) $(SYNTH_DIR)/stages
+	  EQUIVALENCE_RESET_CYCLES=$(or $(4),$(B0_A0_RESET_CYCLES)) \
+	  tools/equivalence.sh $(DESIGN) $(or $(3),$(1)) $(2) $(SYNTH_DIR)/stages
 endef
 
 # The routed B0 netlist against the routed A0 netlist, both from their
@@ -106,21 +110,34 @@ define run_b0_a0_equivalence
 	$(call b0_a0_job,$(B0_DIR)/a0_equivalence,$(B0_DIR)/a0_equivalence/inputs/6_final.v)
 endef
 
-# The same comparison in three parts, each decided. (1) The registers that
-# B0 adds keep their reset values from one clock to the next while
+# The same comparison in parts, each decided. (1) The registers that B0
+# adds keep their reset values from one clock to the next while
 # s_axi_wdata[8] and scan_en are low: an inductive step on the routed B0
-# netlist (scripts/b0_invariant.py). (2) The job's reset sets them to those
-# values from any power-up (tools/reset_values.sh, with block_lookup, which
-# resets to 1, as the witness of the list's polarity). (3) A copy of the
-# routed B0 in which alias_check, walk_sample and result_aliased read as 0 at
-# every reader proves against the routed A0 from the reset. So B0 acts as A0
-# from every power-up in which its added registers hold those values, and
-# from any power-up it reaches them by the reset. Not decided here: from a
-# power-up with an added register elsewhere, the first reset cycles can
-# load registers that no reset sets otherwise than A0 does, and that such a
-# load never reaches a port. B0_A0_BREAK_HOLD=1 gives the step a B0 copy
-# whose held alias bit loads s_axi_wdata[9], on which it must fail.
+# netlist (scripts/b0_invariant.py), with the resets free. (2) The job's
+# reset sets them to those values from any power-up (tools/reset_values.sh,
+# with block_lookup, which resets to 1, as the witness of the list's
+# polarity). (3) A copy of the routed B0 in which alias_check, walk_sample
+# and result_aliased read as 0 at every reader proves against the routed A0
+# from the reset. So B0 acts as A0 from every power-up in which its added
+# registers hold those values.
+#
+# From any other power-up, the first edges of the reset can load registers
+# that no reset sets otherwise than A0 does. (4) The first B0_A0_SPLIT edges
+# of the reset already set the added registers, by the checker's list of a
+# reset of that many cycles, so B0 is in such a power-up after them, and
+# (5) the tied copy proves against A0 from a reset of the cycles that are
+# left. So from any power-up, B0 after the job's reset shows at every port
+# what A0 shows from the state that B0's first B0_A0_SPLIT reset edges
+# leave, read by name, after a reset of the cycles left: two with the split
+# after two edges, the least that the interface allows s_axi_aresetn with
+# cfg_clk_en high. B0_A0_BREAK_HOLD=1 gives the step a
+# B0 copy whose held alias bit loads s_axi_wdata[9], on which it must fail;
+# B0_A0_SPLIT=1 splits the reset after one edge, which leaves walk_sample
+# unset, on which (4) must fail.
+B0_A0_SPLIT ?= 2
 define run_b0_a0_equivalence_tied
+	@[ "$(B0_A0_SPLIT)" -ge 1 ] && [ "$(B0_A0_SPLIT)" -lt $(B0_A0_RESET_CYCLES) ] \
+	  || { echo "B0_A0_SPLIT=$(B0_A0_SPLIT) is not from 1 to $(B0_A0_RESET_CYCLES) - 1"; exit 1; }
 	$(call b0_a0_netlists,$(B0_DIR)/a0_tied)
 	$(if $(filter 1,$(B0_A0_BREAK_HOLD)),python3 tests/cases/break_alias_hold.py $(B0_DIR)/a0_tied/inputs/6_final.v $(B0_DIR)/a0_tied/broken.v \
 	  && mv $(B0_DIR)/a0_tied/broken.v $(B0_DIR)/a0_tied/inputs/6_final.v)
@@ -129,5 +146,11 @@ define run_b0_a0_equivalence_tied
 	  u_cfg.alias_check=0 u_walk.walk_sample=0 u_update.result_aliased=0
 	$(call b0_a0_job,$(B0_DIR)/a0_tied,$(B0_DIR)/a0_tied/inputs/tied.v)
 	tools/reset_values.sh $(B0_DIR)/a0_tied inputs/6_final.v \
+	  u_cfg.alias_check=0 u_cfg.w_held=0 u_walk.walk_sample=0 u_update.result_aliased=0 u_walk.block_lookup=1
+	@echo "the reset split after $(B0_A0_SPLIT) of its $(B0_A0_RESET_CYCLES) edges"
+	@mkdir -p $(B0_DIR)/a0_tied/split/inputs
+	cp $(B0_DIR)/a0_tied/inputs/6_final.v $(B0_DIR)/a0_tied/split/inputs/6_final.v
+	$(call b0_a0_job,$(B0_DIR)/a0_tied,$(B0_DIR)/a0_tied/inputs/tied.v,$(B0_DIR)/a0_tied/split,$(shell echo $$(($(B0_A0_RESET_CYCLES) - $(B0_A0_SPLIT)))))
+	RESET_CYCLES=$(B0_A0_SPLIT) tools/reset_values.sh $(B0_DIR)/a0_tied/split inputs/6_final.v \
 	  u_cfg.alias_check=0 u_cfg.w_held=0 u_walk.walk_sample=0 u_update.result_aliased=0 u_walk.block_lookup=1
 endef

@@ -59,7 +59,9 @@ quoted=$(printf "'%s', " $EQUIVALENCE_LIBS)
 constants=${EQUIVALENCE_CONSTANTS:-scan_en: 0}
 reset=""
 if [[ -n ${EQUIVALENCE_RESET:-} ]]; then
-    reset=$(printf 'reset: {%s}\nreset_cycles: 4' "$EQUIVALENCE_RESET")
+    cycles=${EQUIVALENCE_RESET_CYCLES:-4}
+    [[ $cycles =~ ^[1-9][0-9]*$ ]] || { echo "equivalence.sh: EQUIVALENCE_RESET_CYCLES is not a count: $cycles"; exit 1; }
+    reset=$(printf 'reset: {%s}\nreset_cycles: %s' "$EQUIVALENCE_RESET" "$cycles")
 fi
 unset_registers=""
 if [[ -n ${EQUIVALENCE_UNSET_REGISTERS:-} ]]; then
