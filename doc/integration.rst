@@ -491,8 +491,10 @@ Checks
 ``make b0_a0_equivalence`` compares the routed B0, with the bit held clear,
 against the routed A0; the equivalence checker gives no answer on it.
 ``make b0_a0_equivalence_tied`` decides the same comparison for every
-power-up in which B0's added registers hold their reset values, which the
-reset gives them from any power-up.
+power-up in which B0's added registers hold their reset values, and, with
+the reset split after its second edge, which sets them, that from any
+power-up B0 after the four-cycle reset acts as A0 after a two-cycle
+reset.
 ``make b1_equivalence`` proves the routed B1 netlist equal to B1's patched
 RTL with ``scan_en`` held low.
 ``make 1ghz_equivalence_routed`` proves the grade's logical netlist equal to

@@ -1383,6 +1383,11 @@ decided against A0:
 #. A copy of the grade's RTL with the invariant substituted for the
    register is proved equal to B0's RTL.
 
+Where the proof starts from the reset, the invariant holds only from the
+edge at which the reset has set the added registers. The reset is then split
+there, as for B0: the checker's list for a reset of that many edges shows
+the registers set, and the copy is proved from a reset of the cycles left.
+
 Each part must be seen to fail on a bad input. The locked testbench and the
 cycle match judge every change as well. A change is kept as a patch
 ``eco/1067_*.patch``, so that A0, B0 and the 1,000 MHz grade rebuild byte

@@ -748,3 +748,111 @@ check among its steps: SIGNOFF PASS for A0 (29 checks) and B0 (30 checks),
 27 passed, 0 failed, 40 min 39 s, with ``b0_a0_equivalence`` shown open.
 ``b0_a0_equivalence`` stays in ``signoff/pending`` for the first reset
 cycles from such a power-up.
+
+B0 against A0 through the first reset edges
+-------------------------------------------
+
+The three parts above left one thing undecided: the first edges of the
+job's reset from a power-up in which an added register is off its reset
+value. ``make b0_a0_equivalence_tied`` now splits the job's four-cycle
+reset after its second edge and decides both sides of the split (commit
+cac32a6).
+
+4. The first two edges of the reset set the added registers from any
+   power-up. ``tools/reset_values.sh`` reads the checker's list for a reset
+   of two cycles (``RESET_CYCLES=2``) in place of the job's four. The same
+   list was read for every length:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - reset cycles
+        - ``alias_check``, ``w_held``
+        - ``walk_sample``
+        - ``result_aliased``
+        - whole list: set, unset, unset that a port may show
+      * - 1
+        - set to 0
+        - unset
+        - unset, a port may show it
+        - 386, 4,769, 4,625
+      * - 2
+        - set to 0
+        - set to 0
+        - set to 0
+        - 585, 4,807, 4,388
+      * - 3
+        - set to 0
+        - set to 0
+        - set to 0
+        - 585, 4,884, 4,311
+      * - 4
+        - set to 0
+        - set to 0
+        - set to 0
+        - 585, 4,815, 4,380
+
+   ``walk_sample`` and ``result_aliased`` have no reset of their own. They
+   load from ``alias_check`` and from the search's presented flag, which
+   the first edge sets, so they hold 0 from the second edge on.
+5. The tied copy proves against A0 in the job of ``make
+   b0_a0_equivalence`` with the reset held for the two cycles that are
+   left: EQUIVALENT (exit 0) in 40 s. A reset of two cycles with
+   ``cfg_clk_en`` high is the least that the interface manual (section
+   "Resets") allows ``s_axi_aresetn``, and ``rst_n`` is sampled at each
+   edge like any synchronous reset.
+
+The parts chain. From any power-up, B0's first two reset edges reach a
+state in which the added registers hold their reset values (4). From there
+B0 and the tied copy take the same states cycle by cycle, since part 1's
+step leaves both resets free (1). The tied copy then shows at every port
+and every macro pin, from the end of the reset, what A0 shows after a
+two-cycle reset from a power-up that the checker pairs with that state
+(5). So whatever B0's first reset edges load, with an added register at
+any value, is the power-up of a run of A0: from any power-up, B0 held in
+both resets for four cycles with ``s_axi_wdata[8]`` and ``scan_en`` low
+acts as A0 held in them for two cycles.
+
+What this does not decide is the stronger form that ``make
+b0_a0_equivalence`` asks for, in which A0 starts from the same power-up as
+B0, paired by name, and is held in reset for the same four cycles. That
+form need not hold: A0 alone shows a power-up value at a macro pin after
+its reset, since the checker refutes the comparison with registers that no
+reset sets kept unseen on its first frame, at the address pin
+``u_btb.u_bank0_way0.u_macro.addr_in[7]``. ``b0_a0_equivalence`` stays in
+``signoff/pending`` with that reason.
+
+Each new part was seen to fail on a bad input.
+``B0_A0_SPLIT=1`` splits the reset after one edge, and the list check
+fails: ``walk_sample`` unset and ``result_aliased`` unset with a port that
+may show it. The two-cycle job run by hand on the copy of
+``B0_A0_CHANGE=1`` (one AND made an OR) is NOT-EQUIVALENT, as is the
+four-cycle job, at which the make target stops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make b0_a0_equivalence_tied``
+     - step holds; four-cycle list as stated; tied copy EQUIVALENT from a
+       four-cycle reset and from a two-cycle reset; two-cycle list sets
+       every added register; 104 s in all
+   * - ``make b0_a0_equivalence_tied B0_A0_SPLIT=1``
+     - one-cycle list leaves ``walk_sample`` and ``result_aliased`` unset:
+       fails
+   * - ``make b0_a0_equivalence_tied B0_A0_CHANGE=1``
+     - tied copy NOT-EQUIVALENT from the four-cycle reset, and by hand
+       from the two-cycle reset
+   * - by hand, the whole claim in one way (each power-up of B0 as one of
+       A0), registers that no reset sets chosen after the reset
+     - INCONCLUSIVE, 560 s: paired registers differed in runs, no port
+       showed it
+   * - by hand, the whole claim with registers that no reset sets kept
+       unseen
+     - NOT-EQUIVALENT in 28 s, A0 showing its own power-up at a macro pin
+   * - by hand, the tied copy from a three-cycle reset
+     - EQUIVALENT
+
+These ran on the B0 and A0 databases of release 1.3, whose routed DEFs are
+those of release 1.2, with four threads for the make targets.
