@@ -856,3 +856,26 @@ four-cycle job, at which the make target stops.
 
 These ran on the B0 and A0 databases of release 1.3, whose routed DEFs are
 those of release 1.2, with four threads for the make targets.
+
+``make signoff THREADS=8`` on a clean clone of commit cac32a6, with an empty
+HOME and beside the locked limits, ran the split among its steps and
+passed: SIGNOFF PASS for A0 (29 checks), B0 (30), B1 (30) and both speed
+grades (29 each), 79 passed, 0 failed, 109 min 34 s, with
+``b0_a0_equivalence`` open as listed. The routed DEFs of all five parts are
+byte for byte those of release 1.3. The commits after cac32a6 change only
+the tools' README, this record, the documents and the pending row's
+reason. ``bash .ci/run`` on a clean clone of commit 7d922b3 with an empty
+HOME: 28 passed, 0 failed, 14 min 16 s, beside that sign-off run.
+
+.. code-block:: text
+
+   PASS b0_a0_equivalence_tied PASS b0_invariant: the step holds ...
+   OPEN b0_a0_equivalence  exit 2, listed in signoff/pending; INCONCLUSIVE (exit 2): budget-exhausted ...
+   verdict signoff SIGNOFF PASS asterion_bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   verdict b0_signoff SIGNOFF PASS asterion_bpu_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   verdict signoff_1ghz SIGNOFF PASS asterion_bpu_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   verdict signoff_1067 SIGNOFF PASS asterion_bpu_1067: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   verdict b1_signoff SIGNOFF PASS asterion_bpu_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   time 109 min 34 s
+   open items among the passed: b0_a0_equivalence
+   79 passed, 0 failed
