@@ -10,6 +10,9 @@ FLOW_CONFIG := flow/config.mk
 FUNC_SDC := constraints/func.sdc
 SYNTH_EFFORT :=
 FLOW_SETTINGS = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+# a part's own layout scripts beyond those every part reads
+FLOORPLAN_SCRIPTS :=
+PLACE_SCRIPTS :=
 
 # constraints by mode
 MODE_SDC_func = $(FUNC_SDC)
@@ -71,13 +74,13 @@ endef
 # floorplan: outline, pin windows, scan flops, macros, taps and power grid
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/$(DESIGN).v, \
   $(SYNTH_DIR)/$(DESIGN).v $(FUNC_SDC) $(FLOW_SETTINGS) flow/scan_enable_free.tcl flow/floorplan.tcl flow/pins.tcl flow/pins_a0.tcl \
-  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl tools/flow.mk))
+  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl tools/flow.mk $(FLOORPLAN_SCRIPTS)))
 
 # placement: global placement, pins, spare cells, scan chains, repair,
 # detailed placement and setup repair
 $(eval $(call layout_stage,place,$(STAMP_DIR)/floorplan.done, \
   $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) flow/global_place_hook.tcl flow/global_place_hook_1ghz.tcl flow/centre_density.tcl \
-  flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/recover_power.tcl tools/flow.mk))
+  flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/recover_power.tcl tools/flow.mk $(PLACE_SCRIPTS)))
 
 # clock tree: macro clock pins on the register tree, constraints read again
 # with the built tree, setup and hold repair at both corners
@@ -679,5 +682,57 @@ $(GRADE_1067_STAMPS)/rtl.done: $(GRADE_1067_STAMPS)/rtl.sum
 1067_sim_x: $(GRADE_1067_STAMPS)/rtl.done
 	$(MAKE) --no-print-directory sim-x SIM_DESIGN="$(SIM_MODELS) $(GRADE_1067_RTL_FILES)" \
 	  SIM_X_BENCH=$(GRADE_1067_DIR)/tb/asterion_bpu_x_tb.sv SIM_DIR=$(GRADE_1067_DIR)/sim_x SIM_PERIOD_NS=0.9375
+
+# the derivative with a 4K-entry BTB: B1's function with sixteen BTB macros,
+# its patches of eco/ applied after B1's to a copy in build/4k, and laid out
+# anew in its own outline with the 900 MHz part's constraints and settings
+DERIVATIVE_DIR := build/4k
+DERIVATIVE_RTL_DIR := $(DERIVATIVE_DIR)/rtl
+DERIVATIVE_STAMPS := $(DERIVATIVE_DIR)/stamps
+DERIVATIVE_RTL_FILES := $(patsubst rtl/%,$(DERIVATIVE_RTL_DIR)/%,$(RTL_FILES))
+DERIVATIVE_RESULTS := $(DERIVATIVE_DIR)/flow/results/asap7/$(DESIGN)/base
+DERIVATIVE_PATCHES := $(sort $(wildcard eco/4k_*.patch))
+DERIVATIVE_SOURCES := $(B1_SOURCES) $(DERIVATIVE_PATCHES)
+DERIVATIVE_FLOORPLAN_SCRIPTS := flow/floorplan_4k.tcl flow/macros_4k.tcl flow/pins_4k.tcl flow/pdn_4k.tcl
+DERIVATIVE_AS_FLOW := SYNTH_DIR=$(DERIVATIVE_DIR)/synth FLOW_DIR=$(DERIVATIVE_DIR)/flow RTL_FILES='$(DERIVATIVE_RTL_FILES)' \
+  FLOW_CONFIG=flow/config_4k.mk FLOORPLAN_SCRIPTS='$(DERIVATIVE_FLOORPLAN_SCRIPTS)' HANDOFF_DIR=build/handoff_4k \
+  EQUIVALENCE_DIR=$(DERIVATIVE_DIR)/equivalence SCAN_SIM_DIR=$(DERIVATIVE_DIR)/scan_sim UNITS_DIR=$(DERIVATIVE_DIR)/units \
+  CELL_PLAN_ROW='standard cells, 4K-entry derivative' \
+  PLACED_CHECK_OPTIONS='--layout 4k' ROUTED_CHECK_OPTIONS='--layout 4k' \
+  LAYOUT_PICTURE=runs/layout_4k.png
+
+.PHONY: 4k_rtl 4k
+4k_rtl: $(DERIVATIVE_STAMPS)/rtl.done
+
+# patched copies of the RTL, the model and the testbench, B0's and B1's
+# patches first
+$(DERIVATIVE_STAMPS)/rtl.sum: FORCE
+	$(call fingerprint,$(DERIVATIVE_SOURCES),$(RTL_FILES) $(DERIVATIVE_PATCHES))
+
+$(DERIVATIVE_STAMPS)/rtl.done: $(DERIVATIVE_STAMPS)/rtl.sum
+	rm -rf $(DERIVATIVE_RTL_DIR) $(DERIVATIVE_DIR)/model $(DERIVATIVE_DIR)/tb
+	mkdir -p $(DERIVATIVE_RTL_DIR)
+	cp -r rtl/. $(DERIVATIVE_RTL_DIR)/
+	cp -r model tb $(DERIVATIVE_DIR)/
+	for derivative_patch in eco/b0_rtl.patch eco/b0_model.patch eco/b0_tb.patch $(B1_PATCHES) $(DERIVATIVE_PATCHES); do \
+	  patch -p1 -s -d $(DERIVATIVE_DIR) < $$derivative_patch || exit 1; \
+	done
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(DESIGN) $(SIM_MODELS) $(DERIVATIVE_RTL_FILES)
+	touch $@
+
+# the derivative to GDS
+4k: $(DERIVATIVE_STAMPS)/rtl.done
+	$(MAKE) --no-print-directory final $(DERIVATIVE_AS_FLOW)
+
+# Any target of A0's flow and checks, run on the derivative: make 4k_synth,
+# make 4k_place, make 4k_final_report, make 4k_handoff and so on.
+4k_%: $(DERIVATIVE_STAMPS)/rtl.done FORCE
+	$(MAKE) --no-print-directory $(EXTRA_MAKE_OPTIONS) $* $(DERIVATIVE_AS_FLOW)
+
+# four-state check after each reset on the derivative's RTL
+.PHONY: 4k_sim_x
+4k_sim_x: $(DERIVATIVE_STAMPS)/rtl.done
+	$(MAKE) --no-print-directory sim-x SIM_DESIGN="$(SIM_MODELS) $(DERIVATIVE_RTL_FILES)" \
+	  SIM_X_BENCH=$(DERIVATIVE_DIR)/tb/asterion_bpu_x_tb.sv SIM_DIR=$(DERIVATIVE_DIR)/sim_x
 
 FORCE:
