@@ -27,6 +27,7 @@ include tools/checks.mk
 include tools/sim.mk
 include tools/handoff.mk
 include tools/btb_duplicate.mk
+include tools/loop_join.mk
 
 .PHONY: all synth floorplan place report cts grt route final final_report clock_report layout_image FORCE
 all: place
@@ -112,6 +113,16 @@ place_classes: $(STAMP_DIR)/place.done
 
 final_classes: $(STAMP_DIR)/final.done
 	$(call run_class_report,6_final)
+
+# The redirect loop and every path through the BTB way-valid bits into the
+# macro addresses, held to LOOP_MARGIN_PS and JOIN_MARGIN_PS: at placement
+# with ideal clocks, against the routed bars, and on the routed design.
+.PHONY: loop_join final_loop_join
+loop_join: $(STAMP_DIR)/place.done
+	$(call run_loop_join,3_place)
+
+final_loop_join: $(STAMP_DIR)/final.done
+	$(call run_loop_join,6_final)
 
 # clock insertion and skew of registers and macro pins by corner
 clock_report: $(STAMP_DIR)/final.done

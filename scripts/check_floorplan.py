@@ -407,6 +407,210 @@ def check_scan(design, masters, netlist):
            "none ending on a port register" % CHAIN_SPREAD)
 
 
+# The 4K-entry derivative: two rows of eleven macros, three BTB pairs and five
+# tables each, and a BTB pair at each end of the centre band, with each bank
+# in one place. Bank 3's band pair turns its address pins south and bank 1's
+# north, towards the other pair of the bank.
+DERIVATIVE_ROW_MACROS = {"fakeram_256x64": 6, "fakeregfile_128x64": 5}
+DERIVATIVE_BANKS = {
+    "0": [("north", "west", 4)],
+    "1": [("north", "east", 2), ("band", "east", 2)],
+    "2": [("south", "east", 4)],
+    "3": [("south", "west", 2), ("band", "west", 2)],
+}
+DERIVATIVE_TABLE_HALF = {"north": "lo", "south": "hi"}
+DERIVATIVE_BAND_ADDRESS = {"west": "south", "east": "north"}
+
+
+def bank_of(component):
+    match = re.search(r"u_bank(\d)_way\d", component.name)
+    return match.group(1) if match else None
+
+
+def row_window(members):
+    # the widest gap between neighbouring macros of a row
+    boxes = sorted(box for _, _, box in members)
+    gaps = [(boxes[index + 1][0] - boxes[index][2], boxes[index][2], boxes[index + 1][0]) for index in range(len(boxes) - 1)]
+    if not gaps:
+        return None
+    _, begin, end = max(gaps)
+    return begin, end
+
+
+def derivative_groups(macros, core):
+    # A row macro is flush with the north or south core edge. Any other
+    # belongs to the band end on its half of the core, and the outer macro
+    # there must be flush with that end's core edge.
+    groups = {"north": [], "south": [], "band west": [], "band east": []}
+    for entry in macros:
+        box = entry[2]
+        if abs(box[3] - core[3]) <= FLUSH_TOLERANCE:
+            groups["north"].append(entry)
+        elif abs(box[1] - core[1]) <= FLUSH_TOLERANCE:
+            groups["south"].append(entry)
+        elif (box[0] + box[2]) / 2 < (core[0] + core[2]) / 2:
+            groups["band west"].append(entry)
+        else:
+            groups["band east"].append(entry)
+    strays = []
+    if groups["band west"] and abs(min(box[0] for _, _, box in groups["band west"]) - core[0]) > FLUSH_TOLERANCE:
+        strays.append("the west band pair is not flush with the core's west edge")
+    if groups["band east"] and abs(max(box[2] for _, _, box in groups["band east"]) - core[2]) > FLUSH_TOLERANCE:
+        strays.append("the east band pair is not flush with the core's east edge")
+    return groups, strays
+
+
+def check_derivative_macros(design, masters, macros, core):
+    faults = []
+    groups, strays = derivative_groups(macros, core)
+    faults.extend(strays)
+    for component, _, _ in macros:
+        if component.status not in ("FIXED", "COVER"):
+            faults.append("%s is %s" % (component.name, component.status))
+    windows = {}
+
+    # rows: their macros, the window in their middle, tables beside it
+    for side in ("north", "south"):
+        members = groups[side]
+        kinds = {}
+        for _, master, _ in members:
+            kinds[master.name] = kinds.get(master.name, 0) + 1
+        if kinds != DERIVATIVE_ROW_MACROS:
+            faults.append("%s row holds %s" % (side, ", ".join("%d %s" % (count, name) for name, count in sorted(kinds.items()))))
+        window = row_window(members)
+        if window is None:
+            faults.append("%s row has no window" % side)
+            continue
+        windows[side] = window
+        half = DERIVATIVE_TABLE_HALF[side]
+        for component, master, box in members:
+            if master.name == "fakeregfile_128x64" and not component.name.endswith("_%s.u_macro" % half):
+                faults.append("%s is in the %s row, which holds the %s tables" % (component.name, side, half))
+        for part in ("west", "east"):
+            if part == "west":
+                own = [entry for entry in members if entry[2][2] <= window[0] + 1e-6]
+                distance = lambda box: window[0] - box[2]
+            else:
+                own = [entry for entry in members if entry[2][0] >= window[1] - 1e-6]
+                distance = lambda box: box[0] - window[1]
+            tables = [distance(box) for _, master, box in own if master.name == "fakeregfile_128x64"]
+            btbs = [distance(box) for _, master, box in own if master.name == "fakeram_256x64"]
+            if tables and btbs and max(tables) > min(btbs):
+                faults.append("a BTB macro of the %s row stands nearer its %s window edge than a table" % (side, part))
+
+    # band pairs between the rows, leaving a gap above and below
+    gaps = {}
+    for part in ("west", "east"):
+        members = groups["band " + part]
+        if len(members) != 2 or any(master.name != "fakeram_256x64" for _, master, _ in members):
+            faults.append("%s band end holds %s" % (part, ", ".join(component.name for component, _, _ in members) or "nothing"))
+            continue
+        low = min(box[1] for _, _, box in members)
+        high = max(box[3] for _, _, box in members)
+        row_macros = [box for _, _, box in groups["north"] + groups["south"]
+                      if any(box[0] < other[2] and other[0] < box[2] for _, _, other in members)]
+        above = min([box[1] for box in row_macros if box[1] >= high] or [core[3]])
+        below = max([box[3] for box in row_macros if box[3] <= low] or [core[1]])
+        gaps[part] = ((below, low), (high, above))
+        for gap in gaps[part]:
+            if gap[1] - gap[0] < channel_need(members[0][1]):
+                faults.append("%s band pair leaves a %.1f um gap at y %.1f, under the %.0f um its channel needs"
+                              % (part, gap[1] - gap[0], gap[0], channel_need(members[0][1])))
+
+    # banks, each in its own place
+    places = {}
+    for group, members in groups.items():
+        for component, master, box in members:
+            bank = bank_of(component)
+            if bank is None:
+                continue
+            if group.startswith("band"):
+                place = ("band", group.split()[1])
+            elif group in windows:
+                place = (group, "west" if box[2] <= windows[group][0] + 1e-6 else "east")
+            else:
+                continue
+            places.setdefault(bank, {})
+            places[bank][place] = places[bank].get(place, 0) + 1
+    for bank, wanted in DERIVATIVE_BANKS.items():
+        expected = {(level, part): count for level, part, count in wanted}
+        if places.get(bank, {}) != expected:
+            faults.append("bank %s stands at %s, not %s" % (bank, places.get(bank, {}), expected))
+
+    report("macro_places", not faults,
+           "; ".join(faults[:10]) + (" and %d more" % (len(faults) - 10) if len(faults) > 10 else "") if faults else
+           "%d macros: north %d and south %d flush with the core edges, band pairs flush west and east with gaps %s; "
+           "windows north %.1f to %.1f um and south %.1f to %.1f um with the tables beside them; every bank in its place"
+           % (len(macros), len(groups["north"]), len(groups["south"]),
+              ", ".join("%s %.1f um south and %.1f um north" % (part, gap[0][1] - gap[0][0], gap[1][1] - gap[1][0])
+                        for part, gap in gaps.items()),
+              windows.get("north", (0, 0))[0], windows.get("north", (0, 0))[1],
+              windows.get("south", (0, 0))[0], windows.get("south", (0, 0))[1]))
+    rows = {"north": groups["north"], "south": groups["south"], "band west": groups["band west"], "band east": groups["band east"]}
+    return rows, windows, gaps
+
+
+def check_derivative_orientation(macros, rows):
+    faults = []
+    for group, members in rows.items():
+        for component, master, box in members:
+            address = pin_centre(component, master, ADDRESS_PINS)
+            data = pin_centre(component, master, READ_DATA_PINS)
+            if address is None or data is None:
+                faults.append("%s has no address or read-data pins in its LEF" % component.name)
+                continue
+            if group == "north":
+                wanted = "south"
+            elif group == "south":
+                wanted = "north"
+            else:
+                wanted = DERIVATIVE_BAND_ADDRESS[group.split()[1]]
+            facing = "north" if address[1] > data[1] else "south"
+            if facing != wanted:
+                faults.append("%s (%s, %s) has its address pins to the %s, not the %s" % (component.name, component.orient, group, facing, wanted))
+    report("macro_orientation", not faults,
+           "; ".join(faults) if faults else
+           "row macros have their address pins towards the centre band, the west band pair to the south, the east band pair to the north")
+
+
+def check_derivative_pins(design, rows, windows, gaps):
+    faults = []
+    counts = {}
+    signal_pins = [pin for pin in design.pins.values() if pin.use not in ("POWER", "GROUND")]
+    for pin in signal_pins:
+        wanted = [side for side, patterns in PIN_SIDES if matches(pin.name, patterns)]
+        if len(wanted) != 1:
+            faults.append("%s belongs to %d pin groups" % (pin.name, len(wanted)))
+            continue
+        if not pin.shapes:
+            faults.append("%s is not placed" % pin.name)
+            continue
+        side, box = edge_of(pin, design.die)
+        if side != wanted[0]:
+            faults.append("%s is on the %s edge, not %s" % (pin.name, side, wanted[0]))
+            continue
+        if side in windows:
+            begin, end = windows[side]
+            if box[0] < begin or box[2] > end:
+                faults.append("%s at x %.3f um is outside the %s row window %.1f to %.1f um" % (pin.name, box[0], side, begin, end))
+                continue
+            counts[side] = counts.get(side, 0) + 1
+            continue
+        if side not in gaps:
+            faults.append("%s has no band pair beside it on the %s edge" % (pin.name, side))
+            continue
+        inside = [index for index, gap in enumerate(gaps[side]) if gap[0] <= box[1] and box[3] <= gap[1]]
+        if not inside:
+            faults.append("%s at y %.3f um is beside a macro, not in a gap beside the %s band pair" % (pin.name, box[1], side))
+            continue
+        key = "%s %s" % (side, "south" if inside[0] == 0 else "north")
+        counts[key] = counts.get(key, 0) + 1
+    report("pin_sides", not faults,
+           "; ".join(faults[:10]) + (" and %d more" % (len(faults) - 10) if len(faults) > 10 else "") if faults else
+           ", ".join("%s %d" % item for item in sorted(counts.items())) +
+           "; north and south pins in the row windows, west and east pins in the gaps beside the band pairs")
+
+
 def check_layers(design, settings):
     faults = []
     low, high = SIGNAL_LAYERS
@@ -446,6 +650,8 @@ def main():
     parser.add_argument("--bound", type=float, metavar="PERCENT",
                         help="routed utilization accepted up to this figure, with the growth over the target reported")
     parser.add_argument("--pins-from", metavar="DEF", help="DEF whose die and ports this layout must keep")
+    parser.add_argument("--layout", choices=("a0", "4k"), default="a0",
+                        help="floorplan to hold the design to: A0's two rows, or the 4K-entry derivative's rows and band pairs")
     arguments = parser.parse_args()
     if arguments.bound is not None and not arguments.routed:
         parser.error("--bound applies to a routed DEF only")
@@ -474,10 +680,16 @@ def main():
     else:
         check_utilization(design, masters, core)
     check_outline(design)
-    rows = check_macro_rows(design, masters, macros, core)
-    check_macro_orientation(macros, core)
-    check_keepouts(design, masters, sites, macros, rows, settings)
-    check_pin_sides(design, rows)
+    if arguments.layout == "4k":
+        rows, windows, gaps = check_derivative_macros(design, masters, macros, core)
+        check_derivative_orientation(macros, rows)
+        check_keepouts(design, masters, sites, macros, rows, settings)
+        check_derivative_pins(design, rows, windows, gaps)
+    else:
+        rows = check_macro_rows(design, masters, macros, core)
+        check_macro_orientation(macros, core)
+        check_keepouts(design, masters, sites, macros, rows, settings)
+        check_pin_sides(design, rows)
     check_scan(design, masters, netlist)
     check_layers(design, settings)
     if arguments.start:

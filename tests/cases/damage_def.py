@@ -71,8 +71,20 @@ def slvt(text):
     return re.sub(r" (INV\w+|AO32\w+)_ASAP7_75t_L ", r" \1_ASAP7_75t_SL ", text)
 
 
+def band_macro_moved(text):
+    # the derivative's west band macro moved 3 um east, off the core's west edge
+    return re.sub(r"(- u_btb\.u_bank3_way2\.u_macro fakeram_256x64 \+ FIXED \( )(\d+)",
+                  lambda match: match.group(1) + str(int(match.group(2)) + 3000), text, count=1)
+
+
+def band_macro_turned(text):
+    # the derivative's west band macro mirrored about its horizontal axis, address pins to the north
+    return re.sub(r"(- u_btb\.u_bank3_way2\.u_macro fakeram_256x64 \+ FIXED \( \d+ \d+ \)) S ;", r"\1 FN ;", text, count=1)
+
+
 KINDS = {function.__name__: function for function in
-         (pin_side, pin_layer, macro_orientation, macro_flush, channel, halo, outline, utilization, chain, cells, slvt)}
+         (pin_side, pin_layer, macro_orientation, macro_flush, channel, halo, outline, utilization, chain, cells, slvt,
+          band_macro_moved, band_macro_turned)}
 
 if __name__ == "__main__":
     if len(sys.argv) != 4 or sys.argv[1] not in KINDS:
