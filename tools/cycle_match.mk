@@ -14,7 +14,8 @@ CYCLE_MATCH_SIMULATOR = $(shell poppy --version | cut -d ' ' -f 2-)
 # and plusargs. The design rtl is the RTL of that folder, and any other is a
 # netlist. Later rows run once their files exist.
 CYCLE_MATCH_ROWS ?= rtl a0
-CYCLE_MATCH_LATER_ROWS ?= b0_clear b0_set b1_set b1_clear grade_clear grade_set grade_1067_clear grade_1067_set
+CYCLE_MATCH_LATER_ROWS ?= b0_clear b0_set b1_set b1_clear grade_clear grade_set grade_1067_clear grade_1067_set \
+  derivative_set derivative_clear
 
 CYCLE_MATCH_TITLE_rtl := RTL
 CYCLE_MATCH_DESIGN_rtl := rtl
@@ -80,6 +81,19 @@ CYCLE_MATCH_DESIGN_grade_1067_set ?= $(CYCLE_MATCH_GRADE_1067_DIR)/flow/results/
 CYCLE_MATCH_BENCH_grade_1067_set := $(CYCLE_MATCH_GRADE_1067_DIR)
 CYCLE_MATCH_PLUSARGS_grade_1067_set ?= +test=workload +alias_check=1
 CYCLE_MATCH_PERIOD_NS_grade_1067_set := 0.9375
+
+# the derivative with a 4K-entry BTB runs its own bench, B1's with its cases,
+# which treats CTRL.alias_check as B1's does
+CYCLE_MATCH_DERIVATIVE_DIR ?= build/4k
+CYCLE_MATCH_TITLE_derivative_set := 4K-entry derivative, routed, CTRL.alias_check set from reset
+CYCLE_MATCH_DESIGN_derivative_set ?= $(CYCLE_MATCH_DERIVATIVE_DIR)/flow/results/asap7/$(DESIGN)/base/6_final.v
+CYCLE_MATCH_BENCH_derivative_set := $(CYCLE_MATCH_DERIVATIVE_DIR)
+CYCLE_MATCH_PLUSARGS_derivative_set ?= +test=workload +alias_check=1
+
+CYCLE_MATCH_TITLE_derivative_clear := 4K-entry derivative, routed, CTRL.alias_check cleared by a write
+CYCLE_MATCH_DESIGN_derivative_clear ?= $(CYCLE_MATCH_DERIVATIVE_DIR)/flow/results/asap7/$(DESIGN)/base/6_final.v
+CYCLE_MATCH_BENCH_derivative_clear := $(CYCLE_MATCH_DERIVATIVE_DIR)
+CYCLE_MATCH_PLUSARGS_derivative_clear ?= +test=workload +alias_check=0
 
 cycle_match_period = $(or $(CYCLE_MATCH_PERIOD_NS_$(1)),$(SIM_PERIOD_NS))
 
