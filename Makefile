@@ -143,6 +143,21 @@ layout_image: $(STAMP_DIR)/final.done
 	  openroad -no_init -no_splash -exit flow/layout_image.tcl
 	convert $(FLOW_DIR)/layout.png -colors 16 PNG8:$(LAYOUT_PICTURE)
 
+# pictures of the placed design for the records: the layout, and the
+# congestion map of a global route of it, drawn by OpenROAD and cut to a few
+# colours
+PLACE_PICTURE := runs/place.png
+CONGESTION_PICTURE := runs/congestion.png
+
+.PHONY: place_images
+place_images: $(STAMP_DIR)/place.done
+	LAYOUT_DEF=$(ORFS_RESULTS)/3_place.def LAYOUT_IMAGE=$(FLOW_DIR)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/layout_image.tcl
+	LAYOUT_DEF=$(ORFS_RESULTS)/3_place.def CONGESTION_IMAGE=$(FLOW_DIR)/congestion.png CONGESTION_REPORT=$(FLOW_DIR)/congestion.rpt \
+	  IMAGE_THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/congestion_image.tcl
+	convert $(FLOW_DIR)/place.png -resize 900x -colors 16 PNG8:$(PLACE_PICTURE)
+	convert $(FLOW_DIR)/congestion.png -resize 900x -colors 32 PNG8:$(CONGESTION_PICTURE)
+
 # placed timing at the slow corner; fails on a constraint that matches nothing
 # or an endpoint that no constraint reaches, in either mode, on an illegal
 # placement or macro, or on an unconnected supply
@@ -710,7 +725,7 @@ DERIVATIVE_AS_FLOW := SYNTH_DIR=$(DERIVATIVE_DIR)/synth FLOW_DIR=$(DERIVATIVE_DI
   EQUIVALENCE_DIR=$(DERIVATIVE_DIR)/equivalence SCAN_SIM_DIR=$(DERIVATIVE_DIR)/scan_sim UNITS_DIR=$(DERIVATIVE_DIR)/units \
   CELL_PLAN_ROW='standard cells, 4K-entry derivative' \
   PLACED_CHECK_OPTIONS='--layout 4k' ROUTED_CHECK_OPTIONS='--layout 4k' \
-  LAYOUT_PICTURE=runs/layout_4k.png
+  LAYOUT_PICTURE=runs/layout_4k.png PLACE_PICTURE=runs/derivative_4k_place.png CONGESTION_PICTURE=runs/derivative_4k_congestion.png
 
 .PHONY: 4k_rtl 4k
 4k_rtl: $(DERIVATIVE_STAMPS)/rtl.done
