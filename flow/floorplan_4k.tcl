@@ -24,12 +24,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Until RTL freeze the core follows the netlist: the scan-swapped cells grown
-# by a fifth for the clock tree, hold buffers and repair, with the macros, at
-# 52%. At freeze core_area becomes one figure, the routed design's cells, taps
-# and macros over 0.52, and the outline stays there.
+# The outline is fixed at RTL freeze: the 20,244 um2 of cells, taps and
+# macros of the first full pass's routed design, at 52% utilization. Before
+# freeze the core was sized from the netlist, the scan-swapped cells grown by
+# a fifth for the clock tree, hold buffers and repair, with the macros.
 set placed_area [expr {1.20 * ($cell_area + $scan_area)}]
-set core_area [expr {($placed_area + $macro_area) / 0.52}]
+set core_area [expr {20244.0 / 0.52}]
 
 # 1.5:1 die around that core
 # The margin keeps the core on the row and M1 grids, and the die height H
@@ -46,7 +46,8 @@ set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
 puts [format "floorplan: cells %.0f um2 + scan swap %.0f um2, grown by 1.20 to %.0f um2" $cell_area $scan_area $placed_area]
-puts [format "floorplan: (%.0f + %.0f macros) / 0.52 = %.0f um2 of core" $placed_area $macro_area $core_area]
+puts [format "floorplan: netlist estimate (%.0f + %.0f macros) / 0.52 = %.0f um2; core fixed at 20244 / 0.52 = %.0f um2" \
+    $placed_area $macro_area [expr {($placed_area + $macro_area) / 0.52}] $core_area]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%d rows of %d sites), %.0f um2" \
     $die_width $die_height $core_width $core_height $rows $sites [expr {$core_width * $core_height}]]
 

@@ -67,4 +67,11 @@ reason = "training needs the block address only for the hashes, and no hash read
 [[allow]]
 what = "unread_input"
 names = ["s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
-reason = "the only writable register bits in B0 are CTRL.walk_limit, in the lowest byte, and CTRL.alias_check, bit 8 of the second byte, so the other data bits and strobes are not read"
+reason = "the only writable register bits, as in B1, are CTRL.walk_limit, in the lowest byte, and CTRL.alias_check, bit 8 of the second byte, so the other data bits and strobes are not read"
+
+# outline fixed at RTL freeze from the first full pass: 247.05 x 164.70 um,
+# 1.5:1 at 52% utilization. It stands here as a goal, since the locked
+# limits of the derivative do not hold it yet
+[[goal]]
+figure = "die_area_um2"
+max = 40690.0
