@@ -623,3 +623,91 @@ and the equivalence checks held.
        goal at the number of nets that the change touches, and a clock net
        among them fails.
      - the goal in B1's sign-off (record "Revision B1")
+
+Review of the 4K-entry derivative
+---------------------------------
+
+After release 1.3, before the derivative was designed, a reading of the
+requirements and the whole plan, with its section on a derivative that
+doubles the BTB to 4K entries in sixteen ``fakeram_256x64`` macros (26
+macros in all) in an outline of its own, worked cases through the plan and
+checked its sizes against the kit's LEF and Liberty views of both macros.
+Nothing was run for it. The macro area (14,045 um2), the core at 52% (about
+39,400 um2), the die (248.6 x 165.7 um), the row widths and the density of
+the assumed macro power (2.14 mW per 1,000 um2, against 2.18 in A0) held.
+The plan put the farthest macro 150 um from the decision logic in x, which
+cannot occur in a core 244 um wide, and its loop estimate was corrected to
+the 100 um of the floorplan. The plan was changed for K1 to K4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - K1
+     - The write queue holds word A for bank 0, row 17, and word B for bank
+       0, row 90, while block lookups run. In cycle n the late decision
+       grants slot n + 1 to A, and slot n + 2 goes to B by the throughput
+       rule. With a copy of the write data near each group of macros, B
+       must be in the group's copy by edge n + 2, so the copy is loaded at
+       edge n + 1 under the late grant of cycle n. Either 64 flops in each
+       of six places become loop endpoints at the ends of the die, or row
+       90 is written with A. B1 has no such stage, because the queue's head
+       drives the macros' write data.
+     - serious
+     - No copy of the write data is kept per group. The queue's head drives
+       all 16 macros, as in B1, and the specification states that a copy
+       that follows the head is a loop endpoint. The route of the
+       write-data bus is planned with the floorplan, along the centre band
+       and into each place through its channel.
+     - derivative testbench: consecutive BTB writes to one bank, and to two
+       banks in different places, each read back by a later lookup and
+       compared with the reference model; the loop report's list of
+       endpoints, with no write-data copy among them
+   * - K2
+     - The plan expected the loop near +10 ps at first placement against a
+       routed bar of 0 ps, and placed timing was gated only at 5% of the
+       period (-55.6 ps). A loop that passes that gate lands below 0 ps
+       after the clock tree, when restructuring costs most. The further
+       claim that 30 ps of clock derate and skew are lost from placement to
+       routing is not borne out by A0's record, where the loop went from
+       99.0 ps placed with ideal clocks to 98.5 ps routed.
+     - serious
+     - The loop and the way-valid join are judged at placement with ideal
+       clocks against their routed bars, and a miss there is fixed before
+       clock tree synthesis, by the flow's means first and by cycle-exact
+       restructuring after them.
+     - the loop and join report (``flow/report_loop_join.tcl``) at
+       placement against its routed counterpart, in run record
+       "Derivative with a 4K-entry BTB: first look"
+   * - K3
+     - The band at the ends of the rows is about 77 um high and the west
+       pair 42 um, so each gap beside the pair is about 18 um. The 107
+       AXI4-Lite pins need about 21 um at the windows' pitch of 0.192 um.
+       The configuration logic, which the plan kept at the west end of the
+       band, had the west pair in its place.
+     - minor
+     - The pins are spread over both gaps (about 35 um), or stand beside
+       the west end of the north row with that row set back from the edge.
+       The configuration logic sits in the band east of the west pair.
+     - pin placement and the floorplan check (``make 4k_floorplan_check``,
+       ``scripts/check_floorplan.py --layout 4k``) on the first placed
+       derivative
+   * - K4
+     - A0 kept 50 ps on the loop and 100 ps at the way-valid join, because
+       one spare gate costs 80 to 140 ps at SS with the clock tree frozen.
+       The derivative was planned at about +10 ps against a bar of 0 ps, so
+       a change like B0's at each way's valid join would leave it at -70 to
+       -130 ps, which no metal change can recover. The room that the plan
+       saw in the spares held only for changes outside the loop.
+     - minor
+     - The derivative keeps A0's bars, at least 50 ps on the routed loop and
+       100 ps through the way-valid join. The flow's means come first (the
+       1,067 MHz grade's loop takes about 895 ps, where B0's takes about
+       1,048 ps), then cycle-exact restructuring.
+     - the loop and join reports on the derivative's routed design, in run
+       record "Derivative with a 4K-entry BTB: first full pass"

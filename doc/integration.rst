@@ -1,12 +1,15 @@
 Integration
 ===========
 
-``asterion_bpu`` is delivered as one hard block with 18 SRAM macros inside,
-in five parts that share one outline and one set of pins: revisions A0, B0
-and B1 at 900 MHz, and speed grades at 1,000 MHz and 1,067 MHz that carry
-B0's function. Each part's views are written from its final database into a
-folder of its own, and ``make signoff`` builds the views of every part as
-part of the whole sign-off. The views are built, not committed.
+``asterion_bpu`` is delivered as one hard block in six parts. Five of them
+have 18 SRAM macros inside and share one outline and one set of pins:
+revisions A0, B0 and B1 at 900 MHz, and speed grades at 1,000 MHz and
+1,067 MHz that carry B0's function. The sixth, a derivative with a 4K-entry
+BTB, carries B1's function with 26 macros in an outline of its own. Each
+part's views are written from its final database into a folder of its own,
+and ``make signoff`` builds the views of the five released parts as part of
+the whole sign-off, in which the derivative is laid out and signed off
+without views until its closure. The views are built, not committed.
 
 Parts
 -----
@@ -52,6 +55,13 @@ Parts
        the grade's own constraints and settings
      - ``make 1067_final`` in ``build/1067/flow``, ``make 1067_handoff``
        into ``build/handoff_1067/``
+   * - derivative with a 4K-entry BTB
+     - B1's patched copies with the patches ``eco/4k_*.patch`` applied
+       after B1's, in ``build/4k`` (``make 4k_rtl``)
+     - synthesized at 900 MHz and laid out anew by A0's flow with its own
+       floorplan, macro, pin and power grid scripts
+     - ``make 4k`` in ``build/4k/flow``, ``make 4k_handoff`` into
+       ``build/handoff_4k/``
 
 ``rtl/``, ``model/`` and ``tb/`` hold A0 and are never patched in place, so A0,
 B0 and the speed grades rebuild as released. Beside its sign-off configuration, the 1,000 MHz
@@ -70,7 +80,13 @@ beside its sign-off configuration, are its functional constraints
 recovery to a setup margin of 10 ps. Its targets take the prefix ``1067_``
 (``make 1067_final_report``, ``make 1067_clock_report``) in the same way.
 
-The views of the five parts have the same names: module, LEF macro and
+The derivative takes A0's constraints. Its sources of its own, beside its
+sign-off configuration, are its patches, its flow settings
+(``flow/config_4k.mk``) and its floorplan scripts (``flow/floorplan_4k.tcl``,
+``flow/macros_4k.tcl``, ``flow/pins_4k.tcl`` and ``flow/pdn_4k.tcl``). Its
+targets take the prefix ``4k_`` (section Derivative with a 4K-entry BTB).
+
+The views of the six parts have the same names: module, LEF macro and
 Liberty cell ``asterion_bpu``, and libraries ``asterion_bpu_slow``,
 ``asterion_bpu_typical`` and ``asterion_bpu_fast``. A chip build therefore
 reads the folder of one part.
@@ -88,7 +104,8 @@ Views
      - Merged layout. The SRAM macros are empty cells, because the kit's
        ``fakeram_256x64`` and ``fakeregfile_128x64`` have no layout.
    * - ``asterion_bpu.lef``
-     - Abstract of the 209.844 x 139.86 um block. Signal pins are on M5 at
+     - Abstract of the 209.844 x 139.86 um block, or of the derivative's
+       own outline. Signal pins are on M5 at
        the north and south edges and on M4 at the west and east edges.
        ``VDD`` and ``VSS`` are the M8 and M9 straps. M1 to M9 are blocked
        over the whole die.
@@ -121,8 +138,8 @@ model would otherwise count the clock port's driving cell into every arc.
 forms) checks the result: each of the 308 delay arcs of a part's views, the clock
 tree's paths and every clock-to-output, is faster in the fast view than in
 the typical one and there than in the slow one, in its first table entry
-and in its mean. ``make signoff`` runs it on every part, and it fails on
-a copy whose fast view is the slow one (``make liberty_corners_bad``). The
+and in its mean. ``make signoff`` runs it on every released part, and it
+fails on a copy whose fast view is the slow one (``make liberty_corners_bad``). The
 setup and hold arcs are checked for presence in every view but not
 compared across corners.
 ``scan_en`` is held low in them, so the scan paths are timed only by the
@@ -243,6 +260,10 @@ alike. A whole-word store of the walk limit with bit 8 clear (0x0000_0008
 with ``s_axi_wstrb`` 0xF), as software written for A0 issues it, therefore
 turns the rule off in B1, as it leaves it off in B0. Such software runs B1
 with A0's rule, and must write the limit as the table gives to keep B1's.
+
+The derivative with a 4K-entry BTB takes B1's column. It reads 0x0B in
+``ID[15:8]``, where the 2K-entry parts read 0x0A, and 0x00 in ``ID[7:0]``,
+so software that tells the parts apart reads both fields.
 
 The alias rule holds only for a prediction and its training that see the
 same value of the bit (specification, section Revision B0). The bit is
@@ -482,6 +503,105 @@ folder. The registers are B0's, ``ID[7:0]`` included, so software cannot tell
 the grade from B0 or the 1,000 MHz grade by reading them, and the rules above
 for ``CTRL.alias_check`` apply unchanged.
 
+Derivative with a 4K-entry BTB
+------------------------------
+
+The derivative serves cores with a larger instruction footprint, and it signs
+off as level ``asterion_bpu_4k`` with top module ``asterion_bpu``. Its
+sign-off configuration ``signoff/asterion_bpu_4k.toml`` includes the locked
+``signoff/asterion_bpu_4k.limits.toml``, which holds every limit of the
+900 MHz part but the cell ceiling, 60,000 for the derivative. Seen from
+software it is B1 with a 4K-entry BTB and ``ID`` 0x4250_0B00 (interface
+manual, section Derivative with a 4K-entry BTB). Its 26 macros need a larger
+die, so it does not drop into the place of the 2K-entry parts, and a
+floorplan made for them does not take it.
+
+The outline was fixed at RTL freeze from the first full pass: a die of
+247.050 x 164.700 um (40,689 um2) around a core of 242.730 x 160.380 um,
+1.5:1 at 52% utilization (specification, section Derivative with a 4K-entry
+BTB). It stands as a goal on die area in the derivative's sign-off
+configuration. The pins keep the edges of the other parts, and their
+positions follow from the derivative's pin script (``flow/pins_4k.tcl``) on
+that die, with every pin on four tracks of 48 nm:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - pins
+     - count
+     - place, in um from the die's lower left corner
+   * - fetch request and prediction
+     - 164
+     - north edge, x 107.8 to 139.3
+   * - resolution and redirect
+     - 174
+     - south edge, x 106.9 to 140.2
+   * - AXI4-Lite write side (``s_axi_aresetn``, AW, W and B)
+     - 57
+     - west edge, y 106.5 to 117.3, north of the west BTB pair
+   * - AXI4-Lite read side (AR and R)
+     - 50
+     - west edge, y 48.0 to 57.5, south of the west BTB pair
+   * - ``clk``, ``rst_n``, ``cfg_clk_en``, ``scan_en``, ``scan_in``
+     - 12
+     - east edge, y 110.8 to 111.9, north of the east BTB pair
+   * - ``scan_out``
+     - 8
+     - east edge, y 52.8 to 53.5, south of the east BTB pair
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - B1
+     - derivative
+   * - level
+     - ``asterion_bpu_b1``
+     - ``asterion_bpu_4k``
+   * - macros
+     - 18
+     - 26: sixteen ``fakeram_256x64`` and ten ``fakeregfile_128x64``
+   * - die
+     - 209.844 x 139.86 um
+     - 247.050 x 164.700 um, fixed at RTL freeze
+   * - pin edges
+     - fetch and prediction north, branch unit south, AXI4-Lite west, clock
+       and test east
+     - the same
+   * - pin positions and order
+     - A0's
+     - its own, in the table above
+   * - clocks, port budgets and modes
+     - ``clk`` 1,111 ps, ``cfg_clk`` 2,222 ps; 390, 500, 610 and 1,000 ps
+     - the same
+   * - assumed macro power for the drop analysis
+     - 3 and 4 mW per macro, 64 mW for the 18
+     - 3 and 4 mW per macro, 88 mW for the 26
+   * - scan chains and test patterns
+     - B0's chains
+     - eight chains stitched anew from its own placement, patterns from its
+       own final netlist
+   * - registers and reset values
+     - ``ID`` 0x4250_0A02
+     - ``ID`` 0x4250_0B00, the rest B1's
+   * - views
+     - ``build/handoff_b1/``
+     - ``build/handoff_4k/``
+
+``make 4k_rtl`` copies the RTL, the reference model and the testbench into
+``build/4k`` and applies B0's and B1's patches and then the derivative's
+own. ``make 4k`` synthesizes the copy and lays it out to GDS in
+``build/4k/flow``. ``make 4k_<target>`` runs any of A0's flow and check
+targets on the derivative, with its folders, RTL copy, settings and
+floorplan scripts: ``make 4k_synth``, ``make 4k_place``, ``make 4k_report``,
+``make 4k_floorplan_check``, ``make 4k_final_report`` and ``make
+4k_handoff``, for instance. The floorplan check runs with the derivative's
+layout (``scripts/check_floorplan.py --layout 4k``). ``make 4k_sim_x`` runs
+the four-state check after each reset on the derivative's patched RTL.
+``signoff run signoff/asterion_bpu_4k.toml`` signs it off.
+
 Checks
 ------
 
@@ -589,6 +709,11 @@ folder.
      - the 1,067 MHz grade in ``build/1067/`` in the same way, with its
        views in ``build/handoff_1067/`` and its four-state check at
        0.9375 ns
+   * - ``make 4k_rtl``, ``make 4k``, ``make 4k_<target>``, ``make 4k_sim_x``
+     - the derivative with a 4K-entry BTB in ``build/4k/``; any A0 target
+       above with the prefix ``4k_`` runs on it, its views go to
+       ``build/handoff_4k/``, and its four-state check runs on its patched
+       RTL
    * - ``make pin_positions``
      - the pin placement of A0's routed layout that the grades take
        (``flow/pins_a0.tcl``)
@@ -607,11 +732,11 @@ folder.
        with the fast view missing, where it must fail, from a part's views
        or from the hand-written views of ``tests/cases/liberty_corners``
    * - ``signoff run signoff/asterion_bpu.toml`` and the configurations
-       ``asterion_bpu_b0``, ``asterion_bpu_b1``, ``asterion_bpu_1ghz`` and
-       ``asterion_bpu_1067``
+       ``asterion_bpu_b0``, ``asterion_bpu_b1``, ``asterion_bpu_1ghz``,
+       ``asterion_bpu_1067`` and ``asterion_bpu_4k``
      - the whole sign-off of one part, about 25 minutes each
    * - ``make signoff``
-     - every part from a clean checkout with its views, sign-off and own
-       checks, the corner check of each part's views, the BTB duplicate
+     - every part from a clean checkout with its sign-off and own checks,
+       the views of every released part and their corner check, the BTB duplicate
        test and the cycle match, ending in one summary and ``N passed, M
        failed``

@@ -368,7 +368,8 @@ returns zero. ``s_axi_wstrb`` selects the bytes written.
 The register map is the same in every revision. B1 differs from B0 only in
 ``ID`` and in the value that ``s_axi_aresetn`` gives ``CTRL.alias_check``, so
 every rule that this manual gives for B0 holds for B1 as well. The speed
-grades read as B0.
+grades read as B0, and the derivative with a 4K-entry BTB reads as B1 except
+in ``ID`` (section Derivative with a 4K-entry BTB).
 
 .. list-table::
    :header-rows: 1
@@ -383,9 +384,11 @@ grades read as B0.
      - ``ID``
      - [31:0]
      - RO
-     - 0x4250_0A00 in A0, 0x4250_0A01 in B0, 0x4250_0A02 in B1
-     - block identifier; [7:0] is the revision, 0x00 for A0, 0x01 for B0
-       and 0x02 for B1
+     - 0x4250_0A00 in A0, 0x4250_0A01 in B0, 0x4250_0A02 in B1,
+       0x4250_0B00 in the derivative
+     - block identifier; [15:8] is the BTB size, 0x0A for 2K entries and
+       0x0B for 4K entries; [7:0] is the revision, 0x00 for A0, 0x01 for B0
+       and 0x02 for B1, and 0x00 for the derivative
    * - 0x004
      - ``CTRL``
      - [3:0] ``walk_limit``
@@ -395,11 +398,12 @@ grades read as B0.
    * - 
      - 
      - [8] ``alias_check``
-     - RO in A0, RW in B0 and B1
-     - 0, and 1 in B1
-     - in B0 and B1, when set, a conditional BTB entry does not hit at
-       walk steps and search reads of steps 2 to 12 (specification, section
-       Revision B0); reserved in A0, reads zero and ignores writes
+     - RO in A0, RW in B0, B1 and the derivative
+     - 0, and 1 in B1 and the derivative
+     - in B0, B1 and the derivative, when set, a conditional BTB entry does
+       not hit at walk steps and search reads of steps 2 to 12
+       (specification, section Revision B0); reserved in A0, reads zero and
+       ignores writes
    * - 0x008
      - ``STATUS``
      - [0] ``ready``
@@ -440,6 +444,11 @@ at ``s_axi_aresetn`` and keeps its value through ``rst_n``.
      - 0x0000_000C
    * - B1
      - 0x4250_0A02
+     - 0x0000_010C: ``walk_limit`` 12, ``alias_check`` 1
+     - ``CTRL`` unchanged, ``alias_check`` included
+     - 0x0000_010C
+   * - derivative with a 4K-entry BTB
+     - 0x4250_0B00
      - 0x0000_010C: ``walk_limit`` 12, ``alias_check`` 1
      - ``CTRL`` unchanged, ``alias_check`` included
      - 0x0000_010C
@@ -585,3 +594,63 @@ Requests on one resource
        the write, and walks whose step 1 is decided after that edge apply
        A0's rule, as in B0. A write with ``s_axi_wstrb`` 0x1, or with bit 8
        set, keeps the rule
+
+Derivative with a 4K-entry BTB
+------------------------------
+
+The derivative with a 4K-entry BTB is B1 with twice the BTB capacity. Its
+ports and their pin sides, the port timing, the register map and reset
+values, the link rules, the latency, the throughput rule and the software
+sequence are B1's, and every rule of this manual that holds for B1 holds for
+the derivative. It differs from B1 as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - B1
+     - derivative
+   * - ``ID``
+     - 0x4250_0A02
+     - 0x4250_0B00
+   * - BTB capacity
+     - 2,048 entries, 512 sets of four ways
+     - 4,096 entries, 1,024 sets of four ways
+   * - BTB set of an address
+     - ``addr[13:5] ^ addr[22:14]``
+     - ``addr[14:5] ^ addr[24:15]``
+
+``ID[15:8]`` gives the BTB size and ``ID[7:0]`` the revision within that size.
+The derivative's first revision reads 0x00 in ``ID[7:0]``, as A0 does, so
+software that tells the parts apart reads ``ID[15:8]`` as well. Software
+starts the derivative with B1's sequence (integration notes, section
+Software sequence).
+
+The BTB tag is B1's, ``addr[32:23] ^ addr[42:33]``, and no hash reads an
+address bit above 42. The BTB is seen only through predictions. Two branches
+compete for the four ways of one set when their blocks have the same set,
+and the hit, victim and least-used rules act within that set as in B1
+(specification, sections Prediction and Training). With twice the sets and
+another set hash, the derivative can keep entries that B1 replaces, and
+blocks that share a set in one part need not share it in the other. The
+aliased steps of ``CTRL.alias_check`` follow the derivative's set and tag in
+the same way. The prediction stream can therefore differ from B1's for the
+same traffic, and the derivative's reference model gives it cycle for
+cycle.
+
+The clear sweep after ``rst_n`` writes all 26 macros in the same 256 cycles.
+The ready outputs rise in cycle 257, and ``STATUS.ready`` reads one from the
+same point, as in section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - BTB write to another bank than the lookup it displaces
+     - the write takes the whole lookup slot, as every BTB write does
+   * - consecutive BTB writes to one bank, or to two banks
+     - each write takes a lookup slot of its own, in queue order; a lookup
+       presented after a write reads the written entry

@@ -6,11 +6,11 @@ processor. It generates the core's stream of fetch blocks. Each cycle it looks
 up one 32-byte block, or one step of an indirect-branch walk, and the block's
 predicted successor is looked up in the next cycle. Direction comes from a
 bimodal base table and four tagged tables in the manner of TAGE. Targets come
-from a 2K-entry, four-way BTB. An indirect branch is predicted as a walk of
-virtual conditional branches in the same tables and BTB (Kim et al., "Virtual
-Program Counter (VPC) Prediction", Fig. 3 and Table 1). Predictions stay open
-in an in-flight table until the branch unit resolves them, and resolution
-trains the tables.
+from a four-way BTB of 2K entries, or of 4K entries in the derivative. An
+indirect branch is predicted as a walk of virtual conditional branches in the
+same tables and BTB (Kim et al., "Virtual Program Counter (VPC) Prediction",
+Fig. 3 and Table 1). Predictions stay open in an in-flight table until the
+branch unit resolves them, and resolution trains the tables.
 
 The block is one flat level, ``asterion_bpu``, in ASAP7 at 900 MHz, with 18
 SRAM macros. Revision A0 is described here. Revision B0 is A0 with one
@@ -18,7 +18,9 @@ functional change made on the routed database (section Revision B0). Revision
 B1 is B0 with ``CTRL.alias_check`` set by its reset, made in the metal layers
 of B0's routed database alone (section Revision B1). Speed grades at 1,000 MHz
 and 1,067 MHz carry B0's function in the same outline and pins (sections
-Speed grade at 1,000 MHz and Speed grade at 1,067 MHz).
+Speed grade at 1,000 MHz and Speed grade at 1,067 MHz). The derivative with a
+4K-entry BTB carries B1's function with sixteen BTB macros, 26 macros in all,
+in an outline of its own (section Derivative with a 4K-entry BTB).
 
 What is seen at the ports and registers, and their timing, is given in the
 Asterion-BPU interface manual. This manual gives the algorithm, the table
@@ -42,6 +44,8 @@ Sizes
      - 6, 12, 24 and 48 bits
    * - BTB
      - 2,048 entries: 512 sets of four ways, in two banks
+   * - BTB, 4K-entry derivative
+     - 4,096 entries: 1,024 sets of four ways, in four banks
    * - base table
      - 8,192 two-bit counters
    * - tagged tables T1 to T4
@@ -56,6 +60,10 @@ Sizes
      - two writes
    * - standard cells
      - 27,300 after synthesis with ``INFLIGHT_ENTRIES`` at 16, within 10%
+
+The derivative with a 4K-entry BTB differs from the table in its BTB row and
+in its planned size, which is given in its own section (section Derivative
+with a 4K-entry BTB, Planned size).
 
 The planned size is the synthesized count with ``INFLIGHT_ENTRIES`` at 16,
 the largest accepted depth, which bounds how far fetch runs ahead. The first
@@ -1739,3 +1747,352 @@ arrival than the sign-off does. Where it falls short, a spare XOR2x1 of the
 configuration group, with one input on the tie net, goes in series between
 the buffered reset and the NAND. Both figures are above zero, so no XOR2
 was put in series.
+
+Derivative with a 4K-entry BTB
+------------------------------
+
+The derivative serves cores with a larger instruction footprint. It doubles
+the BTB to 4,096 entries in sixteen ``fakeram_256x64`` macros, 26 macros in
+all, and keeps the rest of B1's function. It is a new part rather than a
+revision of B1, with an identifier of its own, and it is laid out anew in an
+outline of its own. It is the sign-off level ``asterion_bpu_4k`` with top
+module ``asterion_bpu``, configured by ``signoff/asterion_bpu_4k.toml`` with
+the locked limits of ``signoff/asterion_bpu_4k.limits.toml``.
+
+``make 4k_rtl`` copies the RTL, the reference model and the testbench into
+``build/4k``, applies B0's and B1's patches, and then applies
+``eco/4k_rtl.patch``, ``eco/4k_model.patch`` and ``eco/4k_tb.patch``. Without
+the derivative's own patches the copy is B1's source exactly. ``make 4k``
+synthesizes the copy and lays it out to GDS by A0's flow with the derivative's
+own floorplan, macro, pin and power grid scripts, and ``make 4k_<target>``
+runs any of A0's flow and check targets on it. The released sources are not
+changed, so A0, B0, B1 and both speed grades rebuild byte for byte.
+
+BTB organization
+~~~~~~~~~~~~~~~~
+
+The BTB has 1,024 sets of four ways in four banks. The set is ten bits wide
+(section BTB hashes). Its row, set[7:0], addresses a word of each macro, and
+its bank, set[9:8], selects four of the sixteen macros. Way ``w`` of bank
+``b`` stands in its own macro, ``u_btb.u_bank<b>_way<w>.u_macro``, for ``b``
+and ``w`` from 0 to 3. Each word holds one entry in B1's format (section
+Memories), so the tag keeps its ten bits.
+
+A lookup enables the four macros of its bank, ``u_btb.u_bank<b>_way0`` to
+``u_btb.u_bank<b>_way3`` for bank ``b``, and the other twelve BTB macros stay
+disabled. Each of the sixteen macros has a tag compare of its own. The outputs
+of the other banks are masked by the bank term of each way's valid
+qualification, which joins ahead of the tag compare together with B0's alias
+term, so no multiplexer stands between a macro and its tag compare. Way ``w``
+hits when the compare of way ``w`` in the enabled bank hits, and a four-bank
+select behind the compares takes the way's entry from that bank. The hit rule,
+the lowest-way preference, the victim choice, the use counts and the
+least-used choice of walk retraining all act within the four ways of one set,
+as in B1 (sections Prediction and Training).
+
+A BTB write writes one word into one macro, in a lookup slot of its own, as in
+B1 (section Lookup slots). The write takes the whole slot and reads nothing,
+even when the lookup it displaces would read another bank. The write data is
+driven from the head of the BTB write queue to all sixteen macros. No copy of
+it is kept near a group of macros, because the head moves on the late grant of
+the write slot, and a copy that followed the head would be an endpoint of the
+redirect loop at the ends of the die (design review, case K1).
+
+The clear sweep after ``rst_n`` writes row ``r`` of all 26 macros at the edge
+that ends cycle ``r + 1``, as given in section Clocks, resets and modes, so it
+still takes 256 cycles. BTB words are written as zero. The ready outputs and
+``STATUS.ready`` rise as in B1.
+
+The in-flight entry needs no new field. Training recomputes the set, and with
+it the bank, from ``resolve_pc`` and the step constants, and the way fields of
+the records keep two bits. A search read enables the macros of its step's bank
+like any other lookup.
+
+BTB hashes
+~~~~~~~~~~
+
+Bit numbers are those of the full address, as in section Hashing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - function
+   * - BTB set (10 bits)
+     - ``addr[14:5] ^ addr[24:15]``; row is set[7:0], bank is set[9:8]
+   * - BTB tag (10 bits)
+     - ``addr[32:23] ^ addr[42:33]``
+
+The set reads address bits 5 to 24 and the tag reads bits 23 to 42, so bits 23
+and 24 enter both. No hash reads an address bit above 42, as in B1. The tag is
+B1's. B1's set is ``addr[13:5] ^ addr[22:14]``, with row set[7:0] and bank
+set[8]. The direction-table hashes, the target signature and the step
+constants are those of sections Hashing and Walk steps, and a walk step hashes
+its virtual block ``B ^ K[i]`` with the set and tag above.
+
+Identification
+~~~~~~~~~~~~~~
+
+``ID`` reads 0x4250_0B00. Bits [15:8] name the BTB size, 0x0A in the 2K-entry
+parts (A0, B0, B1 and the speed grades) and 0x0B in the derivative. Bits [7:0]
+give the revision within the derivative, 0x00 for this one. Bits [31:16] read
+0x4250 in every part. The interface manual gives the register.
+
+What stays B1's
+~~~~~~~~~~~~~~~
+
+Everything but the BTB, its hashes, ``ID`` and the physical design is B1's:
+
+* the base table and the tagged tables, their hashes and their ten macros
+* the in-flight table, with ``INFLIGHT_ENTRIES`` at 16
+* the walk, walk retraining and its search
+* the register map, with ``CTRL.alias_check`` reset to 1 by
+  ``s_axi_aresetn``, and the software sequence
+* the ports and their pin sides
+* the clocks (``clk`` at 1,111 ps, ``cfg_clk`` at 2,222 ps) and the modes
+  ``func`` and ``shift``
+* the setup, hold, insertion, skew and port timing targets, the Vt mix, the
+  layers and the IR-drop target with 3 and 4 mW assumed per macro
+* the throughput rule (one prediction per cycle, less one cycle per BTB
+  write) and the latency
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Macro area is 14,045 um2 (sixteen 16.72 x 42.0 um and ten 8.36 x 33.6 um).
+The plan estimated the standard cells and taps at 6,460 um2 after repair,
+A0's routed 6,060 um2 and about 400 um2 for the added logic, which put the
+core at ``(14,045 + 6,460) / 0.52 = 39,432`` um2 and the die near 248.6 x
+165.7 um. With a core margin of 2.16 um on each side, the die height ``H``
+solves ``(1.5 H - 4.32)(H - 4.32)`` = core area, and the core is rounded to
+whole rows of 0.270 um and sites of 0.054 um.
+
+Until RTL freeze the core followed the netlist, as A0's did: the 4,533 um2
+of synthesized cells and 712 um2 of scan swap, grown by a fifth to 6,294
+um2 for the clock tree, hold buffers and repair, with the macros at 52%. The
+first full pass was laid out in that outline, a core of 243.324 x 160.650 um
+and a die of 247.644 x 164.970 um, and routed at 51.8%. Its routed design
+holds 6,199.2 um2 of cells and taps and 14,044.8 um2 of macros, 20,244.0 um2
+in all. The outline is fixed at RTL freeze from that figure at 52%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core area at 52%
+     - 20,244.0 / 0.52 = 38,930.8 um2
+   * - core
+     - 242.730 x 160.380 um (594 rows of 4,495 sites), 38,929.0 um2
+   * - die
+     - 247.050 x 164.700 um, 40,689.1 um2, 1.5:1
+
+The die area joins the derivative's sign-off configuration as a goal of at
+most 40,690 um2. Utilization is checked as given in section Floorplan, and
+the routed design is held to 52% (record "Derivative with a 4K-entry BTB:
+first full pass").
+
+Macros stand in mirrored pairs whose pins face a shared channel, as in A0. A
+BTB pair is 41.44 um wide with its 8 um channel, and a table pair 27.72 um
+with its 11 um channel. Two rows of A0's kind no longer hold every macro. Four
+BTB pairs and five tables take 229.6 um of a row, and about 263 um with the
+33.4 um that the south window needs, against a core 244.3 um wide. Each of the
+north and south rows therefore holds three BTB pairs and five tables, in
+``3 x 41.44 + 2 x 27.72 + 8.36 = 188.1`` um, which leaves 56.2 um for its pin
+window. A window needs four tracks of 48 nm for each link pin, so 31.5 um for
+the 164 fetch and prediction pins in the north and 33.4 um for the 174
+resolution and redirect pins in the south. The last two BTB pairs stand at the
+west and east ends of the centre band, flush with the core edge and centred
+between the rows, with their channels opening onto the band above and below.
+
+The tables stand beside the pin windows, where the loop's longest chain
+starts, and the BTB pairs at the ends of the rows, for the reason given in
+section Floorplan. Each row holds the five tables of one half, ``lo`` in the
+north row and ``hi`` in the south row, as in A0. Each bank keeps to one corner
+of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - place
+   * - 0
+     - the two north-west pairs, at the west end of the north row
+   * - 1
+     - the north-east pair, at the east end of the north row, and the east
+       pair in the band
+   * - 2
+     - the two south-east pairs, at the east end of the south row
+   * - 3
+     - the south-west pair, at the west end of the south row, and the west
+       pair in the band
+
+The centre band holds the hashing, walk, decision, in-flight and training
+logic, with the decision logic at its centre, so that the address fan-out
+reaches all 26 macros over similar distances. The farthest macro pins lie
+about 100 um from the decision logic in x and 60 um in y, against about 80 and
+50 um in A0. The macros of the rows are oriented with their address pins
+towards the band, and each band pair turns its address pins towards the other
+pair of its bank. Between the BTB pairs at the ends of the rows the band is
+``161.4 - 2 x 42.0 = 77.4`` um high in the plan, and the pair that stands
+there takes 42.0 um of it. In the frozen core the band is 76.4 um high, and
+the gaps beside the band pairs are 17.1 to 17.2 um.
+
+The west pair takes the place where A0 keeps the configuration logic, so the
+configuration logic and its spare group sit in the band just east of the west
+pair. The configuration port enters through both gaps beside that pair, so
+its registers would gather round the macro, and the spare group, placed at
+their centre, would fall on it. A region of 12 x 20 um in the band, 2 um
+east of the pair, holds the configuration registers. The 107 AXI4-Lite pins need 20.5 um of the west edge at the windows'
+pitch of 0.192 um. That is more than the 17.7 um gap on either side of the
+west pair, ``(77.4 - 42.0) / 2``. The pins are therefore spread over both gaps
+(design review, case K3). The write side (``s_axi_aresetn`` and the AW, W and
+B channels, 57 pins) takes 10.9 um of the north gap, and the read side (the AR
+and R channels, 50 pins) 9.6 um of the south gap. Setting the north row back
+from the west edge would hold them too, but it takes the same 21 um from the
+north pin window. The clock, reset and test pins enter at the east edge in the
+gaps beside the east pair, and their 20 pins need 3.8 um.
+
+The BTB write data goes from the write queue in the centre band to sixteen
+macros in six places: the north-west pairs, the north-east pair, the east
+pair, the south-east pairs, the south-west pair and the west pair. Its route
+is planned with the floorplan. The bus runs along the band and enters each
+place through the channel that opens onto the band, so it crosses no table
+macro. In the 1,067 MHz grade, write-data nets buffered from the write
+register near the south window to the south-east BTB macros crossed the table
+macro ``u_t2_hi`` and overflowed the few horizontal tracks left there (section
+Speed grade at 1,067 MHz). The bus is only buffered, and never copied into
+registers near a group (section BTB organization). The queue's head sits in
+the band south-east of the decision logic, and the two end columns of
+channels, where the three outer BTB channels of each end line up, take the
+bus to the outer pairs.
+
+The south row's read data leave the macros at the core edge. Logic that
+global placement pulls into the lower part of the south pin window reads
+them over the tables beside the window on M6, which the grid already
+crowds, and the first placement overflowed 28 tracks there (record
+"Derivative with a 4K-entry BTB: first look"). Global placement therefore
+holds the window below the table tops to a tenth of its area, and the cap is
+taken off before detailed placement.
+
+The power grid is that of section Power grid, with the same layers, widths and
+pitches over the larger die, and a macro grid over each of the 26 macros, the
+two pairs in the band included. The assumed macro power is
+``16 x 3 + 10 x 4 = 88`` mW over 41,200 um2 of die, 2.14 mW per 1,000 um2,
+against A0's 64 mW over 29,353 um2, 2.18 mW per 1,000 um2. The drop is
+therefore expected near A0's 1.71% (run 11), an estimate until the
+derivative's own analysis.
+
+Redirect loop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop is that of section Redirect loop. It now runs from the read data of
+the macros that a lookup enables to the address pins of all 26. The 353 ps of
+its budget that do not depend on the layout are unchanged (section Redirect
+loop at 1,000 MHz). The estimate starts from B0's routed loop and adds what
+the derivative lengthens, at SS, from the kit's Liberty tables and the wire
+delay of the budget in section Redirect loop (about 0.27 ps per um on M6 and
+M7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - B0's routed loop, 62.9 ps of slack at 1,111 ps (run b0_4)
+     - 1,048
+   * - read-data and address wires, each about 30 um longer
+     - 15
+   * - bank term of four banks in each way's valid qualification
+     - 10
+   * - address fan-out to 26 macros against 18
+     - 10
+   * - total
+     - 1,083
+   * - slack at a period of 1,111
+     - 28
+
+The same items bring the worst path through the way-valid join from B0's 116.0
+ps (run b0_4) to about 81 ps. Both figures are estimates, made before the
+derivative was laid out. The first placement kept 98.4 ps on the loop and
+153.9 ps through the join with ideal clocks, and the first full pass routed
+them at 105.4 and 152.6 ps (run d1, records "Derivative with a 4K-entry BTB:
+first look" and "Derivative with a 4K-entry BTB: first full pass"). The
+estimate charged B0's routed loop with the whole of the longer wires, while
+the flow's repair put every cell of the join and most of the loop in SLVT
+and shortened both.
+
+The derivative must close the loop with at least 50 ps of slack at SS on the
+routed design, and every path through the BTB way-valid join with at least 100
+ps. These are A0's bars, not the setup bar of the speed grades. The derivative
+is a new base, and a later change inside the loop, such as B0's term at each
+way's valid join, costs 80 to 140 ps for one spare gate at SS with the clock
+tree frozen, which no metal change can win back (design review, case K4). The
+estimate leaves the loop about 22 ps short of its bar and the join about 19 ps
+short of its own, before any work on them.
+
+The loop and the join are judged at placement with ideal clocks against these
+routed bars, because A0 lost only 0.5 ps on the loop from placement to routing
+(99.0 to 98.5 ps). A miss at placement is fixed before clock tree synthesis
+(design review, case K2). The loop and join report
+(``flow/report_loop_join.tcl``) gives the worst loop path and the worst path
+through the join at placement and after routing.
+
+The flow's means come first, in the order in which the speed grades used them:
+SLVT cells on the loop within the 32% share, repair aimed at the loop and the
+join, loop nets on M6 and M7, and macro places and orientation where a path's
+wire justifies it. The 1,067 MHz grade's routed loop takes about 895 ps (937.5
+ps less 42.3 ps of slack, run h1), where B0's takes about 1,048 ps, so the
+flow has shortened the same loop by far more than the derivative needs. What
+the flow leaves is restructured in the RTL, cycle-exact, and kept with the
+derivative's patches. The prediction stream must still match the derivative's
+reference model cycle for cycle. A change without registers is proved equal to
+the derivative's unrestructured RTL by the equivalence checker. A change that
+adds or moves registers is proved against that RTL in three parts (section
+Speed grade at 1,067 MHz, RTL changes).
+
+Every other path is held at placement to setup at SS within 5% of the period,
+55.6 ps, with scan flops, clock gates, OCV and uncertainty in, as for A0.
+Insertion delay stays at most 350 ps to the ``clk`` registers and macros and
+420 ps to the ``cfg_clk`` registers, with 80 ps of skew, on the wider die,
+where A0 reached 278 ps.
+
+Planned size
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, 4K-entry derivative
+     - 30,000 after synthesis with ``INFLIGHT_ENTRIES`` at 16, within 10%
+   * - locked cell ceiling
+     - 60,000
+
+The planned size is the plan's estimate, made before the derivative's first
+synthesis. It is B1's 28,960 cells, which are B0's synthesis at 1,111 ps, and
+about 1,000 cells for the sixteen tag compares, the four-bank target select
+and the drivers of the eight added macros. The plan is corrected after the
+first synthesis. The locked ceiling is twice the plan, because synthesis
+settings alone move the count by half.
+
+The first synthesis gave 29,592 cells, 1.4% under the plan and inside the
+10% accepted, so the planned size stands (record "Derivative with a 4K-entry
+BTB: first look").
+
+``INFLIGHT_ENTRIES`` stays at 16. The derivative keeps B1's function and with
+it how far fetch runs ahead, which the in-flight depth bounds, so the depth is
+not used to move the cell count. No logic is added or removed for size.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 347703b, its patch applied after
+B1's. The first full pass (run d1) met setup and hold at both corners, the
+loop's and the join's bars, the clock insertion and skew limits, the SLVT
+share and the cell count, and its routed netlist proved equivalent to the
+RTL, so it called for no change of the RTL. Its misses lie in the layout
+(record "Derivative with a 4K-entry BTB: first full pass"). The outline was
+fixed at freeze from that pass (section Floorplan of the derivative). A
+later change of the RTL is a change after freeze and gets its own review.
