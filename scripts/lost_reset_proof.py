@@ -43,8 +43,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-RTL = ROOT / "rtl"
-SOURCES = [RTL / "bpu_pkg.sv", RTL / "bpu_update.sv", RTL / "bpu_walk.sv"]
+SOURCE_FILES = ["bpu_pkg.sv", "bpu_update.sv", "bpu_walk.sv"]
 
 # outputs compared only while the named output is high
 QUALIFIED = {
@@ -187,14 +186,16 @@ def main():
     parser.add_argument("--depth", type=int, default=0, help="bounded check of this many cycles instead")
     parser.add_argument("--seconds", type=int, default=2400, help="time limit of the unbounded check")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "lost_reset")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="folder of the RTL, a part's patched copy for instance")
     args = parser.parse_args()
+    rtl = args.rtl.resolve()
 
     work = (args.work / f"{args.register}_{args.form}").resolve()
     work.mkdir(parents=True, exist_ok=True)
     (work / "bpu_update_mutant.sv").write_text(
-        lost_reset((RTL / "bpu_update.sv").read_text(), args.register, args.form))
+        lost_reset((rtl / "bpu_update.sv").read_text(), args.register, args.form))
 
-    sources = " ".join(str(path) for path in SOURCES)
+    sources = " ".join(str(rtl / name) for name in SOURCE_FILES)
     read = (f"read_slang {sources} {work / 'bpu_update_mutant.sv'} --top bpu_update --top bpu_update_mutant "
             f"--top bpu_walk; proc; write_json {work / 'ports.json'}; write_rtlil {work / 'modules.il'}")
     if run(["yosys", "-q", "-p", read], work / "read.log") != 0:
