@@ -1,6 +1,6 @@
 #!/bin/bash
-# the whole sign-off of A0, B0, B1 and the 1,000 and 1,067 MHz speed grades
-# from a clean checkout: make signoff
+# the whole sign-off of A0, B0, B1, the 1,000 and 1,067 MHz speed grades and
+# the 4K-entry derivative from a clean checkout: make signoff
 
 set -u
 cd "$(dirname "$0")/.."
@@ -164,6 +164,17 @@ layout_steps "$grade_1067" 1067_final_report 1067_floorplan_check 1067_routed_ch
 run_step 1067_sim_x make 1067_sim_x
 report_step 1067_sim_x
 
+# The 4K-entry derivative: B1's function with sixteen BTB macros, laid out
+# anew in its own outline, and its project checks; its sign-off starts once
+# the 1,067 MHz grade's has ended
+run_step 4k make 4k THREADS="$threads"
+report_step 4k
+derivative=$(cat "$logs/4k.code")
+layout_steps "$derivative" 4k_final_report 4k_final_loop_join 4k_floorplan_check 4k_routed_check 4k_cell_count \
+    4k_routed_slvt_share 4k_clock_report 4k_equivalence_routed 4k_scan_sim
+run_step 4k_sim_x make 4k_sim_x
+report_step 4k_sim_x
+
 # the BTB duplicate test on the RTL of all four parts, and on its bad input;
 # the corner check of the timing views on its hand-written views
 for step in btb_duplicate btb_duplicate_bad liberty_corners_cases; do
@@ -186,13 +197,19 @@ else
     result b1_signoff fail "not run, B1 was not made"
 fi
 signoff_wait signoff_1067
+if [[ $derivative == 0 ]]; then
+    signoff_start signoff_4k signoff/asterion_bpu_4k.toml
+else
+    result signoff_4k fail "not run, the layout did not reach GDS"
+fi
 signoff_wait b1_signoff
+signoff_wait signoff_4k
 
 echo
 echo "summary, logs in $root/$logs"
 printf '%s\n' "${summary[@]}"
 grep -H -E '^SIGNOFF ' "$logs/signoff.log" "$logs/b0_signoff.log" "$logs/signoff_1ghz.log" "$logs/signoff_1067.log" \
-    "$logs/b1_signoff.log" 2>/dev/null | sed -E 's|^.*/([a-z0-9_]+)\.log:|verdict \1 |'
+    "$logs/b1_signoff.log" "$logs/signoff_4k.log" 2>/dev/null | sed -E 's|^.*/([a-z0-9_]+)\.log:|verdict \1 |'
 echo "time $(( (SECONDS - start) / 60 )) min $(( (SECONDS - start) % 60 )) s"
 if [[ ${#open[@]} -gt 0 ]]; then
     echo "open items among the passed: ${open[*]}"
