@@ -45,12 +45,12 @@ Placement runs
 --------------
 
 The global router was run on each placed design to judge the floorplan
-before any clock tree. In run p1, 23 of the 28 tracks over capacity were on
+before any clock tree. In run dp1, 23 of the 28 tracks over capacity were on
 M6 over ``u_t2_hi``. They carried the read data of the south-west macros to
 logic that global placement had pulled into the lower part of the south pin
-window, at the height of the table rows. Run p2 capped the density of that
+window, at the height of the table rows. Run dp2 capped the density of that
 part of the window and also took the 1,000 MHz grade's cap on the die's
-centre. Run p3 kept the window cap alone, which the final floorplan has: the
+centre. Run dp3 kept the window cap alone, which the final floorplan has: the
 centre cap removed no overflow that the window cap left, and it doubled the
 SLVT share, since the decision logic spread out and setup repair paid for
 the longer wires in SLVT.
@@ -65,21 +65,21 @@ the longer wires in SLVT.
      - join, ps
      - WNS, ps
      - SLVT
-   * - p1
+   * - dp1
      - none
      - 27, 28
      - 87.4
      - 168.1
      - +86.8
      - 12.2%
-   * - p2
+   * - dp2
      - south window and centre
      - 4, 4
      - 82.3
      - 152.7
      - +69.0
      - 25.3%
-   * - p3
+   * - dp3
      - south window
      - 4, 4
      - 98.4
@@ -87,7 +87,7 @@ the longer wires in SLVT.
      - +84.9
      - 10.5%
 
-The four edges left over capacity in p3 lie at the pin edges of ``u_t2_hi``
+The four edges left over capacity in dp3 lie at the pin edges of ``u_t2_hi``
 and ``u_t2_lo``, with free tracks beside them.
 
 Placed design

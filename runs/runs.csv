@@ -45,3 +45,9 @@ h1_m20,28860,final and GDS; global route overflow,flow routed report,45.5,0.0,10
 h1,28860,final and GDS; SIGNOFF PASS,flow routed report,42.3,0.0,6.8,0,0,14565,52.3,speed_grade_1067_closure.rst
 b1_1,28960,B1 on run b0_4 rebuilt from the spliced DEF: port order of the abstract changed; 4 wiring faults on the tie net,sign-off timing,18.2,0.0,10.0,0,0,14473,52.0,revision_b1.rst
 b1_2,28960,B1 on run b0_4 written into B0's own database; SIGNOFF PASS,sign-off timing,18.2,0.0,10.0,0,0,14473,52.0,revision_b1.rst
+dp1,29592,detailed placement (derivative; no density cap),placement estimate,86.8,0.0,,28,,,,derivative_4k_first_look.rst
+dp2,29592,detailed placement (derivative; caps on the south window and the centre),placement estimate,69.0,0.0,,4,,,,derivative_4k_first_look.rst
+dp3,29592,detailed placement (derivative; cap on the south window),placement estimate,84.9,0.0,14.4,4,,19973,51.1,derivative_4k_first_look.rst
+d1,29592,final and GDS (derivative; outline from the netlist); sign-off failed on record alone; global route overflow,sign-off timing,107.0,0.0,10.3,15,0,20244,51.8,derivative_4k_first_pass.rst
+d2,29592,final and GDS (derivative; outline fixed at freeze); SIGNOFF PASS with the figures recorded; global route overflow and routed utilization over 52%,sign-off timing,88.6,0.0,2.6,14,0,20360,52.3,derivative_4k_first_pass.rst
+t2,29592,final and GDS (derivative trial: d2 with the centre density cap at 50%),flow routed report,97.1,0.0,10.9,5,0,20245,52.0,derivative_4k_first_pass.rst

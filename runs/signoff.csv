@@ -44,6 +44,21 @@ asterion_bpu_1ghz,setup_slack_ns,0.04621
 asterion_bpu_1ghz,synth_cells,28366
 asterion_bpu_1ghz,timed_endpoints,43292
 asterion_bpu_1ghz,wire_length_um,403854
+asterion_bpu_4k,bench_cycles,20000
+asterion_bpu_4k,bench_search_full_cycles,1366
+asterion_bpu_4k,bench_throughput_pct,100
+asterion_bpu_4k,cell_area_um2,6134.67
+asterion_bpu_4k,core_area_um2,38929
+asterion_bpu_4k,die_area_um2,40689.1
+asterion_bpu_4k,excepted_endpoints,0
+asterion_bpu_4k,exceptions,2
+asterion_bpu_4k,hold_slack_ns,0.002628
+asterion_bpu_4k,period_ns,1.111
+asterion_bpu_4k,power_mw,187.235
+asterion_bpu_4k,setup_slack_ns,0.088648
+asterion_bpu_4k,synth_cells,29592
+asterion_bpu_4k,timed_endpoints,44408
+asterion_bpu_4k,wire_length_um,538933
 asterion_bpu_b0,b0_changed_cells,259
 asterion_bpu_b0,bench_cycles,20000
 asterion_bpu_b0,bench_search_full_cycles,1366
