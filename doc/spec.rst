@@ -2020,7 +2020,11 @@ them at 105.4 and 152.6 ps (run d1, records "Derivative with a 4K-entry BTB:
 first look" and "Derivative with a 4K-entry BTB: first full pass"). The
 estimate charged B0's routed loop with the whole of the longer wires, while
 the flow's repair put every cell of the join and most of the loop in SLVT
-and shortened both.
+and shortened both. In the outline fixed at freeze, run d2 routed them at 79.5 and
+126.6 ps, still above their bars. The 31 ps lost there against placement
+is clock skew between the macros that launch and capture the loop, whose
+clock pins spread over 64.6 ps at SS, so closure balances the macro clock
+pins before it judges the loop again.
 
 The derivative must close the loop with at least 50 ps of slack at SS on the
 routed design, and every path through the BTB way-valid join with at least 100
