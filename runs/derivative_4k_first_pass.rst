@@ -206,8 +206,10 @@ passed. Two of the project's checks fail, and both stand in
 The other checks passed: the floorplan check placed and routed, the cell
 count, the SLVT share (12.4%), the clock report (insertion at most 297.8 ps
 to the macro clock pins and 261.8 ps to the ``cfg_clk`` registers, skew
-64.6 ps at SS), the equivalence of the routed netlist with the RTL and the
-scan shift through every chain. So the derivative is not signed off: the
+64.6 ps at SS), the equivalence of the routed netlist with the RTL, the
+scan shift through every chain and the cycle match of the routed netlist
+with ``CTRL.alias_check`` set from reset and cleared (20,271 of 20,271
+cycles each). So the derivative is not signed off: the
 sign-off command passed on run d2, but two of the project's checks did not.
 Hold at FF keeps less than A0's 10.3 ps, which closure restores with the
 macro clock balance below.
