@@ -7,9 +7,11 @@ register taken out, and a miter drives both copies from the same inputs. One
 bpu_walk is joined to them as in the unit: it drives their enable, their
 search grant and presentation, the BTB write pop, the redirect and the
 search read's result, and it reads the unchanged copy's BTB write and search
-request. The registers of both copies start at zero, as in the sign-off's
-own proofs, and those of bpu_walk in any state. The other inputs are free in
-every cycle, so a reset can come in mid-traffic.
+request. In RTL with revision B0's ports, bpu_walk also drives the aliased
+result of a search read and reads the step of that read. The registers of
+both copies start at zero, as in the sign-off's own proofs, and those of
+bpu_walk in any state. The other inputs are free in every cycle, so a reset
+can come in mid-traffic.
 
 The miter compares each output as far as the rest of the unit reads it:
 
@@ -21,7 +23,8 @@ The miter compares each output as far as the rest of the unit reads it:
 * the BTB write (way, row and word) is read only while btb_write_valid is
   high, since a BTB write is presented only from a valid queue head;
 * the search index set, slot and target are read only while
-  search_request is high;
+  search_request is high, and so is the step of a search read that
+  revision B0 adds (search_later_step);
 * every other output is compared in every cycle.
 
 What the rest of the unit sends back on a compared output is shared by both
@@ -76,10 +79,18 @@ FROM_WALK = {
 }
 TO_WALK = ["btb_write_valid", "search_request", "search_slot", "search_target"]
 
+# the same for the ports that revision B0 adds between the two units, joined
+# where both units have them
+B0_FROM_WALK = {"search_aliased": "search_aliased"}
+B0_TO_WALK = ["search_later_step"]
+
+# B0's step of a search read is read by bpu_walk only with the read's grant,
+# which needs search_request
+B0_QUALIFIED = {"search_later_step": "search_request"}
+
 # inputs that the rest of the unit derives from record_tag, and from the search outputs
 RECORD_INPUTS = ["record", "record_open"]
 SEARCH_INPUTS = ["search_record", "search_kind", "search_match", "search_victim"]
-SEARCH_OUTPUTS = [name for name, qualifier in QUALIFIED.items() if qualifier == "search_request"]
 
 
 def lost_reset(text, register, form):
@@ -118,9 +129,16 @@ def miter(update_ports, walk_ports):
               if direction == "input" and name not in ("clk", "rst_n", "enable")}
     outputs = {name: width for name, (direction, width) in update_ports.items() if direction == "output"}
     walk_outputs = {name for name, (direction, _) in walk_ports.items() if direction == "output"}
+    walk_input_names = {name for name, (direction, _) in walk_ports.items() if direction == "input"}
+    from_walk = dict(FROM_WALK)
+    from_walk.update({name: port for name, port in B0_FROM_WALK.items() if name in inputs and port in walk_outputs})
+    to_walk = TO_WALK + [name for name in B0_TO_WALK if name in outputs and name in walk_input_names]
     walk_inputs = {name: width for name, (direction, width) in walk_ports.items()
-                   if direction == "input" and name not in ("clk", "rst_n") and name not in TO_WALK}
-    free = {name: width for name, width in inputs.items() if name not in FROM_WALK}
+                   if direction == "input" and name not in ("clk", "rst_n") and name not in to_walk}
+    free = {name: width for name, width in inputs.items() if name not in from_walk}
+    qualified = dict(QUALIFIED)
+    qualified.update({name: qualifier for name, qualifier in B0_QUALIFIED.items() if name in outputs})
+    search_outputs = [name for name, qualifier in qualified.items() if qualifier == "search_request"]
     alternates = {name: inputs[name] for name in RECORD_INPUTS + SEARCH_INPUTS}
 
     declared = ["  input clk", "  input rst_n"]
@@ -130,7 +148,7 @@ def miter(update_ports, walk_ports):
     declared += ["  output bad"]
     lines = ["module lost_reset_miter (", ",\n".join(declared), ");", "  wire enable;"]
     for name, width in inputs.items():
-        if name in FROM_WALK:
+        if name in from_walk:
             lines.append(f"  wire [{width - 1}:0] {name};")
     for copy in ("gold", "gate"):
         lines += [f"  wire [{width - 1}:0] {copy}_{name};" for name, width in outputs.items()]
@@ -138,13 +156,13 @@ def miter(update_ports, walk_ports):
     # one bpu_walk, joined to the unchanged copy as in the unit
     connections = ["    .clk(clk)", "    .rst_n(rst_n)", "    .core_enable(enable)"]
     connections += [f"    .{name}(walk_{name})" for name in walk_inputs]
-    connections += [f"    .{name}(gold_{name})" for name in TO_WALK]
-    connections += [f"    .{port}({name})" for name, port in FROM_WALK.items()]
+    connections += [f"    .{name}(gold_{name})" for name in to_walk]
+    connections += [f"    .{port}({name})" for name, port in from_walk.items()]
     lines += ["  bpu_walk walk (", ",\n".join(connections), "  );"]
 
     # the changed copy's view of what follows its record_tag and search outputs
     lines.append("  wire same_record = gold_record_tag == gate_record_tag;")
-    same_search = " && ".join(f"gold_{name} == gate_{name}" for name in SEARCH_OUTPUTS)
+    same_search = " && ".join(f"gold_{name} == gate_{name}" for name in search_outputs)
     lines.append(f"  wire same_search_now = {same_search};")
     lines.append("  reg same_search_before = 1'b1;")
     lines.append("  always @(posedge clk) same_search_before <= same_search_now;")
@@ -164,8 +182,8 @@ def miter(update_ports, walk_ports):
     differences = []
     for name in outputs:
         differ = f"(gold_{name} != gate_{name})"
-        if name in QUALIFIED:
-            differences.append(f"(gold_{QUALIFIED[name]} && {differ})")
+        if name in qualified:
+            differences.append(f"(gold_{qualified[name]} && {differ})")
         elif name in TABLE_WRITES:
             enable = f"gold_{name}[{TABLE_WRITE_ENABLE}]"
             differences.append(f"({enable} != gate_{name}[{TABLE_WRITE_ENABLE}]) || ({enable} && {differ})")
@@ -173,7 +191,7 @@ def miter(update_ports, walk_ports):
             differences.append(differ)
     lines.append("  assign bad = " + "\n    || ".join(differences) + ";")
     lines.append("endmodule")
-    missing = [port for port in FROM_WALK.values() if port not in walk_outputs]
+    missing = [port for port in from_walk.values() if port not in walk_outputs]
     if missing:
         sys.exit(f"bpu_walk has no output {missing[0]}")
     return "\n".join(lines) + "\n"
