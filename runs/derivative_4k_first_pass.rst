@@ -97,15 +97,21 @@ flow builds. The rows are written by a whole run with ``--record`` on the
 layout of the fixed outline, which is the fix.
 
 The one mutant that survives is the lost reset of the resolution buffer's
-second entry, ``u_update.second_valid``, as in A0, B0 and B1. After the
-first reset edge every use of it is gated by ``core_enable``, which the same
-edge clears, so by a reading of the RTL its wrong value lasts one cycle and
-reaches no output. The project's proof of that mutant (``scripts/lost_reset_proof.py``) was
-written for A0's ports, and on the RTL of B1 and of the derivative it ends
-NOT EQUIVALENT, with a difference at frame 6. Its miter leaves the inputs
-that B0 added to ``bpu_update`` free, and that counterexample has not been
-traced, so in the derivative the survivor stands unproved. Coverage left
-four lines of ``bpu_link.sv`` unreached.
+second entry, ``u_update.second_valid``, as in A0, B0 and B1. After the first
+reset edge every use of it is gated by ``core_enable``, which the same edge
+clears, so by a reading of the RTL its wrong value lasts one cycle and reaches
+no output. The project's proof of that mutant
+(``scripts/lost_reset_proof.py``) was written for A0's ports. On the RTL of B1
+and of the derivative it first ended NOT EQUIVALENT at frame 6, on
+``search_later_step``, the step of a search read that B0 added to
+``bpu_update``, which its miter compared in every cycle while ``bpu_walk``
+reads it only with the read's grant. With that output compared only while
+``search_request`` is high, and with B0's aliased result and search step
+joined to ``bpu_walk`` as in the unit, the proof passed unbounded on the RTL
+of A0, B1 and the derivative (1,712 s for the derivative), so the survivor is
+proved unobservable in the derivative too. The same proof of ``head_valid``
+without its reset fails at frame 2, as it must. Coverage left four lines of
+``bpu_link.sv`` unreached.
 
 Testbench
 ---------
