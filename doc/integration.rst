@@ -198,7 +198,7 @@ Core connections
 ----------------
 
 The fetch unit and the branch unit keep to the link rules of the interface
-manual. Three of them shape their design:
+manual. Four of them shape their design:
 
 * A redirect withdraws every prediction still in the output buffer, whether
   ``pred_ready`` is high or not. With the redirect transferred at the edge
@@ -208,6 +208,9 @@ manual. Three of them shape their design:
 * When the branch unit flushes the predictions younger than a redirect, it
   withdraws a resolution of theirs that waits for ``resolve_ready``, and
   sends none after the redirect's transfer edge.
+* The branch unit raises ``resolve_mispredict`` exactly when a redirect for
+  that tag has been or will be sent, and sends no redirect for an entry whose
+  resolution it transferred with ``resolve_mispredict`` low.
 * Walk retraining can hold ``resolve_ready`` low until the output buffer or
   the in-flight table fills. The retraining goes on with the output buffer
   full, so a fetch unit that stops taking predictions while the branch unit

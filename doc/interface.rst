@@ -158,8 +158,8 @@ Ports
    * - ``resolve_mispredict``
      - in
      - 1
-     - the prediction was wrong; a redirect for this tag will follow or has
-       been sent
+     - high exactly when the prediction was wrong and a redirect for this
+       tag has been or will be sent
    * - ``redirect_valid``
      - in
      - 1
@@ -224,11 +224,13 @@ Branch kinds on ``pred_kind`` and ``resolve_kind``:
 Input links
 -----------
 
-``fetch_req``, ``resolve`` and ``redirect`` are input links. Each has a
-two-entry buffer at the port. Its ready output is the registered value of
-"the buffer holds fewer than two entries" for the cycle. A transfer writes
-the buffer at the edge; the unit takes the oldest entry out of it as
-described below, and the buffer is first in, first out.
+``fetch_req``, ``resolve`` and ``redirect`` are input links. ``resolve`` and
+``redirect`` each have a two-entry buffer at the port, and the ready output of
+each is the registered value of "the buffer holds fewer than two entries" for
+the cycle. ``fetch_req`` has a one-entry buffer, whose ready output follows
+the rule at the end of this section. A transfer writes the buffer at the edge;
+the unit takes the oldest entry out of it as described below, and the buffer
+is first in, first out.
 
 From the cycle after the first edge that samples ``rst_n`` low, and during the
 clear sweep that follows the reset, every input link buffer is empty and
@@ -335,12 +337,13 @@ there, and acts on it in that cycle:
    prediction and no allocation), resolutions then held in the resolution
    buffer whose whole tag (index and generation bit) names an entry that
    this redirect releases are dropped, and the global history is set to the
-   tag's checkpoint with ``redirect_taken`` shifted in. This holds also for an
-   entry that was resolved without a mispredict.
+   tag's checkpoint with ``redirect_taken`` shifted in.
 #. A stream starts at ``redirect_addr``: its first lookup is presented at the
    end of this cycle.
 
-The entry named by the redirect is kept until it is resolved.
+The entry named by the redirect is kept until it is resolved. No redirect
+may name an entry whose resolution was transferred with
+``resolve_mispredict`` low.
 
 The output buffer is emptied at the end of the cycle in which the redirect is
 taken, whether ``pred_ready`` is high or not, so ``pred_valid`` can fall
@@ -500,10 +503,11 @@ stream, with the history at zero.
 ``s_axi_aresetn`` resets the configuration domain: the AXI4-Lite channel
 registers and the configuration registers, which return to their reset
 values. It must be low for at least two ``cfg_clk`` cycles. The core domain
-keeps running and uses the reset values from the next walk. While it is low
-every AXI4-Lite ready and valid output is low, and a channel accepts a
-transfer from the first ``cfg_clk`` cycle after the first edge at which it is
-sampled high.
+keeps running and uses the reset values from the next walk. From the
+``cfg_clk`` cycle after the first edge that samples ``s_axi_aresetn`` low until
+it is sampled high, every AXI4-Lite ready and valid output is low, and a
+channel accepts a transfer from the first ``cfg_clk`` cycle after the first
+edge at which it is sampled high.
 
 A redirect held by the branch unit across a core reset names an entry that is
 no longer open after the reset, and is dropped when taken.
@@ -524,7 +528,8 @@ Requests on one resource
        write reads the written entry
    * - redirect and resolution of the same entry in one cycle
      - both act; the entry is released in a later cycle
-   * - resolution of an entry before its redirect, or after it
+   * - resolution of an entry with ``resolve_mispredict`` high, before its
+       redirect or after it
      - the entry is released only after both, and training happens when the
        resolution is taken
    * - redirect and resolution of a younger entry in one cycle

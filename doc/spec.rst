@@ -224,7 +224,9 @@ Walk steps
 
 An indirect branch at slot ``s`` of block ``B`` is predicted by a walk of up to
 12 steps. Step ``i`` looks up the virtual block ``B ^ K[i]`` at the same slot
-``s``, with the history ``GHR`` shifted left by ``i - 1`` zeros. Step 1 is
+``s``, with the history ``GHR`` shifted left by ``i - 1`` zeros. These zeros
+are the not-taken outcomes of steps 1 to ``i - 1``, and with step ``i``'s own
+not-taken outcome the history after step ``i`` is shifted by ``i``. Step 1 is
 therefore the block's own lookup, as in the reference's first iteration
 (Kim et al., Fig. 4 and Table 1). The constants have bits [4:0] at zero, so a
 virtual branch keeps its slot.
@@ -439,10 +441,13 @@ BTB write queue holds fewer than two writes at the start of the cycle. A
 resolution whose tag names no open entry is dropped. Otherwise the entry is
 marked resolved (and mispredicted when ``resolve_mispredict`` is high) at the
 end of the cycle, its record is copied, and the writes below begin in the
-same cycle. Training uses the record and recomputes indexes and tags from
-the checkpoint, from ``B = resolve_pc[47:5]`` and from the step constants. The
-only macro reads it makes are the search reads of walk retraining, in lookup
-slots that no lookup could use.
+same cycle. A write to the direction tables is made at the edge that ends its
+training cycle (the block cycle, or the cycle of its step), so a lookup
+presented at that edge reads the row before the write, and one presented at a
+later edge reads the written row. Training uses the record and recomputes
+indexes and tags from the checkpoint, from ``B = resolve_pc[47:5]`` and from
+the step constants. The only macro reads it makes are the search reads of walk
+retraining, in lookup slots that no lookup could use.
 
 Direction update of one slot or step with outcome ``o``, from its record
 ``{p, ctr, alt, u}`` at lookup ``(A, V)``:
@@ -511,7 +516,7 @@ applies.
      - ``k``
      - the last-step victim, use count 1
    * - no walk, and slot ``x`` missed in the block lookup
-     - 1
+     - 1, trained from the block lookup's record of slot ``x``
      - the block victim, use count 1
    * - the walk stalled at its limit, or ended taken at step ``L``
      - the least-used of steps 1 to ``L``
@@ -530,8 +535,9 @@ equals ``T``, and the victim way of the set. The target compare is made in the
 read's decide cycle against ``T`` held in a register of the training logic,
 and its result is registered, so it stays off the redirect loop. The search
 stops at the first step that hits with target ``T`` (``m`` is that step, and
-the word goes to its way with use count plus one, with no write when it was
-3) or that misses (``m`` is that step, and the word goes to its victim way
+the word goes to the way that the read found, with the read's use count plus
+one and no write when that count was 3) or that misses (``m`` is that step,
+and the word goes to its victim way
 with use count 1). A search that starts at a known step reads the known
 steps after it again, the step at which the walk ended taken included,
 whose target was mispredicted. Before that test, it stops at step 1 when slot ``x`` hits an entry of kind
@@ -540,8 +546,9 @@ that entry in its way with use count 1. In B0 it also stops, before testing
 for a hit, at a step of 2 or later that the read finds aliased: ``m`` is the
 least-used of steps 1 to ``i - 1`` and the word goes to its way with use count
 1 (section Revision B0). When step ``L`` hits with another
-target, ``m`` is the least-used of steps 1 to ``L`` and the word goes to its
-way with use count 1.
+target, ``m`` is the least-used of steps 1 to ``L``, from the prediction's
+records for known steps and the search reads' for the others, and the word
+goes to its way with use count 1.
 
 The least-used step is the one with the smallest use count, the latest of
 equal ones. The word is kind 2, slot ``x``, the tag of ``B ^ K[m]`` and target
@@ -625,7 +632,8 @@ in eligible cycles as a percentage of the eligible cycles. A cycle is eligible w
 a stream runs, the lookup being decided is a block lookup or a walk step, the
 output buffer holds fewer than four predictions and an in-flight entry is
 free, and ``pred_ready`` is high in it. Cycles in which a walk step is decided
-without ending the walk are walk holds and are not eligible. Cycles taken by
+without ending the walk, the decide cycle of step 1 (the block lookup that
+starts the walk) included, are walk holds and are not eligible. Cycles taken by
 BTB writes and restarts are not eligible, since no block or step lookup is
 being decided in them, and neither is the cycle in which a redirect for an
 open entry is taken. No exception is made for search reads. A read is
