@@ -106,8 +106,9 @@ run named here that does not exist yet is listed as open in the README.
      - minor
      - ``throughput_pct`` counts cycles with a running, unblocked stream and
        a free entry, less BTB write slots and walk holds; the model counts
-       the same.
-     - testbench run ``workload`` prints 100
+       the same. Cycles that the block holds with every entry open count
+       too (S4).
+     - testbench run ``workload`` prints the figure
    * - D12
      - The walk limit changed in mid-walk, or was set to 0 or 13 to 15.
      - minor
@@ -227,8 +228,9 @@ Review of walk retraining's search
 
 After the search of walk retraining was added, a reading of the
 specification and the interface manual worked cases through the search. Each
-case was tried on the design as it stood, and both needed a change of the
-specification, the reference model and the RTL.
+case was tried on the design as it stood, and S1 and S2 needed a change of
+the specification, the reference model and the RTL. S4 was found after
+release 1.3 and is not mended.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +269,24 @@ specification, the reference model and the RTL.
        as ``search_full_cycles``.
      - testbench run ``search``: a read waiting with the buffer full and
        ``pred_ready`` rising; run ``workload`` prints both figures
+   * - S4
+     - A stream runs with ``pred_ready`` high and the branch unit resolves
+       each prediction six cycles after its transfer. A resolution starts a
+       search, whose read waits for a slot that no prediction could use. The
+       resolutions sent meanwhile wait in the resolution buffer, the
+       in-flight table fills with entries whose resolutions have reached the
+       block, and prediction stops for about 11 cycles until the search and
+       its training have ended. The throughput figure left these cycles out.
+     - serious
+     - Not mended in any part. A search read needs the read port of the
+       direction tables, which every lookup of a running stream takes, so
+       the only slot the throughput rule gives up is a BTB write's, and
+       using it changes the lookup slots and the training logic. The
+       figure counts these held cycles as eligible, and the miss stands
+       open.
+     - testbench run ``workload``: prints ``throughput_pct`` and
+       ``held_cycles``, fails on any other lost cycle; the sign-off goal on
+       ``throughput_pct``
 
 Review of revision B0
 ---------------------

@@ -214,7 +214,10 @@ manual. Four of them shape their design:
 * Walk retraining can hold ``resolve_ready`` low until the output buffer or
   the in-flight table fills. The retraining goes on with the output buffer
   full, so a fetch unit that stops taking predictions while the branch unit
-  waits for ``resolve_ready`` does not stall the two for good.
+  waits for ``resolve_ready`` does not stall the two for good. A table filled
+  in this way stops prediction until the retraining ends, even with a branch
+  unit that resolves promptly, and misses the throughput rule (specification,
+  section Throughput figure).
 
 Software sequence
 -----------------

@@ -636,18 +636,39 @@ without ending the walk, the decide cycle of step 1 (the block lookup that
 starts the walk) included, are walk holds and are not eligible. Cycles taken by
 BTB writes and restarts are not eligible, since no block or step lookup is
 being decided in them, and neither is the cycle in which a redirect for an
-open entry is taken. No exception is made for search reads. A read is
-decided only in a cycle whose start finds no stream, a full output buffer or
-every entry open, which is not eligible by the rule above, and the lookup
-would have been held in that cycle in any case. The reference model counts
-the same cycles, and the figure must be 100.
+open entry is taken. A search read is decided only in a cycle whose start
+finds no stream, a full output buffer or every entry open, in which the
+stream's lookup would have been held in any case.
 
-Walk retraining takes no resolution while its search runs, so the in-flight
-table can fill behind it and stop prediction until the search ends. Those
-cycles are not eligible. The workload reports them beside the figure as
+A cycle whose start finds every in-flight entry open is eligible as well when
+the resolution buffer holds a resolution that the training logic does not
+take in that cycle, and the cycle is otherwise eligible by the rule above (a
+stream runs, its slot is not a BTB write, the output buffer holds fewer than
+four predictions, no restart or walk hold, and ``pred_ready`` high). The
+throughput rule excuses a full table only while the branch unit has not
+resolved the open predictions, and in such a held cycle the block keeps the
+table full itself. The reference model counts the same cycles, and the figure
+must be 100.
+
+Held cycles miss the requirement in every part. Walk retraining takes no
+resolution while it runs: a search reads its steps and then trains steps 1
+to ``m``, and a retraining without a search trains steps 2 to ``m`` after the
+block cycle. A search read waits for a slot that no prediction could use, and
+with the branch unit resolving promptly and ``pred_ready`` high that slot
+comes only once the table is full. The resolutions sent meanwhile wait in the
+resolution buffer, ``resolve_ready`` falls, and prediction stops until the
+search and its training have ended and the oldest waiting resolution has been
+taken and its entry released. A part could meet the rule only with a search
+read in a slot that the rule already gives up, such as a BTB write slot, since
+the direction tables' read port serves every lookup of a running stream. That
+changes the lookup slots and the training logic, and is left to a later part
+with its own design review.
+
+The workload run prints ``held_cycles``, the held cycles, and fails on any
+other eligible cycle without a prediction. It also prints
 ``search_full_cycles``: cycles in which a stream runs, every in-flight entry
-is open, the training logic is busy with a walk retraining that searches,
-and the resolution buffer holds a resolution.
+is open, the training logic is busy with a walk retraining that searches, and
+the resolution buffer holds a resolution.
 
 Floorplan
 ---------

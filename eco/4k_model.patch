@@ -12,7 +12,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
    output logic        model_stream_running,
    output logic        model_eligible_cycle,
    output logic        model_prediction_decided,
-@@ -72,16 +72,18 @@
+@@ -73,16 +73,18 @@
    output logic        model_search_read,
    output logic [3:0]  model_search_step,
    output logic        model_btb_word_queued,
@@ -34,7 +34,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
  
    // types
  
-@@ -188,7 +190,7 @@
+@@ -189,7 +191,7 @@
    typedef table_write_t [4:0] table_writes_t;
  
    typedef struct packed {
@@ -43,7 +43,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      logic [1:0]  way;
      logic [7:0]  row;
      logic [63:0] word;
-@@ -285,8 +287,8 @@
+@@ -286,8 +288,8 @@
      return addr[30:19] ^ folded_12 ^ {folded_11[10:0], 1'b0};
    endfunction
  
@@ -54,7 +54,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
    endfunction
  
    function automatic logic [9:0] btb_tag(input logic [47:0] addr);
-@@ -653,9 +655,9 @@
+@@ -654,9 +656,9 @@
    function automatic btb_write_t btb_word(input logic [47:0] addr, input logic [1:0] way, input logic [1:0] kind,
                                           input logic [2:0] slot, input logic [1:0] use_count, input logic [45:0] target_field);
      btb_write_t result;
@@ -66,7 +66,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      result.row = set[7:0];
      result.way = way;
      result.word = {1'b1, kind, slot, use_count, btb_tag(addr), target_field};
-@@ -691,7 +693,7 @@
+@@ -692,7 +694,7 @@
    // tables
  
    logic [127:0] direction_table [5][128];
@@ -75,7 +75,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
  
    // core state
  
-@@ -710,6 +712,7 @@
+@@ -711,6 +713,7 @@
    logic [2:0]          output_count;
  
    slot_kind_t          slot_kind;
@@ -83,7 +83,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
    lookup_t             current;
    walk_t               walk;
    logic                kept_valid;
-@@ -771,7 +774,7 @@
+@@ -772,7 +775,7 @@
    slot_kind_t          present_kind;
    lookup_t             present;
    logic                kept_next_valid;
@@ -92,7 +92,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
    logic [4:0]          open_count;
    lookup_t             search_lookup;
    logic                search_allowed;
-@@ -1250,6 +1253,7 @@
+@@ -1251,6 +1254,7 @@
        resolve_count <= '0;
        output_count <= '0;
        slot_kind <= SLOT_NONE;
@@ -100,7 +100,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        kept_valid <= 1'b0;
        write_count <= '0;
        head <= '0;
-@@ -1279,7 +1283,7 @@
+@@ -1280,7 +1284,7 @@
          sweep_count <= sweep_count + 9'd1;
        sweep_done <= sweep_count >= 9'd256;
        if (sweep_count >= 9'd1 && sweep_count <= 9'd256 && !scan_en) begin
@@ -109,7 +109,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
            for (int w = 0; w < 4; w++)
              btb[b][w][8'(sweep_count - 9'd1)] <= '0;
          direction_table[0][7'(sweep_count - 9'd1)] <= {32{4'h5}};
-@@ -1290,6 +1294,7 @@
+@@ -1291,6 +1295,7 @@
        // lookup slot
        ghr <= ghr_next;
        slot_kind <= present_kind;
@@ -117,7 +117,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        kept_valid <= kept_next_valid;
        kept <= follow;
        if (decided)
-@@ -1301,7 +1306,7 @@
+@@ -1302,7 +1307,7 @@
          for (int t = 1; t < 5; t++)
            read_rows[t] <= direction_table[t][tagged_row(present.addr, present.history, t)];
          for (int w = 0; w < 4; w++)
@@ -126,12 +126,12 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        end
        if (present_kind == SLOT_WRITE && !scan_en)
          btb[write_queue[0].bank][write_queue[0].way][write_queue[0].row] <= write_queue[0].word;
-@@ -1473,6 +1478,8 @@
+@@ -1474,6 +1479,8 @@
    assign model_prediction_decided = prediction_push;
    assign model_walk_hold = walk_hold;
    assign model_btb_write_slot = slot_kind == SLOT_WRITE;
 +  assign model_lookup_slot = slot_kind == SLOT_LOOKUP;
 +  assign model_btb_slot_set = slot_set;
    assign model_restart = restart;
-   assign model_open_entries = open_count;
-   assign model_search_read = slot_kind == SLOT_SEARCH;
+   // every entry open while the training logic holds back a resolution that
+   // the branch unit has sent, and no other reason to stop the stream

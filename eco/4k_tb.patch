@@ -555,7 +555,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
  
    // clock
    real period_ns;
-@@ -116,10 +116,12 @@
+@@ -117,10 +117,12 @@
    logic [3:0]  model_search_step;
    logic        model_aliased_step;
    logic        model_btb_word_queued;
@@ -569,7 +569,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
  
    asterion_bpu dut (
      .clk                (clk),
-@@ -243,7 +245,9 @@
+@@ -245,7 +247,9 @@
      .model_btb_word_set       (model_btb_word_set),
      .model_btb_word_way       (model_btb_word_way),
      .model_btb_word           (model_btb_word),
@@ -580,7 +580,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
    );
  
    // bench state
-@@ -1115,7 +1119,7 @@
+@@ -1119,7 +1123,7 @@
  
    typedef struct packed {
      int          at;
@@ -589,7 +589,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
      logic [1:0]  way;
      logic [63:0] word;
    } btb_word_t;
-@@ -1699,22 +1703,33 @@
+@@ -1703,22 +1707,33 @@
    bit          expect_bvalid = 1'b0;
    bit          expect_rvalid = 1'b0;
  
@@ -628,7 +628,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
        end
        default: return 32'd0;
      endcase
-@@ -1805,6 +1820,9 @@
+@@ -1809,6 +1824,9 @@
            fail($sformatf("read of %h returned %h, expected %h", op.addr, seen_rdata, expected));
          end
          last_read_value = int'(seen_rdata);
@@ -638,7 +638,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
          count_axi_reads++;
        end
      end
-@@ -3686,7 +3704,7 @@
+@@ -3703,7 +3721,7 @@
      require(btb_words[btb_words.size() - 1].at > from && t3_way == 0,
              $sformatf("%s: T3 was not written to way 0 of an empty set", what));
      for (int q = 1; q <= 4; q++) begin
@@ -647,7 +647,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
        next_prediction(id, what);
        queue_resolution(id, delivered[id].prediction.taken ? {walk_block[47:5], 5'd28} : {delivered[id].prediction.addr[47:5], 5'd28},
                         block, 1'b1, delivered[id].prediction.taken ? 2'd2 : 2'd1, 8'd0, 1'b1, cycle + 1);
-@@ -3930,8 +3948,8 @@
+@@ -3947,8 +3965,8 @@
      return {walk_block[47:5], 5'd0} ^ step_constant(step);
    endfunction
  
@@ -658,7 +658,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
    endfunction
  
    function automatic logic [9:0] btb_tag_of(input logic [47:0] addr);
-@@ -4210,7 +4228,7 @@
+@@ -4227,7 +4245,7 @@
      directed_reset();
      train_walk(3);
      for (int q = 1; q <= 2; q++) begin
@@ -667,7 +667,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
      end
      jump[0] = walk_target(1);
  
-@@ -4476,6 +4494,7 @@
+@@ -4493,6 +4511,7 @@
  
    `include "asterion_bpu_b0_tests.svh"
    `include "asterion_bpu_b1_tests.svh"
@@ -675,7 +675,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
  
    task automatic run_test(input string name);
      $display("test %s", name);
-@@ -4485,9 +4504,16 @@
+@@ -4502,9 +4521,16 @@
          test_walks();
          b0_walks();
          b1_walks();
@@ -694,7 +694,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
        "inflight": test_inflight();
        "redirects": test_redirects();
        "stale": test_stale();
-@@ -4501,6 +4527,7 @@
+@@ -4518,6 +4544,7 @@
          test_resets();
          b0_resets();
          b1_resets();
@@ -702,7 +702,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
        end
        "axi": begin
          test_axi();
-@@ -4511,6 +4538,7 @@
+@@ -4528,6 +4555,7 @@
        "search": begin
          test_search();
          b0_search();

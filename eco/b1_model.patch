@@ -1,7 +1,7 @@
 diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
 --- a/model/bpu_model.sv
 +++ b/model/bpu_model.sv
-@@ -81,7 +81,7 @@
+@@ -82,7 +82,7 @@
  
    localparam int ENTRIES = INFLIGHT_ENTRIES;
    localparam logic [8:0] SWEEP_END = 9'd257;
@@ -10,7 +10,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
  
    // types
  
-@@ -1403,7 +1403,7 @@
+@@ -1404,7 +1404,7 @@
    always_ff @(posedge cfg_clk) begin
      if (!s_axi_aresetn) begin
        ctrl_walk_limit <= 4'd12;

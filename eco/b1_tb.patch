@@ -377,7 +377,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
  
    // clock
    real period_ns;
-@@ -1674,7 +1674,7 @@
+@@ -1678,7 +1678,7 @@
    axi_op_t     writes_open [$];
    axi_op_t     reads_open [$];
    logic [3:0]  shadow_limit = 4'd12;
@@ -386,7 +386,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
    bit          b_noted = 1'b0;
    bit          r_noted = 1'b0;
    int          bready_hold_until = 0;
-@@ -1773,7 +1773,7 @@
+@@ -1777,7 +1777,7 @@
          shadow_limit = 4'd12;
          set_limit(12, cycle);
        end
@@ -395,7 +395,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
        s_axi_awvalid <= 1'b0;
        s_axi_wvalid <= 1'b0;
        s_axi_arvalid <= 1'b0;
-@@ -2080,8 +2080,9 @@
+@@ -2093,8 +2093,9 @@
      want_rst_n = 1'b1;
      want_aresetn = 1'b1;
      wait_cycles(2);
@@ -407,7 +407,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
      end
      restart_program();
      fetch_queue.push_back('{addr: start, at: 0});
-@@ -3406,8 +3407,8 @@
+@@ -3423,8 +3424,8 @@
      foreach (illegal[v]) begin
        set_walk_limit(illegal[v]);
        axi_read(12'h004);
@@ -418,7 +418,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
        for (int s = 0; s < 16; s++) begin
          ends[s] = count_walk_ends[s];
        end
-@@ -3474,7 +3475,7 @@
+@@ -3491,7 +3492,7 @@
            axi_read(12'h008);
            require(last_read_value == 0, "STATUS.ready reads one during the clear sweep");
            axi_read(12'h004);
@@ -427,7 +427,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
          end
        join
        axi_read(12'h008);
-@@ -3507,7 +3508,7 @@
+@@ -3524,7 +3525,7 @@
        require(last_aw_transfer == axi_release_edge + 2 && last_w_transfer == axi_release_edge + 2
                && last_ar_transfer == axi_release_edge + 2,
                "an access in the first cfg_clk cycle after s_axi_aresetn was not taken");
@@ -436,7 +436,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
        // a full in-flight table can hold the stream for a while, whatever the reset
        table_full = 1'b0;
        for (int c = window; c <= cycle; c++) begin
-@@ -3576,7 +3577,7 @@
+@@ -3593,7 +3594,7 @@
      axi_read(12'h000);
      require(last_read_value == int'(ID_VALUE), "ID reads wrong");
      axi_read(12'h004);
@@ -445,7 +445,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
      axi_read(12'h008);
      require(last_read_value == 1, "STATUS.ready reads zero");
  
-@@ -3584,9 +3585,9 @@
+@@ -3601,9 +3602,9 @@
      axi_write_at(12'h004, 32'd7, 4'b0001, 0, 0);
      axi_read_at(12'h004, 0);
      wait_cycles(30);
@@ -457,7 +457,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
  
      // W well before AW, then AW well before W
      axi_write_at(12'h004, 32'd5, 4'b0001, 16, 0);
-@@ -3594,7 +3595,7 @@
+@@ -3611,7 +3612,7 @@
      axi_write_at(12'h004, 32'd6, 4'b0001, 0, 16);
      wait_cycles(40);
      axi_read(12'h004);
@@ -466,7 +466,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
  
      // back-pressure on B holds the next write
      bready_hold_until = cycle + 24;
-@@ -3603,7 +3604,7 @@
+@@ -3620,7 +3621,7 @@
      axi_read_at(12'h004, 8);
      wait_cycles(60);
      axi_read(12'h004);
@@ -475,7 +475,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
  
      // back-pressure on R
      rready_hold_until = cycle + 20;
-@@ -3624,7 +3625,7 @@
+@@ -3641,7 +3642,7 @@
      axi_read(12'h000);
      require(last_read_value == int'(ID_VALUE), "ID changed by a write");
      axi_read(12'h004);
@@ -484,7 +484,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
  
      // byte strobes
      axi_write(12'h004, 32'h0000_0003, 4'b0000);
-@@ -4474,6 +4475,7 @@
+@@ -4491,6 +4492,7 @@
    endtask
  
    `include "asterion_bpu_b0_tests.svh"
@@ -492,7 +492,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
  
    task automatic run_test(input string name);
      $display("test %s", name);
-@@ -4482,6 +4484,7 @@
+@@ -4499,6 +4501,7 @@
        "walks": begin
          test_walks();
          b0_walks();
@@ -500,7 +500,7 @@ diff -ruN a/tb/asterion_bpu_tb.sv b/tb/asterion_bpu_tb.sv
        end
        "training": test_training();
        "latency": test_latency();
-@@ -4492,14 +4495,17 @@
+@@ -4509,14 +4512,17 @@
        "walk_limit": begin
          test_walk_limit();
          b0_walk_limit();
