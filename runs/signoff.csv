@@ -1,7 +1,8 @@
 name,figure,value
 asterion_bpu,bench_cycles,20000
+asterion_bpu,bench_held_cycles,1207
 asterion_bpu,bench_search_full_cycles,1366
-asterion_bpu,bench_throughput_pct,100
+asterion_bpu,bench_throughput_pct,91.45
 asterion_bpu,cell_area_um2,5888.76
 asterion_bpu,core_area_um2,27856.7
 asterion_bpu,die_area_um2,29348.8
@@ -15,8 +16,9 @@ asterion_bpu,synth_cells,29170
 asterion_bpu,timed_endpoints,43272
 asterion_bpu,wire_length_um,390999
 asterion_bpu_1067,bench_cycles,20000
+asterion_bpu_1067,bench_held_cycles,1207
 asterion_bpu_1067,bench_search_full_cycles,1366
-asterion_bpu_1067,bench_throughput_pct,100
+asterion_bpu_1067,bench_throughput_pct,91.45
 asterion_bpu_1067,cell_area_um2,6008.81
 asterion_bpu_1067,core_area_um2,27856.7
 asterion_bpu_1067,die_area_um2,29348.8
@@ -30,8 +32,9 @@ asterion_bpu_1067,synth_cells,28860
 asterion_bpu_1067,timed_endpoints,43292
 asterion_bpu_1067,wire_length_um,399844
 asterion_bpu_1ghz,bench_cycles,20000
+asterion_bpu_1ghz,bench_held_cycles,1207
 asterion_bpu_1ghz,bench_search_full_cycles,1366
-asterion_bpu_1ghz,bench_throughput_pct,100
+asterion_bpu_1ghz,bench_throughput_pct,91.45
 asterion_bpu_1ghz,cell_area_um2,5907.71
 asterion_bpu_1ghz,core_area_um2,27856.7
 asterion_bpu_1ghz,die_area_um2,29348.8
@@ -45,8 +48,9 @@ asterion_bpu_1ghz,synth_cells,28366
 asterion_bpu_1ghz,timed_endpoints,43292
 asterion_bpu_1ghz,wire_length_um,403854
 asterion_bpu_4k,bench_cycles,20000
+asterion_bpu_4k,bench_held_cycles,1207
 asterion_bpu_4k,bench_search_full_cycles,1366
-asterion_bpu_4k,bench_throughput_pct,100
+asterion_bpu_4k,bench_throughput_pct,91.45
 asterion_bpu_4k,cell_area_um2,6134.67
 asterion_bpu_4k,core_area_um2,38929
 asterion_bpu_4k,die_area_um2,40689.1
@@ -61,8 +65,9 @@ asterion_bpu_4k,timed_endpoints,44408
 asterion_bpu_4k,wire_length_um,538933
 asterion_bpu_b0,b0_changed_cells,259
 asterion_bpu_b0,bench_cycles,20000
+asterion_bpu_b0,bench_held_cycles,1207
 asterion_bpu_b0,bench_search_full_cycles,1366
-asterion_bpu_b0,bench_throughput_pct,100
+asterion_bpu_b0,bench_throughput_pct,91.45
 asterion_bpu_b0,cell_area_um2,5916.74
 asterion_bpu_b0,core_area_um2,27856.7
 asterion_bpu_b0,die_area_um2,29348.8
@@ -76,8 +81,9 @@ asterion_bpu_b0,synth_cells,28960
 asterion_bpu_b0,timed_endpoints,43290
 asterion_bpu_b0,wire_length_um,398772
 asterion_bpu_b1,bench_cycles,20000
+asterion_bpu_b1,bench_held_cycles,1207
 asterion_bpu_b1,bench_search_full_cycles,1366
-asterion_bpu_b1,bench_throughput_pct,100
+asterion_bpu_b1,bench_throughput_pct,91.45
 asterion_bpu_b1,cell_area_um2,5916.74
 asterion_bpu_b1,core_area_um2,27856.7
 asterion_bpu_b1,die_area_um2,29348.8
